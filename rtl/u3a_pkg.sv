@@ -7,7 +7,7 @@ package u3a_pkg;
   localparam int SLOT_COUNT    = 32;
   localparam int PAYLOAD_BYTES = 256;
   localparam int MAX_ENDS      = 4;
-  localparam int CLOSE_TIMEOUT = 32;
+  localparam int CLOSE_TIMEOUT = 64;
 
   // payload type, header bits 1:0
   localparam logic [1:0] TYPE_DATA   = 2'd0;
