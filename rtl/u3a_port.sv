@@ -1,7 +1,7 @@
 module u3a_port
   import u3a_pkg::*;
 #(
-  parameter int MERGE_ENTRIES = 4
+  parameter int MERGE_ENTRIES = 6
 ) (
   input  logic         clk,
   input  logic         pclk,
