@@ -1,0 +1,549 @@
+task automatic align();
+  @(posedge clk_sw);
+  #(DRIVE_DELAY);
+endtask
+
+task automatic wait_configs(int p);
+  while (!(bench[p].config_queue.size() == 0 && bench[p].receiving == null)) @(posedge clk_sw);
+  cycles(4);
+endtask
+
+task automatic wait_inbound_idle(int p);
+  while (!(bench[p].inject_queue.size() == 0 && bench[p].receiving == null && bench[p].inbound.idle()
+           && lk_tx_valid[p] !== 1'b1))
+    @(posedge clk_sw);
+  cycles(24);
+endtask
+
+function automatic int first_access_total();
+  return bench[0].first_accesses + bench[1].first_accesses;
+endfunction
+
+// sustained traffic both ways on both ports at Gen 2x2
+task automatic test_workload();
+  power_on();
+  traffic(1);
+  cycles(400);
+  measure_backlog(1600);
+  cycles(12000);
+  drain(8000);
+  check_credits("after the workload");
+  $display("FIGURE payload_cycles %0d", payload_cycles_figure());
+endtask
+
+// one latency case into an idle port
+task automatic latency_case(int p, link_packet packets[$], bit resync);
+  wait_inbound_idle(p);
+  inject(p, packets, PAYLOAD_BYTES, PAYLOAD_BYTES, resync, 1);
+  wait_inbound_idle(p);
+  if (bench[p].latency_armed)
+    fail($sformatf("port %0d: no word reached lk_tx in a latency case", p));
+endtask
+
+task automatic latency_cases(int p);
+  random_source rng = bench[p].traffic_rng;
+  link_packet packets[$];
+
+  // a full payload
+  packets = '{packet_builder::data_packet(bench[p].next_id++, rng, 600, 1'b0)};
+  latency_case(p, packets, 0);
+
+  // back-to-back full payloads
+  packets = '{packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b0),
+              packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b0)};
+  latency_case(p, packets, 0);
+
+  // the first packet starts in the last bytes of a beat, or at the next beat
+  for (int start = 28; start <= BEAT_BYTES; start++) begin
+    packets = '{packet_builder::other(bench[p].next_id++, rng, 2'd2, start),
+                packet_builder::data_packet(bench[p].next_id++, rng, 400, 1'b0)};
+    latency_case(p, packets, 1);
+  end
+endtask
+
+task automatic test_latency();
+  int worst[2];
+  for (int p = 0; p < 2; p++)
+    bench[p].loopback = 0;
+  power_on();
+  for (int rate = 0; rate < 2; rate++) begin
+    if (rate == 1) begin
+      fork
+        set_rate(0, 1'b1);
+        set_rate(1, 1'b1);
+      join
+    end
+    fork
+      latency_cases(0);
+      latency_cases(1);
+    join
+    worst[rate] = 0;
+    for (int p = 0; p < 2; p++) begin
+      if (bench[p].latency_count[rate] < 7)
+        fail($sformatf("port %0d: only %0d latency cases measured at Gen 2x%0d", p, bench[p].latency_count[rate], 2 - rate));
+      if (bench[p].latency_worst[rate] > worst[rate])
+        worst[rate] = bench[p].latency_worst[rate];
+    end
+  end
+  drain(4000);
+  check_credits("after the latency cases");
+  if (worst[0] > LATENCY_LIMIT_FAST)
+    fail($sformatf("inbound latency %0d cycles at Gen 2x2, limit %0d", worst[0], LATENCY_LIMIT_FAST));
+  if (worst[1] > LATENCY_LIMIT_SLOW)
+    fail($sformatf("inbound latency %0d cycles at Gen 2x1, limit %0d", worst[1], LATENCY_LIMIT_SLOW));
+  $display("FIGURE inbound_latency_gen2x2 %0d", worst[0]);
+  $display("FIGURE inbound_latency_gen2x1 %0d", worst[1]);
+endtask
+
+// rst_sw_n alone in mid-traffic, port 0 at Gen 2x2 and port 1 at Gen 2x1
+task automatic switch_reset_pulse(int length);
+  int earlier = first_access_total();
+  align();
+  assert_switch_reset();
+  send_config(0, 1'b0, 1'b0, 1'b0, 2'd0);
+  send_config(1, 1'b0, 1'b0, 1'b0, 2'd0);
+  cycles(length);
+  align();
+  release_switch_reset();
+  cycles(400);
+  if (first_access_total() - earlier < 4)
+    fail($sformatf("only %0d of 4 first-cycle accesses after rst_sw_n", first_access_total() - earlier));
+endtask
+
+task automatic test_reset_switch();
+  power_on();
+  send_config(0, 1'b0, 1'b0, 1'b1, 2'd1);
+  send_config(1, 1'b1, 1'b1, 1'b1, 2'd2);
+  wait_configs(0);
+  wait_configs(1);
+  while (!(!bench[1].switching)) @(posedge clk_sw);
+  cycles(60);
+  if (bench[0].credit.held != 24)
+    fail($sformatf("port 0: pool growth to 24 gave %0d credits", bench[0].credit.held));
+  if (bench[1].credit.held != 16)
+    fail($sformatf("port 1: pool shrink revoked credits, switch holds %0d", bench[1].credit.held));
+  traffic(1);
+  cycles(1800);
+  switch_reset_pulse(12);
+  cycles(1500);
+  switch_reset_pulse(2);
+  cycles(700);
+  switch_reset_pulse(30);
+  cycles(1500);
+  drain(8000);
+  check_credits("after rst_sw_n");
+  if (bench[0].rate != 1'b0 || bench[1].rate != 1'b1)
+    fail("rates changed across rst_sw_n");
+endtask
+
+// each link reset alone in mid-traffic, and one at Gen 2x1
+task automatic link_reset_pulse(int p, int length);
+  int earlier = bench[p].first_accesses;
+  align();
+  assert_link_reset(p);
+  cycles(length);
+  align();
+  release_link_reset(p);
+  cycles(400);
+  if (bench[p].first_accesses == earlier)
+    fail($sformatf("port %0d: no word taken in the first cycle after lk_rst_n", p));
+endtask
+
+task automatic test_reset_link();
+  power_on();
+  traffic(1);
+  cycles(1500);
+  link_reset_pulse(0, 20);
+  cycles(1500);
+  link_reset_pulse(1, 9);
+  cycles(1200);
+  set_rate(1, 1'b1);
+  cycles(1500);
+  link_reset_pulse(1, 40);
+  cycles(1500);
+  link_reset_pulse(0, 3);
+  cycles(1000);
+  drain(8000);
+  check_credits("after the link resets");
+  if (bench[1].rate != 1'b1)
+    fail("port 1 left Gen 2x1 after its link reset");
+endtask
+
+// random and long stalls on every ready and valid
+task automatic test_stalls();
+  power_on();
+  for (int p = 0; p < 2; p++) begin
+    port_bench item = bench[p];
+    item.fault_percent = 5;
+    item.link_gap_percent = seed % 2 ? 10 : 30;
+    item.tx_stall_percent = seed % 2 ? 20 : 50;
+    item.tx_long_percent = 1;
+    item.tx_long_max = 150;
+    item.sw_stall_percent = seed % 2 ? 20 : 50;
+    item.sw_long_percent = 1;
+    item.sw_long_max = 300;
+    item.rx_gap_percent = seed % 2 ? 10 : 40;
+    item.outbound.hold_max = 1 << 30;
+  end
+  if (seed % 2 == 0)
+    set_rate(1, 1'b1);
+  traffic(1);
+  cycles(14000);
+  drain(30000);
+  check_credits("after the stalls");
+endtask
+
+// failed checks on short and long packets, looped back
+task automatic directed_faults(int p);
+  random_source rng = bench[p].traffic_rng;
+  for (int fault = 1; fault <= 3; fault++)
+    repeat (3)
+      bench[p].queue_packet(packet_builder::header(bench[p].next_id++, rng, fault));
+  bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b1));
+  bench[p].queue_packet(packet_builder::header(bench[p].next_id++, rng, 0));
+  bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b0));
+  for (int size = 1; size <= 4; size++)
+    bench[p].queue_packet(packet_builder::runt(bench[p].next_id++, rng, size));
+  for (int size = 1; size <= 8; size++)
+    bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, rng, size, 1'b1));
+  bench[p].queue_stray(2);
+  bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b1));
+  bench[p].queue_stray(1);
+endtask
+
+task automatic test_crc();
+  power_on();
+  for (int p = 0; p < 2; p++) begin
+    bench[p].fault_percent = 35;
+    bench[p].stray_percent = 3;
+    bench[p].long_percent = 25;
+    directed_faults(p);
+  end
+  traffic(1);
+  cycles(12000);
+  for (int p = 0; p < 2; p++)
+    directed_faults(p);
+  drain(12000);
+  check_credits("after the CRC run");
+  for (int p = 0; p < 2; p++) begin
+    if (bench[p].crc_pulses != bench[p].crc_expected)
+      fail($sformatf("port %0d: %0d lk_rx_crc_err pulses for %0d failed packets", p, bench[p].crc_pulses, bench[p].crc_expected));
+    if (bench[p].crc_expected < 40)
+      fail($sformatf("port %0d: only %0d failed packets sent", p, bench[p].crc_expected));
+    if (bench[p].outbound.discarded_words == 0)
+      fail($sformatf("port %0d: no stray word was sent", p));
+  end
+endtask
+
+// lone packets, link stalls, short-packet streams, every offset, backlog
+task automatic lone_packet(int p, link_packet packet);
+  int earlier = bench[p].outbound.payloads_checked;
+  longint start = now_cycle();
+  bench[p].queue_packet(packet);
+  while (!(bench[p].outbound.payloads_checked > earlier || now_cycle() > start + 400)) @(posedge clk_sw);
+  if (now_cycle() > start + 20 + packet.length() / 2 + CLOSE_TIMEOUT + 40)
+    fail($sformatf("port %0d: lone %s left after %0d cycles", p, packet.describe(), now_cycle() - start));
+  wait_inbound_idle(p);
+endtask
+
+task automatic lone_packets(int p);
+  random_source rng = bench[p].traffic_rng;
+  lone_packet(p, packet_builder::header(bench[p].next_id++, rng, 0));
+  lone_packet(p, packet_builder::other(bench[p].next_id++, rng, 2'd3, 1));
+  lone_packet(p, packet_builder::data_packet(bench[p].next_id++, rng, 1, 1'b0));
+  lone_packet(p, packet_builder::data_packet(bench[p].next_id++, rng, 1, 1'b1));
+endtask
+
+task automatic mid_packet_stall(int p);
+  int words = bench[p].words_sent;
+  int timeouts = bench[p].outbound.timeout_payloads;
+  bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, bench[p].traffic_rng, 700, 1'b0));
+  while (!(bench[p].words_sent >= words + 90)) @(posedge clk_sw);
+  bench[p].link_hold = 1;
+  cycles(160);
+  if (bench[p].outbound.timeout_payloads == timeouts)
+    fail($sformatf("port %0d: no payload closed while the link stalled in mid-packet", p));
+  bench[p].link_hold = 0;
+  wait_inbound_idle(p);
+endtask
+
+// stream position of the open payload, as the closing rules place it
+int plan_fill[2];
+int plan_ends[2];
+
+function automatic void plan_packet(int p, int length);
+  int left = length;
+  while (left > 0) begin
+    int room = PAYLOAD_BYTES - plan_fill[p];
+    int take = left < room ? left : room;
+    plan_fill[p] += take;
+    left -= take;
+    if (left == 0)
+      plan_ends[p]++;
+    if (plan_fill[p] == PAYLOAD_BYTES || plan_ends[p] == MAX_ENDS) begin
+      plan_fill[p] = 0;
+      plan_ends[p] = 0;
+    end
+  end
+endfunction
+
+// fillers of kind 2 so that the next packet starts at the given offset of a beat
+task automatic place_at(int p, int offset);
+  forever begin
+    for (int length = 1; length < 2 * BEAT_BYTES; length++) begin
+      int fill = plan_fill[p];
+      int ends = plan_ends[p];
+      plan_packet(p, length);
+      if (plan_fill[p] % BEAT_BYTES == offset) begin
+        bench[p].queue_packet(packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, length));
+        return;
+      end
+      plan_fill[p] = fill;
+      plan_ends[p] = ends;
+    end
+    // a one-byte filler closes a payload that already holds three ends
+    plan_packet(p, 1);
+    bench[p].queue_packet(packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, 1));
+  end
+endtask
+
+task automatic every_offset(int p, bit long_packets);
+  random_source rng = bench[p].traffic_rng;
+  link_packet packet;
+  for (int offset = 0; offset < BEAT_BYTES; offset++) begin
+    if (long_packets) begin
+      place_at(p, offset);
+      packet = packet_builder::data_packet(bench[p].next_id++, rng, 1024, offset % 5 == 0);
+      plan_packet(p, packet.length());
+      bench[p].queue_packet(packet);
+    end else begin
+      place_at(p, offset);
+      packet = packet_builder::data_packet(bench[p].next_id++, rng, 1, 1'b0);
+      plan_packet(p, packet.length());
+      bench[p].queue_packet(packet);
+      place_at(p, offset);
+      packet = packet_builder::other(bench[p].next_id++, rng, 2'd3, 1);
+      plan_packet(p, packet.length());
+      bench[p].queue_packet(packet);
+      place_at(p, offset);
+      packet = packet_builder::header(bench[p].next_id++, rng, 0);
+      plan_packet(p, packet.length());
+      bench[p].queue_packet(packet);
+    end
+  end
+endtask
+
+task automatic short_streams(int p);
+  random_source rng = bench[p].traffic_rng;
+  repeat (160)
+    bench[p].queue_packet(packet_builder::other(bench[p].next_id++, rng, 2'(rng.range(2, 3)), 1));
+  repeat (120)
+    bench[p].queue_packet(packet_builder::other(bench[p].next_id++, rng, 2'd2, 4));
+  repeat (80)
+    bench[p].queue_packet(packet_builder::header(bench[p].next_id++, rng, 0));
+  repeat (40)
+    bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, rng, 1, 1'b0));
+endtask
+
+task automatic test_queue();
+  power_on();
+  fork
+    lone_packets(0);
+    lone_packets(1);
+  join
+  fork
+    mid_packet_stall(0);
+    mid_packet_stall(1);
+  join
+  for (int p = 0; p < 2; p++)
+    short_streams(p);
+  drain(12000);
+  for (int p = 0; p < 2; p++) begin
+    plan_fill[p] = 0;
+    plan_ends[p] = 0;
+    every_offset(p, 1'b0);
+  end
+  every_offset(0, 1'b1);
+  every_offset(1, 1'b1);
+  drain(30000);
+  for (int p = 0; p < 2; p++) begin
+    if (bench[p].outbound.offsets_min_data != '1 || bench[p].outbound.offsets_min_other != '1
+        || bench[p].outbound.offsets_header != '1)
+      fail($sformatf("port %0d: short packets did not start at every offset of a beat (%08h %08h %08h)", p,
+                     bench[p].outbound.offsets_min_data, bench[p].outbound.offsets_min_other, bench[p].outbound.offsets_header));
+    if (bench[p].outbound.offsets_max_data != '1)
+      fail($sformatf("port %0d: long packets did not start at every offset of a beat (%08h)", p,
+                     bench[p].outbound.offsets_max_data));
+    if (bench[p].payloads_received <= SLOT_COUNT || bench[p].payloads_injected <= SLOT_COUNT)
+      fail($sformatf("port %0d: the queues did not wrap", p));
+  end
+  traffic(1);
+  cycles(300);
+  measure_backlog(1600);
+  cycles(1000);
+  drain(8000);
+  check_credits("after the queue run");
+  $display("FIGURE payload_cycles %0d", payload_cycles_figure());
+endtask
+
+// receive credits and pool changes, with payloads that the bench cuts itself
+task automatic expect_pulses(int p, int earlier, int count, string when);
+  if (bench[p].credit.pulses - earlier != count)
+    fail($sformatf("port %0d: %0d credit pulses %s, expected %0d", p, bench[p].credit.pulses - earlier, when, count));
+  else if (count > 1 && bench[p].credit.pulse_cycles[bench[p].credit.pulse_cycles.size() - 1]
+           - bench[p].credit.pulse_cycles[bench[p].credit.pulse_cycles.size() - count] != count - 1)
+    fail($sformatf("port %0d: credit pulses %s not in consecutive cycles", p, when));
+endtask
+
+function automatic void random_packets(int p, int count, int fault_percent, ref link_packet packets[$]);
+  int saved = bench[p].fault_percent;
+  bench[p].fault_percent = fault_percent;
+  repeat (count) begin
+    link_packet packet = bench[p].make_packet();
+    if (!packet.dropped)
+      packets.push_back(packet);
+  end
+  bench[p].fault_percent = saved;
+endfunction
+
+task automatic inbound_burst(int p, int count, int smallest, int largest, bit resync);
+  link_packet packets[$];
+  random_packets(p, count, 30, packets);
+  inject(p, packets, smallest, largest, resync, 0);
+endtask
+
+task automatic credit_steps(int p);
+  int earlier = bench[p].credit.pulses;
+
+  // growth at idle: one pulse a cycle at once
+  send_config(p, 1'b0, 1'b0, 1'b1, 2'd1);
+  wait_configs(p);
+  cycles(40);
+  expect_pulses(p, earlier, 8, "after growth to 24");
+  if (bench[p].credit.held != 24)
+    fail($sformatf("port %0d: growth to 24 gave %0d credits", p, bench[p].credit.held));
+
+  // payloads of every size, many ends, spans across payloads
+  bench[p].tx_stall_percent = 60;
+  inbound_burst(p, 120, 1, 256, 0);
+  send_reserved(p, 3);
+  inbound_burst(p, 60, 1, 40, 1);
+  send_reserved(p, 0);
+  inbound_burst(p, 30, 200, 256, 0);
+  wait_inbound_idle(p);
+  cycles(40);
+  bench[p].credit.check_settled("after bursts at pool 24");
+
+  // shrink with payloads in flight
+  bench[p].tx_stall_percent = 80;
+  inbound_burst(p, 80, 64, 256, 0);
+  cycles(300);
+  send_config(p, 1'b0, 1'b0, 1'b1, 2'd2);
+  inbound_burst(p, 40, 1, 256, 0);
+  wait_inbound_idle(p);
+  cycles(40);
+  bench[p].credit.check_settled("after a shrink to 8 in flight");
+
+  // the reserved split changes nothing, a request of the current rate neither
+  earlier = bench[p].credit.pulses;
+  send_config(p, 1'b1, bench[p].rate, 1'b1, 2'd3);
+  wait_configs(p);
+  cycles(40);
+  expect_pulses(p, earlier, 0, "after the reserved split");
+
+  // growth with payloads in flight
+  inbound_burst(p, 60, 1, 256, 0);
+  cycles(100);
+  send_config(p, 1'b0, 1'b0, 1'b1, 2'd0);
+  inbound_burst(p, 40, 1, 256, 0);
+  bench[p].tx_stall_percent = 0;
+  wait_inbound_idle(p);
+  cycles(40);
+  bench[p].credit.check_settled("after growth to 16 in flight");
+endtask
+
+task automatic test_credits();
+  for (int p = 0; p < 2; p++)
+    bench[p].loopback = 0;
+  power_on();
+  check_credits("after power-on");
+  fork
+    credit_steps(0);
+    credit_steps(1);
+  join
+  traffic(1);
+  cycles(2000);
+  drain(8000);
+  check_credits("after the credit run");
+  for (int p = 0; p < 2; p++)
+    if (bench[p].inbound.reserved < 2 || bench[p].inbound.resync_bytes == 0)
+      fail($sformatf("port %0d: reserved beats or resynchronisation not exercised", p));
+endtask
+
+// each port switches rate three times while both ports carry traffic
+task automatic rate_steps(int p);
+  for (int step = 0; step < 3; step++) begin
+    set_rate(p, !bench[p].rate);
+    cycles(1200);
+  end
+endtask
+
+task automatic test_rate_switch();
+  power_on();
+  traffic(1);
+  cycles(800);
+  rate_steps(0);
+  send_config(0, 1'b1, bench[0].rate, 1'b0, 2'd0);
+  cycles(600);
+  rate_steps(1);
+  send_config(1, 1'b1, 1'b0, 1'b0, 2'd0);
+  send_config(1, 1'b1, 1'b1, 1'b0, 2'd0);
+  cycles(800);
+  drain(12000);
+  check_credits("after the rate switches");
+  for (int p = 0; p < 2; p++) begin
+    if (bench[p].switches_done < 3)
+      fail($sformatf("port %0d: %0d rate switches seen", p, bench[p].switches_done));
+    if (bench[p].shortest_phase < period_ns - TOLERANCE)
+      fail($sformatf("port %0d: shortest PCLK phase %0.3f ns", p, bench[p].shortest_phase));
+  end
+endtask
+
+// test mode: scan_clk runs every register and rst_sw_n acts without its synchronizer;
+// scan_clk follows clk_sw here so that the switch model keeps its clock, and no traffic
+// is sent because the PCLK domains then run on the same clock as the core
+task automatic test_scan_resets();
+  scan_follows = 1;
+  test_mode = 1'b1;
+  pclk_checks = 0;
+  power_on();
+  for (int length = 1; length <= 9; length += 4) begin
+    align();
+    assert_switch_reset();
+    send_config(0, 1'b0, 1'b0, 1'b0, 2'd0);
+    send_config(1, 1'b0, 1'b0, 1'b0, 2'd0);
+    cycles(length);
+    align();
+    release_switch_reset();
+    for (int p = 0; p < 2; p++)
+      bench[p].first_link_access_due = 0;
+    cycles(60);
+    check_credits("after rst_sw_n in test mode");
+  end
+endtask
+
+task automatic run_test(string name);
+  case (name)
+    "workload":    test_workload();
+    "latency":     test_latency();
+    "reset_sw":    test_reset_switch();
+    "reset_link":  test_reset_link();
+    "stalls":      test_stalls();
+    "crc":         test_crc();
+    "queue":       test_queue();
+    "credits":     test_credits();
+    "rate_switch": test_rate_switch();
+    "test_mode":   test_scan_resets();
+    default:       fail({"unknown run ", name});
+  endcase
+endtask
