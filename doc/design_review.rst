@@ -1,0 +1,160 @@
+=================
+u3a Design Review
+=================
+
+The plan of ``u3a`` was reviewed before design work, against the
+requirements alone, by working concrete cases through it and recomputing its
+budgets. Findings R1 to R10 come from that review. The fixed plan was then
+reviewed again in the same way, which gave S1 to S6. Every finding held for
+the plan in which it was found, and each fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A full payload into an idle port. The single-ported unpacking banks
+       allow the first read only at edge 11, so the first word leaves after
+       15 to 16 cycles at Gen 2x2 against 11.
+     - high
+     - Cut-through from the bank write register while the queue holds no
+       unread beat, reads otherwise in cycles with no write. Recounted to 8
+       and 10 cycles.
+     - ``+test=latency``, with full payloads into an empty queue, back-to-back
+       payloads and first packets starting at bytes 28 to 31 of a beat, at
+       both rates.
+   * - R2
+     - The switch drops ready for one cycle in mid-payload. A registered
+       ``swN_tx_ready`` refuses D2, sends D3 and replays D2 after it.
+     - high
+     - ``swN_tx_ready`` holds the 258 transmit registers in the same cycle,
+       and the read address is rewound on a stall. The same rule holds for
+       ``lkN_tx_ready``.
+     - ``+test=stalls``, with random single-cycle and long stalls on both ready
+       inputs of both ports, checking order and count. Placed timing of the
+       ``swN_tx_ready`` path in the run records.
+   * - R3
+     - Only M6 runs east to west over a macro row. The plan ran 320 to 512
+       wires over the packing banks, 50 to 110 tracks over the 400 left.
+     - high
+     - Data travels 32 bits wide. Packing banks at the west end of each
+       row, unpacking banks at the east end. Only the 256-bit packing read
+       bus crosses a row.
+     - Global-route overflow and congestion map of each layout run. The
+       floorplan check in CI holds bank order and orientation.
+   * - R4
+     - A 1,024-byte data payload packet with a bad CRC-32. Three payloads
+       holding most of it have left before the CRC is known, so it cannot
+       be dropped.
+     - medium
+     - Header packets are dropped in the gearbox. Data payload packets are
+       forwarded, their end is marked bad, and the far adapter delivers
+       them with ``lkN_tx_bad``.
+     - ``+test=crc``, with bad CRC-16, CRC-5 and CRC-32 on short and long
+       packets, looped back through the switch model.
+   * - R5
+     - ``rst_sw_n`` stopped the dividers, so ``lkN_rx_ready`` and
+       ``lkN_tx_valid`` stayed high and a word moved at the first PCLK edge
+       after release.
+     - high
+     - Dividers are reset only at power-on. The PCLK domain reset follows
+       either reset pin and gates the west ready and valid directly.
+     - ``+test=reset_sw``, with ``rst_sw_n`` alone in mid-traffic on both
+       ports and an access in the first cycle after release.
+   * - R6
+     - ``rst_sw_n`` alone with port 1 at Gen 2x1 restarts ``pclk1`` at the
+       reset rate.
+     - medium
+     - Rate select and sequencer are reset only at power-on (see S3).
+     - ``+test=reset_sw``, with port 0 at Gen 2x2 and port 1 at Gen 2x1,
+       checking every PCLK period and both rates after the reset.
+   * - R7
+     - In ``scan_shift`` the divider drops out of the PCLK path, so PCLK
+       loads are clocked 110 to 180 ps early and chain hops miss hold by
+       about 35 ps at FF.
+     - medium
+     - Two delay cells on the scan leg of each PCLK test mux, matched to
+       the divider and mux gates within 15 ps, lockup latches between trees,
+       and the skew script in every mode.
+     - Skew script in ``scan_shift`` at SS and FF. Hold at FF in sign-off.
+       Scan shift simulation through every chain.
+   * - R8
+     - The kit's ``fakeram_256x64`` model ORs each write into the old word,
+       so after the ring wraps every word reads back as the OR of two
+       payloads.
+     - medium
+     - Plain models of both macros (overwrite, X after an edge without a
+       read), bound behind the wrappers in every simulation of the project.
+     - ``+test=workload``, which sends many times 32 payloads of changing
+       data through each queue of both ports.
+   * - R9
+     - A steady Gen 2x2 PCLK with annotated delays has phases of 801.3 and
+       798.7 ps, so a check against 800 ps fails with no switch.
+     - medium
+     - 800 ps with zero-delay cells. With annotated delays, 800 ps less the
+       duty-cycle distortion of the same run at a fixed rate. 700 ps
+       minimum pulse width in the SDC.
+     - ``+test=rate_switch`` on the routed netlist, which reports the
+       shortest phase of each port.
+   * - R10
+     - The west input budget written as an earliest arrival reads as a
+       720 ps minimum delay and hides a hold miss of about 20 ps.
+     - low
+     - Inputs are valid at most 45% of the period after the forwarded edge
+       and may change 0 ps after it, both against ``lkN_pclk``.
+     - Sign-off sdc check of the west port budgets in both functional
+       modes (``signoff run --early`` in CI).
+   * - S1
+     - A lone request packet on an idle link fills part of a payload, and
+       nothing closes it, so the packet never leaves.
+     - high
+     - Idle close after 64 cycles (closing rule 3). Byte count in the
+       header, padding skipped inbound.
+     - ``+test=queue``, with lone short packets of each kind and a link stall in
+       mid-packet.
+   * - S2
+     - A stream of 1-byte packets needs one boundary record a packet. The
+       64-word stores overflow, and ``sw_tx`` cannot read the records of
+       one payload within 9 cycles.
+     - high
+     - A fixed two-word record per slot, at most four ends a payload
+       (closing rule 2).
+     - ``+test=queue``, with streams of short packets and packets at every
+       offset of a beat on both ports.
+   * - S3
+     - With the R6 fix, ``lkN_rst_n`` alone returned the port to Gen 2x2,
+       and no configuration packet restored the rate that had been set.
+     - medium
+     - Rate select and sequencer are reset only at power-on.
+     - ``+test=reset_link``, with each link reset alone in mid-traffic, one of
+       them with the port at Gen 2x1, checking that the rate is kept.
+   * - S4
+     - Both sides applied a pool change, and a reset of one side left the
+       two credit counts apart, so payloads could be dropped or credits
+       lost.
+     - high
+     - Only the receiver applies a pool change and the sender counts
+       pulses. The initial grant is pulsed after reset. The switch clears
+       its state for the port with ``rst_sw_n``.
+     - Credit flow model (``make model``). ``+test=credits``, with pool
+       changes while payloads are in flight, and ``+test=reset_sw``.
+   * - S5
+     - Case analysis on the PCLK mux enables removed the ICG gating checks
+       of the unused leg in each mode.
+     - medium
+     - No case analysis on the enables. The unused leg is stopped after its
+       gate, so gating setup and hold are checked on both legs.
+     - Sign-off gating slack in both functional modes at both corners.
+   * - S6
+     - An aligner write during transmission took the packing banks for a
+       cycle and stretched a payload to 10 cycles.
+     - medium
+     - Transmit reads go first. A waiting write stays in the merge buffer
+       unless the aligner has no room for another chunk.
+     - ``FIGURE payload_cycles`` from ``+test=workload`` and
+       ``+test=queue``, with a backlog of closed payloads.

@@ -1,0 +1,209 @@
+=====================
+u3a Integration Notes
+=====================
+
+``u3a`` is delivered as a hard block for the USB3 tunnel adapters of the
+host router. It sits with its link ports toward the two USB3 link layers on
+the west and its switch ports toward the transport switch on the east, as
+the router floorplan places them. The block takes ``clk_sw`` from the lane
+PLL and makes both PCLKs itself, so the link layers are clocked by the
+block and not by the chip's clock tree.
+
+Pins
+====
+
+The supply pins are the block's M8 and M9 straps, which the chip grid joins
+from above. Signal pins lie along the band between the two macro rows on the
+east and west edges, and between the packing and unpacking banks of port 0
+on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - edge
+     - layers
+     - order
+   * - west
+     - M4, M6
+     - ``clk_sw`` at the middle. ``lk0_*`` run from the middle northward and
+       ``lk1_*`` from the middle southward, in the same order, so that
+       ``lk0_pclk`` and ``lk1_pclk`` are next to ``clk_sw``.
+   * - east
+     - M4, M6
+     - ``rst_sw_n`` at the middle. ``sw0_tx_*`` then ``sw0_rx_*`` run from
+       the middle northward, and ``sw1_tx_*`` then ``sw1_rx_*`` from the
+       middle southward, so that the transmit pins of both ports are next
+       to the middle.
+   * - north
+     - M5, M7
+     - From west to east ``scan_in[0]`` to ``scan_in[15]``, ``scan_clk``,
+       ``test_mode``, ``scan_en``, ``scan_out[0]`` to ``scan_out[15]``.
+
+Within a run, pins follow the order of their names and, within a bus, bit 0
+first. Layers alternate from one pin to the next. The block has 1,245
+signal pins, 1,041 on the east edge, 169 on the west edge and 35 on the
+north edge. The east and west pins lie only along the band between the
+macro rows, so each port's 520 switch pins share about 31 um of edge and
+neighbouring pins of one layer are one or two tracks apart. The chip's
+wiring to them should arrive on the same layers and tracks.
+
+Clocks
+======
+
+``clk_sw`` is the only functional clock input. Both dividers and both PCLK
+muxes tap it at the root, ahead of the block's own ``clk_sw`` tree, which
+is why ``clk_sw`` enters at the middle of the west edge. Each PCLK leaves
+the block on ``lkN_pclk``, driven from its mux output by a clock buffer, and
+the west port budgets are given against that pin. The link layer must clock
+its interface registers from ``lkN_pclk`` and must keep running when the
+clock pauses during a rate switch. The pause is 4 to 7 ``clk_sw`` cycles
+(3,200 to 5,600 ps) of low level, and no PCLK phase is shorter than
+800 ps.
+
+``scan_clk`` is used only in ``scan_shift``. ``test_mode`` must be held
+low in functional operation.
+
+Timing at the pins
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - pins
+     - reference
+     - budget
+   * - ``lkN_rx_*`` inputs
+     - ``lkN_pclk`` at the pin
+     - Valid at most 45% of the PCLK period after the rising edge (720 ps
+       at Gen 2x2, 1,440 ps at Gen 2x1). May change 0 ps after the edge.
+   * - ``lkN_tx_*`` and ``lkN_rx_ready``, ``lkN_rx_crc_err`` outputs
+     - ``lkN_pclk`` at the pin
+     - Valid 45% of the PCLK period before the next rising edge, held 60 ps
+       after it.
+   * - ``swN_*`` inputs and outputs
+     - mean ``clk_sw`` arrival at the port registers
+     - 400 ps input delay and 400 ps output delay, hold taken at 0 ps.
+   * - test pins, and every pin in ``scan_shift``
+     - ``scan_clk``
+     - 40% of the ``scan_clk`` period for inputs and outputs.
+
+Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
+5 fF load on every output. ``swN_tx_ready`` reaches the clock gates of the
+transmit registers within the cycle, so the switch must drive it from a
+register.
+
+Views and constraints
+=====================
+
+The block is timed in three modes, each with its own SDC: ``func_gen2x2``
+(both ports at Gen 2x2), ``func_gen2x1`` (both ports at Gen 2x1) and
+``scan_shift``. A chip mode with one port at each rate is covered by the two
+functional modes, because the ports share no path. Setup is timed at the
+slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with
+5% derate and 10% on the SRAMs, whose views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - content
+   * - GDS and LEF
+     - Routed block, with pins and obstructions on M1 to M7 and supply
+       pins on M8 and M9.
+   * - Liberty
+     - One view for each mode and corner, each written in a session with
+       that corner alone, from an SDC without driving cells.
+   * - netlist and SPEF
+     - Final netlist with its extracted parasitics for each corner.
+   * - SDC
+     - The three mode constraints as the block was signed off.
+
+In each functional mode ``test_mode`` and ``scan_en`` are held low by case
+analysis. ``pclk0`` and ``pclk1`` are generated clocks at the output of each
+PCLK mux, from ``clk_div2`` in ``func_gen2x2`` and from ``clk_div4`` in
+``func_gen2x1``, and ``pclk0_fwd`` and ``pclk1_fwd`` are generated on the
+``lkN_pclk`` pins. The leg that a mode does not use is stopped behind its
+gate rather than by case analysis on its enable, so that the clock gating
+checks of both legs stay timed in every mode. In ``scan_shift``,
+``test_mode`` and ``scan_en`` are held high and every port is timed against
+``scan_clk``.
+
+The reset pins are asynchronous inputs. In the functional modes their paths
+to the synchronizers and to the gated west ready and valid outputs are
+bounded to one ``clk_sw`` period, and they have no hold check.
+
+Requirements on the neighbours
+==============================
+
+Link layer
+----------
+
+* Each packet starts with sop and ends with eop, with ``bytes`` on the eop
+  word and the same kind on every word.
+* No sop is sent while a packet is open. A word without sop while no packet
+  is open is discarded by the block.
+* A header packet is exactly 16 bytes with its CRC-16 and CRC-5, and a data
+  payload packet ends with its CRC-32, as the u3a Specification defines.
+* A packet delivered with ``lkN_tx_bad`` on its eop word must be
+  discarded.
+* ``lkN_rst_n`` resets the block's side of that link only. It does not
+  change the rate.
+
+Transport switch
+----------------
+
+* Payloads and configuration packets follow the formats of the u3a
+  Interface, with exactly ceil(``byte_count`` / 32) data beats after each
+  data header.
+* A data payload is sent on ``swN_rx`` only against a credit pulsed on
+  ``swN_rx_credit``. The switch counts the pulses and does not apply pool
+  sizes of its own to this direction.
+* Credits on ``swN_tx_credit`` are granted as one-cycle pulses, with at
+  most 63 outstanding.
+* The switch resets its own credit state for each adapter port together
+  with ``rst_sw_n``, and only then. Its count of the receive credits that
+  the block granted and its count of the transmit credits that it granted
+  both return to 0, and after the reset it grants its pool afresh.
+* A payload that the switch started or committed before ``rst_sw_n`` is
+  dropped, and the next transfer after the reset starts with a header beat.
+* Pulses on ``swN_rx_credit`` are ignored while ``rst_sw_n`` is asserted.
+  The switch must count them again from the fourth ``clk_sw`` edge after
+  the release, at which it samples the first pulse.
+* ``swN_tx_ready`` may fall in any cycle, and the block then holds its
+  beat. ``swN_tx_valid`` may be low between the beats of a payload, and the
+  switch must accept such gaps.
+
+Configuration packets
+---------------------
+
+The router's control adapter sends configuration packets through the switch
+on ``swN_rx``. A packet with ``set_rate`` must be sent when the link layer of
+that port has negotiated its rate, and one with ``set_pool`` when the lane
+split changes. Configuration packets need no credit and can be sent between
+any two payloads. The rate select and pool size keep their values through
+``rst_sw_n`` and ``lkN_rst_n`` and return to Gen 2x2 and 16 only at
+power-on, so the control adapter must send them again after a power-on
+reset if other values are needed.
+
+Resets
+======
+
+Power-on is signalled by asserting ``rst_sw_n``, ``lk0_rst_n`` and
+``lk1_rst_n`` together while ``clk_sw`` runs. Only then are the dividers,
+the PCLK sequencers, the rate selects and the pool sizes reset. The PCLKs
+are stopped low while all three are asserted. They start at Gen 2x2, with
+their first rising edge at the third ``clk_sw`` edge after the first of the
+three is released. Each reset alone may be asserted at any time. What it
+does to traffic in flight is given in the u3a Interface.
+
+Test
+====
+
+In ``scan_shift``, ``test_mode`` and ``scan_en`` are high and ``scan_clk``
+runs at up to 200 MHz. ``rst_sw_n`` then resets the whole block directly. The
+16 chains run from ``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan
+flip-flop has only an inverted output, so the data inverts at each stage of
+a chain, and the pattern source must allow for it.

@@ -1,0 +1,641 @@
+=============
+u3a Interface
+=============
+
+The ``u3a`` block has two USB3 link ports on the west edge (``lk0_`` and
+``lk1_``), two transport switch ports on the east edge (``sw0_`` and
+``sw1_``), the core clock and the resets, and the test pins on the north
+edge. Port N of the link side and port N of the switch side belong to the
+same adapter port, and the two adapter ports share no state. In the tables
+below, N is 0 or 1.
+
+Pins
+====
+
+Clock, reset and test pins
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 14 56
+
+   * - pin
+     - dir
+     - width
+     - timing
+     - meaning
+   * - ``clk_sw``
+     - in
+     - 1
+     - clock
+     - Core clock, 1.25 GHz. Both PCLKs are divided from it.
+   * - ``rst_sw_n``
+     - in
+     - 1
+     - asynchronous
+     - Switch-side reset, active low. Asserted asynchronously, released
+       through a synchronizer.
+   * - ``lkN_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Link-side reset of port N, active low. Asserted asynchronously,
+       released through a synchronizer.
+   * - ``scan_clk``
+     - in
+     - 1
+     - clock
+     - Scan clock, 200 MHz, used only when ``test_mode`` is high.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Selects ``scan_clk`` for every register and SRAM and bypasses the
+       reset synchronizers. Held low in functional operation.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Shift enable of the scan chains and test enable of every clock gate.
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - ``scan_clk``
+     - Scan chain inputs.
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - ``scan_clk``
+     - Scan chain outputs. Tied low in the RTL and driven by the chains
+       that the layout flow stitches.
+
+West link port N
+----------------
+
+Every west signal is timed against the forwarded clock ``lkN_pclk``. Inputs
+are sampled and outputs are launched at its rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 70
+
+   * - pin
+     - dir
+     - width
+     - meaning
+   * - ``lkN_pclk``
+     - out
+     - 1
+     - Forwarded PCLK, 625 MHz at Gen 2x2 and 312.5 MHz at Gen 2x1.
+   * - ``lkN_rx_data``
+     - in
+     - 32
+     - Packet bytes from the link layer, first byte in bits 7:0.
+   * - ``lkN_rx_valid``
+     - in
+     - 1
+     - The link layer offers a word.
+   * - ``lkN_rx_sop``
+     - in
+     - 1
+     - First word of a packet.
+   * - ``lkN_rx_eop``
+     - in
+     - 1
+     - Last word of a packet.
+   * - ``lkN_rx_bytes``
+     - in
+     - 2
+     - Valid bytes in the last word, 0 meaning 4. Ignored on other words.
+   * - ``lkN_rx_kind``
+     - in
+     - 2
+     - Packet kind, taken from the sop word.
+   * - ``lkN_rx_ready``
+     - out
+     - 1
+     - The adapter takes a word at this edge. Registered.
+   * - ``lkN_rx_crc_err``
+     - out
+     - 1
+     - One-cycle pulse for each packet that failed its check. Registered.
+   * - ``lkN_tx_data``
+     - out
+     - 32
+     - Packet bytes to the link layer, first byte in bits 7:0.
+   * - ``lkN_tx_valid``
+     - out
+     - 1
+     - The adapter offers a word.
+   * - ``lkN_tx_sop``
+     - out
+     - 1
+     - First word of a packet.
+   * - ``lkN_tx_eop``
+     - out
+     - 1
+     - Last word of a packet.
+   * - ``lkN_tx_bytes``
+     - out
+     - 2
+     - Valid bytes in the last word, 0 meaning 4.
+   * - ``lkN_tx_kind``
+     - out
+     - 2
+     - Packet kind, the same on every word of a packet.
+   * - ``lkN_tx_bad``
+     - out
+     - 1
+     - On the eop word, the packet failed its CRC-32 check at the sending
+       adapter, or was cut there by a link-side reset, and must be
+       discarded. Low on other words.
+   * - ``lkN_tx_ready``
+     - in
+     - 1
+     - The link layer takes a word at this edge.
+
+East switch port N
+------------------
+
+Every east signal is timed against ``clk_sw``. Each input is captured in a
+register at the pin, except ``swN_tx_ready``, which holds the transmit
+registers in the same cycle. Each output comes from a register at the pin.
+``swN_rx_ready`` and ``swN_rx_credit`` are also gated by the clk_sw domain
+reset, so that they fall as soon as it is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 70
+
+   * - pin
+     - dir
+     - width
+     - meaning
+   * - ``swN_rx_data``
+     - in
+     - 256
+     - Beats from the switch, header beat first.
+   * - ``swN_rx_valid``
+     - in
+     - 1
+     - The switch offers a beat.
+   * - ``swN_rx_last``
+     - in
+     - 1
+     - Last beat of a payload or configuration packet.
+   * - ``swN_rx_ready``
+     - out
+     - 1
+     - High whenever the clk_sw domain is out of reset. Registered.
+   * - ``swN_rx_credit``
+     - out
+     - 1
+     - One-cycle pulse, one receive credit granted to the switch.
+   * - ``swN_tx_data``
+     - out
+     - 256
+     - Beats to the switch, header beat first.
+   * - ``swN_tx_valid``
+     - out
+     - 1
+     - The adapter offers a beat.
+   * - ``swN_tx_last``
+     - out
+     - 1
+     - Last beat of a payload.
+   * - ``swN_tx_ready``
+     - in
+     - 1
+     - The switch takes a beat at this edge.
+   * - ``swN_tx_credit``
+     - in
+     - 1
+     - One-cycle pulse, one transmit credit granted by the switch.
+
+Handshakes
+==========
+
+A word or beat moves at a rising edge of its clock at which valid and ready
+are both high. The rules below hold on both directions of both ports.
+
+* A ready output of the adapter (``lkN_rx_ready``, ``swN_rx_ready``) comes
+  from a register, gated by the reset of its domain. The adapter takes the
+  offered word at every edge at which the ready output is high, including
+  the edge at which the register falls, so the sender may decide from the
+  ready that it sees in the same cycle.
+* A ready input (``lkN_tx_ready``, ``swN_tx_ready``) acts in the same cycle.
+  When it is low at an edge, the adapter holds valid and the other outputs
+  of that interface unchanged through the edge.
+* Once the adapter raises ``lkN_tx_valid`` or ``swN_tx_valid``, the word or
+  beat stays on the pins until it is taken. Only a reset of the logic behind
+  the port withdraws it.
+* The adapter's valid may be low between the words of a packet and between
+  the beats of a payload. On ``swN_tx`` this happens after a stall and when
+  a write takes the packing banks, because the next beat is then read
+  again.
+* The adapter does not require a sender to hold a word that was not taken.
+  ``lkN_rx_valid`` and ``swN_rx_valid`` may change at any edge.
+* No port accepts or offers a transfer while the logic behind it is in
+  reset. ``swN_rx_ready`` and ``swN_tx_valid`` are low while the clk_sw
+  domain is in reset. ``lkN_rx_ready`` and ``lkN_tx_valid`` are low while
+  port N's PCLK domain is in reset. They are gated by that reset directly,
+  so they fall as soon as it is asserted and stay low through the first
+  ``lkN_pclk`` edge after it is released. No credit pulse is given during a
+  reset.
+
+Packets on the link ports
+=========================
+
+A packet is a sequence of 32-bit words. Its first word has sop, its last word
+has eop, and a one-word packet has both. ``bytes`` on the eop word gives the
+valid bytes of that word (0 meaning 4). Every earlier word carries four
+bytes. The kind is taken from the sop word and must be the same on every
+word of the packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 28 42
+
+   * - kind
+     - name
+     - length
+     - outbound check
+   * - 0
+     - header packet
+     - exactly 16 bytes
+     - CRC-16 over bytes 0 to 11, CRC-5 over the link control word
+   * - 1
+     - data payload packet
+     - 5 bytes or more
+     - CRC-32 over every byte but the last four
+   * - 2, 3
+     - other packets
+     - 1 byte or more
+     - none
+
+The checks and their polynomials are defined in the u3a Specification,
+section Packet kinds and checks. The adapter does not check an upper length.
+
+Outbound (``lkN_rx``)
+---------------------
+
+* A header packet that fails its length, CRC-16 or CRC-5 check is dropped
+  whole and does not reach the switch port.
+* A data payload packet that fails its CRC-32 check, or is shorter than 5
+  bytes, is forwarded unchanged, CRC bytes included, and its end is marked
+  bad in the header beat of the payload that holds its last byte.
+* Packets of kinds 2 and 3 are forwarded unchecked. Only a cut packet (a
+  link-side reset or a sop while open) is marked bad.
+* ``lkN_rx_crc_err`` pulses once for each packet that fails its check (a
+  header packet dropped or a data payload packet marked bad), within 8
+  ``lkN_pclk`` cycles of its eop word. A packet cut by a link-side reset or
+  by a sop while open gives no pulse, and a pulse still pending when a
+  link-side reset starts is dropped.
+* A valid word that arrives while no packet is open and has no sop is
+  discarded.
+* ``lkN_rx_ready`` falls when the outbound path has no room left, which a
+  full packing queue waiting for transmit credits causes. A stall of
+  ``swN_tx`` with free slots holds the link back for a few cycles at
+  most, because waiting writes then take the banks.
+* The link layer must not send a sop while a packet is open. If it does,
+  the adapter ends the open packet as a link-side reset would (bad for
+  kinds 1 to 3, a header packet dropped) and starts the new packet.
+
+Inbound (``lkN_tx``)
+--------------------
+
+* Each packet is delivered with sop on its first word, eop on its last,
+  ``bytes`` on the eop word, its kind on every word and ``lkN_tx_bad`` on
+  the eop word equal to the bad flag of its end. Bytes of an eop word beyond
+  ``bytes`` carry no meaning.
+* Payload padding is never delivered.
+* Packets are delivered in the order of their bytes in the payload stream,
+  and payloads in the order in which they were taken from ``swN_rx``.
+* A payload whose ``seg0_start`` is 0 continues the packet that the previous
+  payload left open. If no packet is open on the inbound side, the bytes up
+  to and including the first end of that payload are discarded. This
+  resynchronizes the port after a reset of the far side.
+* A payload whose ``seg0_start`` is 1 while a packet is open ends the open
+  packet at once, with ``lkN_tx_bad`` on an eop word. That word holds the
+  bytes still held for the packet, or one byte of no meaning if none are
+  held. This follows a switch-side reset of the far adapter in mid-packet.
+
+Transport payloads
+==================
+
+A payload is one header beat followed by 1 to 8 data beats, with last on
+the final data beat. A configuration packet is a single header beat with
+last set. Bits 1:0 of the first beat after a last (or after reset) give its
+type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - type
+     - beat
+   * - 0
+     - Header beat of a data payload.
+   * - 1
+     - Configuration packet, when last is set. Without last the beat is
+       not applied and is discarded with the beats that follow, up to and
+       including the one with last.
+   * - 2, 3
+     - Reserved. On ``swN_rx`` the beat is discarded together with every
+       beat up to and including the one with last.
+
+Header beat of a data payload
+-----------------------------
+
+Bits not listed are zero on transmit and ignored on receive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``type``
+     - 0
+   * - 9:2
+     - ``byte_count`` - 1
+     - Valid bytes in the payload, 1 to 256.
+   * - 10
+     - ``seg0_start``
+     - Byte 0 of the payload is the first byte of a packet.
+   * - 13:11
+     - ``end_count``
+     - Packets that end in this payload, 0 to 4.
+   * - 21:14
+     - ``kinds``
+     - Two bits for each packet that starts in this payload, in byte order.
+       Start 0 is in bits 15:14. Unused fields are zero.
+   * - 57:22
+     - ``ends``
+     - End k in bits 22+9k+8 to 22+9k, as {bad, offset}, in byte order.
+       ``offset`` is the index of the packet's last byte in this payload.
+       ``bad`` marks a packet that failed its check or was cut by a
+       link-side reset. Unused fields are zero.
+
+Start 0 is byte 0 when ``seg0_start`` is 1. After that, one start follows
+each end whose offset is not ``byte_count`` - 1, at the byte after that end.
+A payload therefore holds at most 4 ends and 4 starts.
+
+Data beats
+----------
+
+Data beat b of a payload holds payload bytes 32b to 32b+31, byte j of the
+beat in bits 8j+7 to 8j. The payload has ceil(``byte_count`` / 32) data
+beats. The bytes after the last valid one are zero on transmit and ignored
+on receive. The switch must send exactly that number of data beats. On
+``swN_rx`` a data header beat with last set is discarded, and data beats
+after the eighth are discarded. If fewer beats arrive than the byte count
+needs, the missing bytes are delivered with values of no meaning. A record
+that breaks the header format (ends out of byte order, or an offset past
+the byte count) gives undefined packets on ``lkN_tx``, but the port does not
+stall.
+
+Configuration packet
+--------------------
+
+A configuration packet needs no credit and no slot, and is always accepted.
+Bits not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``type``
+     - 1
+   * - 2
+     - ``set_rate``
+     - Load the rate select from bit 3.
+   * - 3
+     - ``rate``
+     - 0 Gen 2x2 (625 MHz), 1 Gen 2x1 (312.5 MHz).
+   * - 4
+     - ``set_pool``
+     - Load the inbound pool size from bits 6:5.
+   * - 6:5
+     - ``split``
+     - Lane split, see the registers below. 3 is reserved and leaves the
+       pool unchanged.
+
+Registers
+=========
+
+The registers below are architectural. They are set only by configuration
+packets and by reset, and have no other access path. Each port has its own
+set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 16 48
+
+   * - register
+     - width
+     - reset value
+     - reset by
+     - meaning
+   * - rate select
+     - 1
+     - 0 (Gen 2x2)
+     - power-on only
+     - PCLK rate of the port. Loaded by a configuration packet with
+       ``set_rate``.
+   * - pool size
+     - 6
+     - 16
+     - power-on only
+     - Receive credits that the adapter keeps granted to the switch.
+       Loaded by a configuration packet with ``set_pool``.
+   * - credits in use
+     - 6
+     - 0
+     - ``rst_sw_n``
+     - Receive credits granted on ``swN_rx_credit`` and not yet retired.
+   * - transmit credits
+     - 6
+     - 0
+     - ``rst_sw_n``
+     - Credits held for ``swN_tx``. Incremented by each ``swN_tx_credit``
+       pulse, decremented at each header beat sent.
+
+Power-on means that ``rst_sw_n``, ``lk0_rst_n`` and ``lk1_rst_n`` are all
+asserted together.
+
+.. list-table:: Pool size by lane split
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - split
+     - lane split
+     - pool size
+   * - 0
+     - 80 Gb/s each way
+     - 16
+   * - 1
+     - 120 Gb/s inbound, 40 Gb/s outbound
+     - 24
+   * - 2
+     - 40 Gb/s inbound, 120 Gb/s outbound
+     - 8
+   * - 3
+     - reserved
+     - unchanged
+
+The pool size applies to the receive direction only. Only the receiver of
+payloads applies a pool change. For ``swN_tx`` the adapter counts the pulses
+that the switch gives and needs no pool size of its own.
+
+Credits
+=======
+
+Receive credits (``swN_rx_credit``)
+-----------------------------------
+
+Each receive credit promises one free payload slot. In each clk_sw cycle the
+adapter first retires one credit if a slot was emptied (its payload has been
+read completely by the inbound aligner), and then grants one credit if the
+credits in use are fewer than the pool size. A grant is a one-cycle pulse on
+``swN_rx_credit``. At most one pulse is given in a cycle.
+
+A shrink of the pool takes effect as payloads are consumed, because the
+adapter withholds credits until the credits in use fall below the new size.
+A credit already granted is never revoked. Growth takes effect at once, at
+one pulse per cycle.
+
+After a reset of the clk_sw domain the credits in use are 0, so pool-size
+pulses follow in consecutive cycles. The first of them is registered in the
+first cycle after the domain leaves reset and is on the pin one edge later,
+at the same edge at which ``swN_rx_ready`` rises.
+
+A data payload that arrives while all 32 slots hold unread payloads is
+discarded whole. A payload that arrives with no credit outstanding but a
+free slot is accepted, and the credits in use stay at 0 when its slot is
+retired. Neither can happen while the switch keeps to its credits.
+
+Transmit credits (``swN_tx_credit``)
+------------------------------------
+
+The adapter starts a payload on ``swN_tx`` only while it holds at least one
+transmit credit, and spends the credit at the header beat. The transmit
+credit counter holds up to 63, so the switch must not have more than 63
+credits outstanding to the adapter. The counter is cleared by ``rst_sw_n``.
+The switch must clear its own count of this port's credits at the same time
+and grant its pool afresh afterwards.
+
+Order and conflicts
+===================
+
+The table gives the outcome wherever two requests meet on one resource in
+the same cycle, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - Packing banks, read for ``swN_tx`` against a write from the
+       outbound aligner
+     - The read goes first. The beat waits in the bank write register and
+       the aligner's merge buffer. When the aligner has no room left for
+       another chunk, the write goes first, and ``swN_tx`` reads the lost
+       beat again. A read and a write never address the same slot, because
+       the aligner writes only the open payload and ``swN_tx`` reads only
+       closed ones.
+   * - Unpacking banks, write from ``swN_rx`` against a read for the
+       inbound aligner
+     - The write goes first. The read waits for a cycle with no write,
+       which the header beat of every payload provides.
+   * - Cut-through against a queued beat
+     - A beat is taken from the bank write register as it is written only
+       while the unpacking queue holds no unread beat. Otherwise it is read
+       back after every older beat. Bytes are delivered in arrival order in
+       both cases.
+   * - Boundary store, write of a record against a read of another
+     - The write goes first and the read waits one cycle. A record is read
+       from the store only after both of its words are written. On the
+       inbound side the record of the payload received last is also held in
+       a register, and the aligner takes it from there while it waits on
+       that slot, so that the first data beat can be cut through.
+   * - Configuration packet against traffic
+     - A configuration packet can arrive only between payloads, and is
+       applied without waiting for queued payloads. It takes no slot and
+       no credit and never stalls ``swN_rx``.
+   * - Credit retirement against a pool change
+     - Both act in the order of the credit rule. A configuration packet
+       taken at edge k loads the rate select and the pool size at edge k+1,
+       and the grant registered at edge k+2 is the first that uses the new
+       size.
+   * - Transmit credit pulse against a header beat sent in the same cycle
+     - Both apply, and the counter is unchanged. The pulse is captured at
+       the pin, so a pulse at edge t can pay for a header beat at edge t+2
+       at the earliest.
+   * - Rate change against a transfer on ``lkN``
+     - The PCLK pauses low during the switch. Words move only at
+       ``lkN_pclk`` edges, so none is lost or repeated, and the switch
+       ports are not affected. A rate change requested during a switch is
+       carried out after it. A configuration packet that requests the
+       current rate has no effect.
+   * - Two ports
+     - The two adapter ports share no data path, credit or register. Any
+       order between them is free.
+
+Resets and traffic in flight
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - event
+     - outcome at the ports
+   * - Power-on: ``rst_sw_n``, ``lk0_rst_n`` and ``lk1_rst_n`` all asserted
+     - Everything is reset. Both rate selects return to Gen 2x2 and both
+       pool sizes to 16.
+   * - ``rst_sw_n`` alone
+     - Both queues of both ports are emptied, payloads in flight are
+       discarded and both credit counters are cleared. Both PCLK domains
+       are reset too, so ``lkN_rx_ready`` and ``lkN_tx_valid`` fall at once.
+       Rate selects and pool sizes are kept, so both PCLKs keep running at
+       their rates. After release the adapter grants its configured pool
+       again and holds no transmit credit. An inbound packet cut by the
+       reset is not completed, and the next word on ``lkN_tx`` is a sop. An
+       outbound packet cut by the reset is lost, and words that the link
+       layer offers after the reset without a sop are discarded.
+   * - ``lkN_rst_n`` alone
+     - Port N's PCLK domain is reset, so ``lkN_rx_ready`` and
+       ``lkN_tx_valid`` fall at once and stay low through the first
+       ``lkN_pclk`` edge after release. Every word taken before the reset
+       is still delivered. The packet whose eop was not taken ends bad right
+       after its last byte taken (kinds 1, 2 and 3), and a header packet
+       without its eop is dropped. ``lkN_rx_ready`` may stay low after the
+       release while a backed-up outbound path still holds that end. While
+       the reset lasts, the rest of the packet being delivered on
+       ``lkN_tx`` and every later packet are discarded at the link side.
+       The first word after release is the sop of the next packet that
+       reaches the link side after release. Queues, credits, rate select
+       and pool size are kept, and the other port and the switch ports
+       carry on.
+   * - ``test_mode`` high
+     - The reset synchronizers are bypassed, and every reset of the block
+       follows ``rst_sw_n`` directly. ``lk0_rst_n`` and ``lk1_rst_n`` have
+       no effect.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer. After ``rst_sw_n`` is released, the clk_sw domain leaves
+reset at the second ``clk_sw`` edge, and ``swN_rx_ready`` and the first
+``swN_rx_credit`` pulse rise together at the third. After a reset of port
+N's PCLK domain is released, the domain leaves reset at the second
+``lkN_pclk`` edge, and ``lkN_rx_ready`` can rise at the third. A release
+that falls within the setup window of a synchronizer can add one edge.
+The clk side of a link reset (``lkN_rst_n``) follows the same two
+``clk_sw`` edges.

@@ -1,0 +1,1120 @@
+=================
+u3a Specification
+=================
+
+Willowherb-U3A (block ``u3a``) is the USB3 tunnel adapter for both USB3
+ports of a USB4 v2 host router. It sits between the two USB3 link layers on
+the west edge and the router's transport switch on the east edge. Each port
+has an outbound path, which checks the link layer's packets and packs them
+back to back into transport payloads of up to 256 bytes, and an inbound path,
+which splits received payloads back into packets. The two ports share no
+data path.
+
+The block runs from ``clk_sw`` at 1.25 GHz on the ASAP7 PDK. Each link port
+runs on its own PCLK, 625 MHz at Gen 2x2 or 312.5 MHz at Gen 2x1, which is
+divided from ``clk_sw`` on the block and forwarded west with the data. The
+design was planned at about 50,000 instances with 20 SRAM macros and is
+implemented flat. The pins, the packet and payload formats, the registers and the
+outcome of every conflict seen at the pins are given in the u3a Interface.
+
+Hierarchy
+=========
+
+The top module ``u3a`` holds the clock generator ``u_clkgen``
+(``u3a_clkgen``), the reset generator ``u_rstgen`` (``u3a_rstgen``) and the
+two ports ``u_port0`` and ``u_port1`` (``u3a_port``). ``u3a_port`` has one
+parameter, ``MERGE_ENTRIES``, the depth of the merge buffer in each aligner,
+which may be set from 2 to 6. It is the sizing parameter of the design, and
+its default of 6 was chosen after the first synthesis because it brings the
+cell count nearest the planned 50,000.
+
+.. list-table:: Synthesized cells by merge buffer depth
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - ``MERGE_ENTRIES``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - cells
+     - 30,958
+     - 32,957
+     - 35,191
+     - 36,124
+     - 37,503
+
+The counts come from synthesis at the slow corner, before scan insertion
+and layout. No depth reaches 50,000 cells. The final RTL at a depth of 6
+synthesizes to 37,525 cells, 13,386 of them registers, with 6,435.5 um2 of
+cell area. Scan flip-flops, taps, port buffers and repair bring the placed
+block to 48,666 cells and the 20 macros. The largest units are the two
+aligners of each port, about 5,400 cells outbound and 4,700 inbound.
+
+Every unit module is named ``u3a_`` followed by the unit name, and
+``crc_check`` uses the module ``u3a_crc_step`` for its parallel CRC
+steps.
+
+.. list-table:: Units of a port
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - instance
+     - clock
+     - function
+   * - ``u_lk_rx_if``
+     - pclk, clk
+     - Captures the west inputs, drives ``lkN_rx_ready`` and
+       ``lkN_rx_crc_err``, holds each word for the clk side.
+   * - ``u_crc_check``
+     - clk
+     - Packet framing, CRC-16 and CRC-5 of header packets, CRC-32 of data
+       payload packets, four-word buffer toward the gearbox.
+   * - ``u_ob_gearbox``
+     - clk
+     - Collects up to 32 bytes of one packet into a 256-bit chunk with a
+       byte count. Holds a header packet until its check is known and drops
+       it when it fails.
+   * - ``u_ob_aligner``
+     - clk
+     - Places each chunk at the current payload offset, merges it into the
+       beat being built, applies the closing rules and writes full beats
+       through its merge buffer.
+   * - ``u_pack_queue``
+     - clk
+     - Four 256x64 banks forming one 256-bit queue of 32 payload slots.
+   * - ``u_ob_boundary``
+     - clk
+     - One 64x28 store holding the boundary record of each outbound slot.
+   * - ``u_sw_tx``
+     - clk
+     - Builds the header beat from the record, reads the data beats, holds
+       the transmit registers and the transmit credit counter.
+   * - ``u_sw_rx``
+     - clk
+     - Receive registers, header decode, configuration packets, receive
+       credits.
+   * - ``u_unpack_queue``
+     - clk
+     - Four 256x64 banks holding received payloads. Its 32 slots back the
+       receive credits.
+   * - ``u_ib_boundary``
+     - clk
+     - One 64x28 store holding the boundary record of each inbound slot.
+   * - ``u_ib_aligner``
+     - clk
+     - Splits payloads at each packet boundary, carries fragments across
+       payloads and emits packet-aligned chunks.
+   * - ``u_ib_gearbox``
+     - clk
+     - Serializes each chunk into 32-bit words for the link.
+   * - ``u_lk_tx_if``
+     - pclk, clk
+     - Output registers toward the link, held by ``lkN_tx_ready``.
+   * - ``u_port_cfg``
+     - clk
+     - Rate select and pool size.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 20 8 40 32
+
+   * - macro
+     - count
+     - instances
+     - size (um)
+   * - ``fakeram_256x64``
+     - 16
+     - ``u_bank0`` to ``u_bank3`` in each queue, through ``u3a_sram_256x64``
+     - 16.72 x 42.00
+   * - ``fakeram7_64x28``
+     - 4
+     - ``u_store`` in each boundary unit, through ``u3a_sram_64x28``
+     - 14.63 x 6.00
+
+Bank i of a queue holds bits 64i+63 to 64i of every beat (bytes 8i to
+8i+7). A write with ``ce_in`` and ``we_in`` high overwrites the word. Read
+data is valid only in the cycle after a read with ``ce_in`` high. The macros
+have a typical Liberty view only, so sign-off derates them by 10% and every
+figure that rests on them is an estimate.
+
+Clock gates, clock muxes, the PCLK OR gates, synchronizers, clock buffers
+and delay cells are instantiated only through the wrappers
+``u3a_clock_gate``, ``u3a_clock_mux``, ``u3a_clock_or``,
+``u3a_reset_sync``, ``u3a_clock_buf`` and ``u3a_delay_cell``. Clock gates
+are used on the merge buffers, the bank write registers, the capture
+registers and the wide pipeline registers that keep their value while their
+valid is low. Their test enable is ``scan_en``.
+
+.. list-table:: Clock and reset inputs of ``u3a_port``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - signal
+     - meaning
+   * - ``clk``
+     - core clock, ``clk_sw`` or ``scan_clk`` after the root test mux
+   * - ``pclk``
+     - the port's PCLK tree, ``scan_clk`` in test mode
+   * - ``pclk_edge``
+     - clk domain strobe of the coming PCLK edge
+   * - ``rst``, ``rst_link``, ``rst_cfg``, ``rst_pclk``
+     - the resets of the section Resets, active high
+   * - ``rate_sel``
+     - output of ``port_cfg`` to the PCLK sequencer, 0 for Gen 2x2
+   * - ``scan_en``
+     - test enable of the clock gates
+
+Data flow
+=========
+
+Outbound
+--------
+
+``lk_rx_if`` captures each west word in registers at the pins at every PCLK
+edge and holds it for the clk side, which takes it in the cycle after that
+edge. Its ready register is set only while the path has room for the word
+that it promises and one more, counted from the free places that
+``crc_check`` reports. ``crc_check``
+tracks the framing, drops stray words and checks every word in the clk
+cycles right after its PCLK edge, four bytes a step (``u3a_crc_step``). The
+CRC-32 verdict compares the running remainder with the residue of a correct
+packet (``0xDEBB20E3``). The checked words wait in a buffer of four words
+behind the checker, so a full packing queue backs up the link but never
+delays a verdict, and an eop word leaves the buffer only with its verdict.
+
+``ob_gearbox`` collects the words of one packet into eight 32-bit lanes, a
+chunk of up to 32 bytes. A full chunk goes on only with the next word of
+its packet, so an open packet always keeps a byte in the gearbox that a
+link reset can end. A header packet is held whole and dropped if it fails.
+A data payload packet goes on as it arrives, and its verdict reaches the
+aligner with its last chunk.
+
+``ob_aligner`` keeps a byte offset within the open payload. In the accept
+cycle it adds the chunk to the offset, applies the closing rules and
+updates the record. The offset is held in four equal copies, one per 64-bit
+slice, all loaded from one adder, so that no select net drives more than 64
+mux inputs at one level. The next cycle rotates the chunk to the offset,
+and the merge cycle combines it with the part-filled beat and carries the
+rest into the next one. Full beats go through the merge buffer
+(``MERGE_ENTRIES`` entries) and the bank write registers into the open slot
+of ``pack_queue``. The aligner takes a chunk only while two more beats fit,
+because a fourth end that spills into the next beat closes the payload with
+a second beat. A timeout on a beat boundary writes a close marker with no
+data, and the queue moves to the next slot without a bank access.
+
+When the payload closes, its record goes into ``ob_boundary`` as word 0 in
+the close cycle and word 1 in the next. ``sw_tx`` fetches the record of
+the next payload one word every other cycle, sends the header beat while
+it holds a credit, and reads the data beats one beat ahead of the transmit
+registers. A beat that the registers could not take, because the switch
+stalled or a write took the banks, is read again, and the read behind it is
+dropped. ``swN_tx_ready`` holds the 256 data registers through four clock
+gates and the control registers directly.
+
+Inbound
+-------
+
+``sw_rx`` captures each beat at the pins. A configuration packet goes to
+``port_cfg``. A data payload takes the next slot in ring order. Its header
+goes into the record register of ``ib_boundary``, which writes it to the
+store as two words in the next two cycles, and its data beats go through the
+bank write register into ``unpack_queue``. The bank write register keeps its
+beat after the write, and the aligner takes a beat from it whenever the
+addresses match. The record register serves the aligner in the same way, and
+an older record is fetched from the store, with a prefetch so that the next
+record is ready when a payload ends.
+
+``ib_aligner`` works in steps. A step covers the current beat from the read
+position to the next packet end, the payload's last byte or byte 31,
+whichever comes first, and emits at most one chunk, either 32 bytes of a
+packet or the rest of a packet with eop. Bytes past a full chunk go to a
+carry register in the same step, so a beat with no end takes one step. Each
+packet end takes one step, and an end that lands past a full chunk takes one
+more. The rotate select is registered in one copy per 64-bit slice and
+changes only at the start of a payload or at an end. Chunks pass through
+the merge buffer, which has a bypass, to ``ib_gearbox``. The gearbox
+serializes each chunk into words, which pass through the transfer register
+of ``lk_tx_if`` to the PCLK output registers. One cycle after the last beat
+of a slot has been read, the slot is freed and its credit retired.
+
+Throughput
+----------
+
+A link port carries 32 bits per PCLK cycle, 20 Gb/s at Gen 2x2, which is 2
+bytes per clk cycle, and half of that at Gen 2x1. A full payload of 256
+bytes therefore takes 128 clk cycles to arrive from the link at Gen 2x2,
+while the switch port moves it with its header in 9 cycles. The switch port
+is not the limit in either direction. Inbound, the queue drains at the link
+rate and the switch is held back by the receive credits.
+
+Packet kinds and checks
+=======================
+
+The link ports carry packets of four kinds, listed with their lengths in the
+u3a Interface. Bytes are taken in order, each least significant bit first.
+Every CRC below is defined by its bit-serial form, and the RTL computes four
+bytes a step in a parallel form that gives the same result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 16 12 30
+
+   * - check
+     - covers
+     - reflected polynomial
+     - initial value and final XOR
+     - good when
+   * - CRC-32
+     - every byte of a data payload packet but the last four
+     - ``0xEDB88320``
+     - ``0xFFFFFFFF``
+     - the last four bytes, least significant first, equal the result
+   * - CRC-16
+     - bytes 0 to 11 of a header packet
+     - ``0xD008`` (x^16+x^12+x^3+x+1)
+     - ``0xFFFF``
+     - byte 12 + 256 x byte 13 equals the result
+   * - CRC-5
+     - bits 10:0 of the link control word L
+     - ``0x14`` (x^5+x^2+1)
+     - ``0x1F``
+     - L[15:11] equals the result
+
+The link control word L is byte 14 + 256 x byte 15 of a header packet. For
+each input bit b the register c is updated as ``fb = (c ^ b) & 1; c >>= 1;
+if fb: c ^= POLY``, and the result is c XOR the final value. CRC-32 is the
+one that Python's ``zlib.crc32`` computes.
+
+A header packet passes when it is exactly 16 bytes long and both CRC-16 and
+CRC-5 pass. A data payload packet passes when it is at least 5 bytes long
+and CRC-32 passes. Kinds 2 and 3 are not checked.
+
+Transport payloads and records
+==============================
+
+The bytes of the outbound stream are packed into payloads in order, with no
+gap between packets. The header beat and data beat formats are given in the
+u3a Interface. The header describes the packet boundaries that fall inside
+the payload (``seg0_start``, ``end_count``, ``kinds`` and ``ends``), which
+is all that the receiving adapter needs to cut the stream back into packets.
+
+Header bits 57:2 are the boundary record of the payload. Each boundary store
+holds it as two 28-bit words of its slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - word
+     - address
+     - header bits
+   * - 0
+     - 2s
+     - 29:2
+   * - 1
+     - 2s+1
+     - 57:30
+
+Slot s holds beat addresses 8s to 8s+7 in each bank. Slots are used in ring
+order (0, 1, ..., 31, 0, ...) on both queues. A payload stays in its slot
+until its last beat has been taken, on ``swN_tx`` outbound and by
+``ib_aligner`` inbound.
+
+Closing rules
+=============
+
+The outbound aligner closes the open payload (writes its last beat and its
+record and hands it to ``sw_tx``) when any of the following happens:
+
+1. The payload holds 256 bytes.
+2. A packet end is the fourth end in the payload. The payload closes right
+   after that byte, so a payload holds at most four ends and four starts.
+3. The payload holds at least one byte and no chunk has reached the aligner
+   for ``CLOSE_TIMEOUT`` = 64 clk cycles. The timer restarts with each
+   chunk, and a timeout that falls due while the aligner has no room fires
+   once room returns.
+
+Rule 3 sends a lone short packet on an idle link, and a part-filled payload
+when the link stalls in mid-packet. A payload may close in mid-packet, and
+the packet then continues in the next payload with ``seg0_start`` = 0.
+
+A streaming link at Gen 2x1 fills a chunk every 32 clk cycles, so the
+timeout is set at twice that. At 32 cycles most payloads of a Gen 2x1 stream
+closed by rule 3 at 32 bytes, each costing a header beat and a credit.
+
+Queue arbitration
+=================
+
+The banks of a queue are single-ported and every beat uses all four, so a
+queue makes one access a cycle.
+
+* Packing queue. Reads for ``sw_tx`` go first. A beat waiting to be written
+  stays in the bank write registers and the merge buffer of ``ob_aligner``.
+  When the aligner has no room for another chunk, the waiting write goes
+  first, so that the aligner never overflows. With a backlog of closed full
+  payloads and ``swN_tx_ready`` held high, payloads leave back to back at 9
+  cycles each (``FIGURE payload_cycles``). The first payload after a long
+  stall of ``swN_tx_ready`` takes up to 11 cycles, because the read pipeline
+  restarts, and is not counted in the figure. Payloads of one data beat
+  leave about 5 cycles apart, because ``sw_tx`` fetches a record one word
+  every other cycle.
+* Unpacking queue. Writes from ``sw_rx`` always go first. While the queue
+  holds no unread beat, ``ib_aligner`` takes each beat from the bank write
+  register as it is written (cut-through). Otherwise it reads the banks in
+  cycles with no write. The header beat of every payload leaves such a cycle,
+  so reads keep pace with writes.
+* Boundary stores. Writes go first.
+
+On a stall of ``swN_tx_ready`` the read address of the packing queue is
+rewound to the first beat that the transmit registers do not hold, because
+the read pipeline has already moved past it and the macros return no data
+after a cycle without a read.
+
+Credit flow
+===========
+
+Inbound, each receive credit promises one free slot of ``unpack_queue``.
+``sw_rx`` keeps the credits in use and grants credits up to the pool size
+from ``port_cfg``, retiring first and granting after, by the rule given in
+the u3a Interface (Credits). The retirement comes from ``unpack_queue`` one
+cycle after ``ib_aligner`` finishes a slot. The credits in use never exceed
+the largest pool, 24, so at most 24 of the 32 slots hold unread payloads
+while the switch keeps to its credits.
+
+Only the receiver of payloads applies a pool change, and the sender only
+counts pulses. A shrink therefore needs no message back to the switch. The
+adapter withholds credits until enough payloads have been read. The pool
+sizes of the three lane splits are in proportion to the inbound share of the
+lane bandwidth, one slot for each 5 Gb/s. A port whose inbound share is
+120 Gb/s has 24 slots and one whose share is 40 Gb/s has 8.
+
+Outbound, ``sw_tx`` counts the pulses on ``swN_tx_credit`` in a 6-bit
+counter and spends one credit at each header beat. It starts a payload only
+while the counter is above 0.
+
+``rst_sw_n`` clears the credits in use, the slot pointers and the transmit
+credit counter. The pool size survives it and is reset only at power-on.
+After the release the whole pool is granted again, one pulse a cycle. The
+switch clears its own credit state for the port at the same reset, as the
+u3a Integration Notes require.
+
+Credit flow model
+-----------------
+
+The receive credit flow of one port is model-checked in Murphi (``make
+model``, outside CI). The message model lets the
+switch, the channel, the adapter's receive side and the link side act in
+any order, and stops on any message that the receiving state does not
+expect. The pipeline model fires one rule a clk cycle and models the capture
+register, header and configuration decode, the bank write register, the
+banks with writes first, cut-through, the boundary store with two words and
+writes first, the record register, retirement before grant, the registered
+pulse, the switch counter and the ready after reset. Both check that a
+header never takes a held slot, that beats are neither lost, repeated nor
+reordered, that the grant never exceeds the pool, that the credits in use
+equal the credits held by the switch plus pulses and payloads in flight plus
+held slots, and that every state can reach one where all payloads are
+delivered and the switch holds exactly the pool.
+
+The models run with 3 or 4 slots instead of 32, 1 to 3 data beats instead
+of 8, and pools of 1, 2 and 3 for 8, 16 and 24. They leave out bytes and
+packet boundaries, resynchronization, reserved types and malformed
+payloads, ``lkN_rst_n`` and the PCLK side, the transmit credit counter
+(the same protocol in the other direction), the record prefetch and the
+depth of the aligner, and resets longer than one cycle on the adapter side.
+A fault that needs a deep ring or long payloads is outside their reach.
+The models are described in Credit flow models, the document that comes
+with them.
+
+.. list-table:: Findings of the credit flow model
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - case
+     - failure
+     - outcome
+   * - The switch keeps its count across ``rst_sw_n``.
+     - A payload arrives with no credit.
+     - The switch clears its count with ``rst_sw_n``.
+   * - The switch clears its count without ``rst_sw_n``.
+     - Credits are lost for good and the port deadlocks.
+     - The switch clears its count only with ``rst_sw_n``.
+   * - A pulse given before the reset is counted after it.
+     - A payload arrives with no credit.
+     - The pin is gated by the reset, and the switch ignores pulses during
+       ``rst_sw_n``.
+   * - A payload committed before the reset is delivered after it.
+     - A payload arrives with no credit.
+     - The switch drops it and restarts with a header beat.
+   * - The switch counter leaves reset two cycles after the adapter.
+     - The first pulse is lost and the pool is never restored.
+     - The switch counts from the fourth edge after the release.
+   * - A record is readable only from the store.
+     - The first data beat after its header cannot be cut through, and the
+       latency table cannot be met.
+     - The record register serves the aligner while it waits on that slot.
+   * - A beat is cut through while an older one is unread.
+     - Beats are delivered out of order.
+     - Cut-through only while no beat is unread.
+   * - The pool shrinks from 24 to 8 while 24 credits are held, and grows
+       back.
+     - none
+     - All properties hold.
+
+Each failing case is kept as a test case under the name of the case
+(``tests/cases/credit_*``). The models had to settle some open points, and
+the RTL keeps to them: a slot's record is read only after
+the previous slot has been read completely, configuration packets arrive
+only between payloads, and a retirement with no credit in use leaves the
+count at 0. The RTL retires a credit one cycle after the aligner finishes
+a slot, one cycle later than the model, which only delays the next grant.
+A stream of back-to-back one-beat payloads keeps the boundary store written
+every cycle, so older records are read only when the switch pauses, which
+the credits force.
+
+Inbound latency
+===============
+
+Latency is counted in clk cycles from the edge at which a payload's header
+beat is taken at the east pins to the edge that launches ``lkN_tx_valid``
+high at the west pins, which is one edge before the first edge that samples
+it high. The payload arrives into an empty queue and the link is ready. The
+limits are 11 cycles at Gen 2x2 and 15 at Gen 2x1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - register loaded
+   * - 0
+     - header beat in the capture register of ``sw_rx``
+   * - 1
+     - record register of ``ib_boundary``, first data beat in the capture
+       register
+   * - 2
+     - bank write register (the cut-through source), aligner state for the
+       beat
+   * - 3
+     - rotated beat and merge controls in ``ib_aligner``
+   * - 4
+     - merge with the carry, word select into the word register of
+       ``ib_gearbox``
+   * - 5 or 6
+     - transfer register of ``lk_tx_if``, at the first edge that is not a
+       PCLK edge
+   * - next PCLK edge
+     - output registers of ``lk_tx_if``, ``lkN_tx_valid`` high
+
+The output registers load at edge 7 at the latest at Gen 2x2 and at edge 9
+at Gen 2x1 for a packet that starts at byte 0 of a beat. A packet that
+starts at a later byte of a beat and runs into the next beat waits for that
+beat, because a chunk holds 32 bytes of one packet. That adds one cycle, for
+a worst case of 8 cycles at Gen 2x2 and 10 at Gen 2x1. The rotate select is
+registered before the beat arrives, because the read data (or the
+cut-through beat) and the first aligner stage share one cycle only that way.
+No stage may be added to this path without recounting. The testbench
+measures both figures with full payloads into an empty queue and with first
+packets at bytes 28 to 31 of a beat (``FIGURE inbound_latency_gen2x2`` and
+``FIGURE inbound_latency_gen2x1``).
+
+Clocks
+======
+
+All clocks are synchronous to ``clk_sw``. Every transfer between ``clk_sw``
+and a PCLK is a single-cycle timed path, with no synchronizer and no
+multicycle exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 12 14 20
+
+   * - clock
+     - source
+     - period (ps)
+     - modes
+     - loads
+   * - ``clk_sw``
+     - pin ``clk_sw``
+     - 800
+     - functional
+     - core logic and all 20 SRAMs
+   * - ``clk_div2``
+     - divide-by-2 register on ``clk_sw``
+     - 1,600
+     - functional
+     - leg 0 of each PCLK mux
+   * - ``clk_div4``
+     - divide-by-4 register on ``clk_sw``
+     - 3,200
+     - functional
+     - leg 1 of each PCLK mux
+   * - ``pclk0``, ``pclk1``
+     - PCLK mux of the port
+     - 1,600 or 3,200
+     - functional
+     - the port's link interface registers
+   * - ``pclk0_fwd``, ``pclk1_fwd``
+     - generated on the pin ``lkN_pclk``
+     - as ``pclkN``
+     - functional
+     - reference of the west port delays
+   * - ``scan_clk``
+     - pin ``scan_clk``
+     - 5,000
+     - ``scan_shift``
+     - every register and SRAM
+
+The modes are ``func_gen2x2`` (both ports at Gen 2x2), ``func_gen2x1``
+(both at Gen 2x1) and ``scan_shift``.
+
+Clock generator
+---------------
+
+``u3a_clkgen`` has a test mux at the root (``test_mode`` selects
+``scan_clk``), the divide-by-2 and divide-by-4 registers, and for each port
+a glitch-free mux followed by a PCLK test mux. The divide-by-4 register
+toggles at the edges where the divide-by-2 register rises, so both divided
+clocks rise together. The generated clocks are defined on clock buffers
+after the divider registers, and the dividers are reset only at power-on.
+
+The glitch-free mux is two ICG legs, leg 0 gating ``clk_div2`` and leg 1
+gating ``clk_div4``, whose outputs are ORed. The two legs are built from the
+same cells placed side by side, so that both rates give the same insertion
+delay. The output of the PCLK test mux is the root of the port's PCLK tree,
+and ``lkN_pclk`` is driven from it through one clock buffer.
+
+The scan leg of the PCLK test mux passes the root clock through two delay
+cells (HB4xp67) in series, so that the PCLK trees keep their balance with
+``clk_sw`` in ``scan_shift``. They stand in for the whole functional path
+from the root to the PCLK mux output, not for the divider alone.
+
+.. list-table:: Scan leg against the functional PCLK path
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - path from the root clock
+     - SS (ps)
+     - FF (ps)
+   * - divider clock-to-output, buffer, ICG, OR
+     - 196
+     - 91
+   * - one HB4xp67
+     - 105
+     - 48
+   * - two HB4xp67, as built
+     - 210
+     - 96
+
+One delay cell would leave the PCLK loads about 90 ps early at the slow
+corner, over the 80 ps skew target. Two match within 15 ps at SS and 5 ps at
+FF with RVT cells, and the match moves by a few ps if the divider is mapped
+to another threshold.
+
+The leg enables are not under case analysis in any mode. In each functional
+mode the unused leg is stopped by its own gate, so that clock-gating setup
+and hold stay checked on both legs in both modes at both corners.
+
+Rate switch
+-----------
+
+Each port has a sequencer in the clk domain, reset only at power-on. When
+the rate select differs from the running leg, the sequencer:
+
+1. clears the running leg's enable at the next edge where that leg's
+   divided clock falls, so that its last high phase is complete, and takes
+   the rate select as its target.
+2. waits until the gated output of that leg has been low for at least two
+   clk cycles.
+3. sets the new leg's enable at the first later edge where the new leg's
+   divided clock falls. The ICG latch is open while its clock is low, so
+   the new leg passes from its next rising edge.
+
+No PCLK phase is therefore shorter than one clk cycle (800 ps). The stop
+follows a request within 2 clk cycles at Gen 2x2 and within 4 at Gen 2x1. A
+rate change requested during a switch is carried out after it. In the tables
+below, ``clk_div2`` rises at even edges and ``clk_div4`` at multiples of 4.
+Each row gives the state after the edge, and the strobe column gives
+``pclk_edge`` in the cycle that ends at the edge.
+
+.. list-table:: Gen 2x2 to Gen 2x1, rate select set to 1 before edge 1
+   :header-rows: 1
+   :widths: 8 12 12 12 12 10 12 22
+
+   * - edge
+     - clk_div2
+     - clk_div4
+     - enable 0
+     - enable 1
+     - pclk
+     - pclk_edge
+     - step
+   * - 0
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+     - 1
+     -
+   * - 1
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - leg 0 cleared
+   * - 2
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     -
+   * - 3
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - low for two cycles
+   * - 4, 5
+     - 1, 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     -
+   * - 6
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - leg 1 set
+   * - 7
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     -
+   * - 8
+     - 1
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+     - first Gen 2x1 edge
+
+PCLK is low from edge 1 to edge 8, 5,600 ps. Depending on where the request
+falls, the gap is 5 or 7 clk cycles.
+
+.. list-table:: Gen 2x1 to Gen 2x2, rate select set to 0 before edge 2
+   :header-rows: 1
+   :widths: 8 12 12 12 12 10 12 22
+
+   * - edge
+     - clk_div2
+     - clk_div4
+     - enable 0
+     - enable 1
+     - pclk
+     - pclk_edge
+     - step
+   * - 0
+     - 1
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+     -
+   * - 2
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - leg 1 cleared
+   * - 3
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     -
+   * - 4
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - low for two cycles
+   * - 5
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - leg 0 set
+   * - 6
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 1
+     - first Gen 2x2 edge
+
+PCLK is low from edge 2 to edge 6, 3,200 ps, in every case.
+
+PCLK edge strobe
+----------------
+
+``pclk_edge`` is a clk domain signal that is high in exactly those clk cycles
+whose ending edge is a rising edge of the port's PCLK. It is decoded from
+the divider registers and the leg enables, which change only while their
+leg's clock is low, so it follows the gated output through the gap of a
+switch. In ``test_mode`` it is held high, because every scan_clk edge is
+then a PCLK edge. The clk side of the link interface uses it for every
+transfer with the PCLK domain, by two rules:
+
+* A clk register that a PCLK register samples changes only at clk edges
+  that are not PCLK edges.
+* The clk side samples a PCLK register only at clk edges that are not PCLK
+  edges, for example in the cycle after ``pclk_edge``.
+
+In a zero-delay simulation a divided clock fires after the clk registers of
+the same edge have updated. A design that breaks the rule therefore
+simulates differently from the netlist and from silicon. The logic must work
+for any spacing of two or more clk cycles between PCLK edges, since the
+spacing changes during a switch.
+
+Resets
+======
+
+``u3a_rstgen`` turns the three reset pins into synchronous resets of each
+domain. Each synchronizer is two flip-flops with asynchronous set and reset,
+so the reset is asserted at once and released at the second edge of its
+clock. Every other register uses a synchronous reset, so that it can be a
+scan flip-flop. In ``test_mode`` the synchronizers are bypassed and every
+reset follows ``rst_sw_n`` directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - reset
+     - asserted by
+     - resets
+   * - ``rst``
+     - ``rst_sw_n``
+     - every clk register of both ports except the dividers, the
+       sequencers, the rate selects and the pool sizes. It also gates
+       ``swN_rx_ready``, ``swN_rx_credit`` and ``swN_tx_valid`` directly.
+   * - ``rst_link`` (per port)
+     - ``lkN_rst_n``
+     - the clk side of ``lk_rx_if`` (pending ``crc_err`` pulses), the
+       framing of ``crc_check``, which then passes an end marker behind the
+       last word taken, the discard state of ``ib_gearbox`` and the
+       transfer register of ``lk_tx_if``
+   * - ``rst_pclk`` (per port)
+     - ``lkN_rst_n`` or ``rst_sw_n``, asserted asynchronously and released
+       on a PCLK edge
+     - port N's PCLK registers. It also gates ``lkN_rx_ready`` and
+       ``lkN_tx_valid`` directly.
+   * - ``rst_cfg``
+     - the synchronized copies of all three reset pins together (power-on)
+     - dividers, sequencers, rate selects and pool sizes
+
+A reset of one domain alone never stops a PCLK or changes its rate, because
+only power-on reaches the dividers and the sequencers. ``rst_cfg`` is formed
+from the synchronizer outputs, not from the pins, because a gate on the pins
+could pulse while one reset is released and another asserted, and reset the
+dividers. What each reset does to traffic in flight is given in the u3a
+Interface.
+
+Floorplan
+=========
+
+The outline is 1.5 to 1 with the long side east to west, sized for a
+starting utilization of 54%, counted as cell and macro area over core area.
+The plan started from a trial estimate, and the outline now follows the
+first synthesis of the full design. It joins the specification's limits at
+RTL freeze.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - trial estimate
+     - first synthesis
+   * - standard cells (um2)
+     - 7,800
+     - 6,435.5
+   * - 16 x fakeram_256x64 and 4 x fakeram7_64x28 (um2)
+     - 11,587
+     - 11,587
+   * - core area at 54% (um2)
+     - 35,900
+     - 33,375
+   * - core (um)
+     - 232 x 155
+     - 223.128 x 149.580
+   * - die, with a margin of 2.16 um (um)
+     -
+     - 227.448 x 153.900
+   * - band between the macro rows (um)
+     - 71
+     - 65.58
+
+The core height is the square root of the area over 1.5, rounded up to two
+rows (0.54 um), and the width is the area over the height, rounded up to a
+site (0.054 um).
+
+Port 0 fills the north half and port 1 the south half, as mirror images
+about the east-west midline. Each port's eight 256x64 banks form one row
+flush with its outer core edge (R0 for port 0, MX for port 1), because two
+rows of 42 um do not fit in a half of 75 um. Every bank has its pins on its
+west edge, with a pin channel in front of them that placement leaves empty
+for the pins' wires and hold buffers.
+
+.. list-table:: Pin channel of a bank
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - um
+   * - 139 signal wires on half of the vertical M3 and M5 tracks (48.6 a um)
+     - 5.72
+   * - five BUFx2 hold buffers for each of the 74 inputs besides the clock,
+       at half density over the 42 um height
+     - 1.28
+   * - two halos of 1.08 um
+     - 2.16
+   * - channel, rounded up to a site
+     - 9.18
+
+The row is therefore 8 x (16.72 + 9.18) = 207.2 um long, and leaves a gap
+of 15.93 um between the packing and unpacking groups. The same rule gives
+the 64x28 stores a channel of 9.234 um. Data travels 32 bits wide and is
+widened next to the banks that hold it. The four packing banks are at the
+west end of the row, bank 0 westmost, above the CRC checker, the outbound
+gearbox and the outbound aligner. The four unpacking banks are at the east
+end, bank 3 flush with the east core edge, beside the switch receive
+registers and above the inbound aligner and gearbox, because the SRAM read
+and the aligner are the path that the latency bound leaves no room around.
+
+.. figure:: figures/u3a_placed.png
+   :width: 90%
+
+   The placed block, north up. Each row holds packing banks 0 to 3 in the
+   west and unpacking banks 0 to 3 in the east, each with its pin channel
+   to the west. The four boundary stores sit in the band.
+
+Only one wide bus crosses a row, the 256-bit packing read data on its way
+to the transmit registers at the east edge. Over a macro only M6 runs east
+to west, because M1 to M4 are blocked and M5 and M7 are vertical. A 42 um
+row has 656 M6 tracks at the 64 nm pitch, about 560 after the M6 straps (a
+pair of 0.288 um straps every 5.4 um) and about 400 after the router's
+adjustment. The bus takes 256 of them over the
+unpacking banks, or runs through the band on M4 where the congestion map
+prefers it. The upper levels of the clock tree stay off M6 over the rows.
+
+The band between the rows holds both ports' logic, port 0 in its upper half
+and port 1 in its lower half, 32.8 um each. From west to east each half
+holds the link interface, the outbound path and its 64x28 store (centred
+at a quarter of the core width), then the inbound path and its 64x28 store
+(at three quarters), and the switch logic. The two aligners of a port are
+therefore about 100 um apart, which spreads their select fanout. The clock
+and reset cluster sits at the west end of the midline beside the ``clk_sw``
+pin.
+
+The floorplan, macro and pin placement, power grid and clock structure are
+scripts that find objects by query and derive positions from the LEF sizes
+and the data flow. Pin sides and order are given in the u3a Integration
+Notes.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 42
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.27
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps, also over every macro onto its M4 supply stripes
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 10.8
+     - narrow vertical straps joining M6 and M8, which both run east to
+       west
+   * - M8, M9
+     - 1.6
+     - 10.8
+     - the block's supply pins
+
+No signal needs a layer above M7. The vias from M6 to M7 and from M8 to M9
+are placed at the cut pitches that the kit's spacing rules allow (0.078 and
+0.114 um), because the stock via arrays stand too close. Well taps are
+placed every 25 um, and a row piece between macros that gets no tap is
+removed. Static drop is analysed with 4 mW for each 256x64 macro and 1 mW
+for each 64x28 macro (68 mW in all) and the logic's power from the
+testbench workload, and must stay within 2% of the supply on each rail.
+
+Clock tree
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - target
+     - value
+     - measured
+   * - insertion delay, ``clk_sw``
+     - 350 ps
+     - slow corner, extracted
+   * - insertion delay, PCLK loads
+     - 420 ps
+     - slow corner, extracted
+   * - skew within each clock
+     - 80 ps
+     - every mode, both corners
+   * - skew between ``clk_sw`` and PCLK at the transfer registers
+     - 80 ps
+     - every mode, both corners
+   * - SRAM clock pins ahead of the registers that drive them
+     - about 40 ps
+     -
+   * - PCLK high or low phase
+     - 700 ps at least
+     - every mode
+
+The ``clk_sw`` tree runs from the root cluster along the midline to the
+middle of the die and then as a balanced tree over both halves, with its
+upper levels on M6 and M7. The dividers hang on the root ahead of the trunk,
+so that each PCLK tree starts early enough to meet the ``clk_sw`` loads at
+the transfer registers in both modes. The SRAM clock pins are clocked early
+to cover the macros' 50 ps hold without delay chains. In ``scan_shift`` the
+delay cells on the scan leg of each PCLK test mux stand in for the divider
+and the mux gates, and a lockup latch is placed where a chain passes from
+one tree to another.
+
+The 700 ps bound is the SDC's minimum pulse width. The rate-switch
+simulation of the routed netlist checks the 800 ps bound of a switch. With
+zero-delay cells every phase must be at least 800 ps. With annotated delays
+the bound is 800 ps less the duty-cycle distortion that the same run shows
+at a fixed rate, because rise and fall delays differ on every cell of the
+path (the divider flop alone gives 801.3 and 798.7 ps).
+
+Timing budget
+=============
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold there and at
+the fast corner, with 25 ps of setup and 10 ps of hold uncertainty and 5%
+derate on cells and nets.
+
+.. list-table:: Register-to-register path at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - ``clk_sw`` period
+     - 800
+   * - setup uncertainty
+     - -25
+   * - clock-to-output, DFFHQNx1 (20 ps clock slew, 6 fF)
+     - -115
+   * - setup of the capturing register
+     - -20
+   * - 5% derate on the launched path
+     - -36
+   * - left for logic and wire
+     - about 600
+
+At about 40 to 50 ps a gate at this corner, that is 12 to 15 levels of
+logic. Paths that span the band also lose the skew between distant tree
+branches, so each stage keeps its registers close together.
+
+An SRAM read gives data about 240 ps after the macro clock, derate
+included. The macro clock runs about 40 ps early, which leaves about 530 ps
+after the read for wire and logic into the next register. That is why the
+rotate select of ``ib_aligner`` is registered before the read. A transfer
+between ``clk_sw`` and a PCLK also has one full clk period, because every
+PCLK edge falls on a clk edge and the crossing rule leaves only the edge
+pairs one clk cycle apart.
+
+At the east pins the input and output delays are 400 ps against the mean
+``clk_sw`` arrival. The capture registers therefore stand at the pins, and
+``swN_tx_ready`` has about 330 ps to reach the enables of the four clock
+gates of the transmit data registers and about 40 control registers. The
+transmit registers stand in a column at their pins. At the west pins inputs
+are valid 720 ps (Gen 2x2) or 1,440 ps (Gen 2x1) after the forwarded edge,
+and outputs must be set up the same time before the next one.
+
+Scan
+====
+
+Test pins are on the north edge. In ``scan_shift``, ``test_mode`` selects
+``scan_clk`` at the ``clk_sw`` root and in front of each PCLK tree, and
+bypasses the reset synchronizers. ``scan_en`` drives the scan enables and
+the test enable of every clock gate. The RTL declares the scan ports and
+ties ``scan_out`` low.
+
+After the floorplan the layout flow swaps every flip-flop except those of
+the reset synchronizers for the scan flip-flop of the same drive and
+threshold (``SDFHx1`` for ``DFFHQNx1``). The synchronizers keep their cells,
+because no scan flip-flop has an asynchronous set or reset, so no chain
+passes through them. After the first global placement the flow stitches
+the 13,376 scan flip-flops into 16 chains of 836 by location. The northern half of the flip-flops makes chains 0 to
+7 and the southern half chains 8 to 15. Each half is cut from west to east
+into eight columns of equal count, and each column runs as a serpentine,
+one clock root at a time, so that a chain changes trees as seldom as it
+can. A lockup latch (``DLLx1``) is placed wherever a chain passes from one
+tree to another. ``scan_en`` gets a buffer tree of ``BUFx4`` cells with
+at most 45 flip-flops on a leaf net.
+
+ASAP7's scan flip-flop has only an inverted output, so the data inverts at
+each stage of a chain. The flow writes the order of every chain with its
+lockup latches. The scan shift simulation runs through every chain.
+
+Flat implementation
+===================
+
+The block is implemented as one level. A port is about 25,000 instances,
+well inside one layout and one sign-off run, and the skew between
+``clk_sw`` and the PCLK trees at the transfer registers is easiest to meet
+with all the trees built in one database. Flat timing across a hierarchy
+therefore does not apply, and the IR-drop limit is not shared out between
+levels.
