@@ -193,8 +193,10 @@ module u3a_sw_tx
     return plan;
   endfunction
 
-  assign plan_if_loaded = plan_reads(1'b1);
-  assign plan_if_held = plan_reads(1'b0);
+  // always_comb, not assign, so that simulators also wake on the registers
+  // that the function reads
+  always_comb plan_if_loaded = plan_reads(1'b1);
+  always_comb plan_if_held = plan_reads(1'b0);
   assign read_plan = tx_load ? plan_if_loaded : plan_if_held;
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set top $::env(TOP)
+set out_dir $::env(FLOW_OUT)
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+proc read_lefs {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# both corners are loaded in every stage, with the macros' typical view in each
+proc read_libraries {} {
+  define_corners slow fast
+  foreach lib $::env(LIBS_SLOW) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIBS_FAST) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {} {
+  read_libraries
+  read_db $::env(FLOW_IN)
+}
+
+# A constraint that names nothing stops the flow, since it would leave its paths untimed.
+proc read_constraints {} {
+  foreach sdc $::env(SDC) {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+      error $message
+    }
+    foreach line [split $text \n] {
+      if {[regexp {not found|does nothing|no clock|matches nothing} $line]} {
+        error "$sdc: a constraint matches nothing: $line"
+      }
+    }
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # the kit gives M8 and M9 no resistance, which the supply analysis needs
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+}
+
+# A forwarded clock's output port is the source of its generated clock and has no data check,
+# so it is the one kind of endpoint that may stay without a constraint.
+proc check_unconstrained {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  set listing 0
+  set unconstrained {}
+  foreach line [split $text \n] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+      if {$endpoint ni $clock_ports} {
+        lappend unconstrained $endpoint
+      }
+    } else {
+      set listing 0
+    }
+  }
+  if {[llength $unconstrained]} {
+    error "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
+  }
+}
+
+# every macro placed and fixed inside the core, on the manufacturing grid, and clear of the others
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x1 y1 x2 y2
+      if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+        error "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# every supply pin on its net, and each net one connected grid
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+proc save_stage {} {
+  global out_dir top
+  write_db $out_dir/$top.odb
+  write_def $out_dir/$top.def
+}
+
+# settings of the router's own, kept with the tools, for the named stage
+proc source_hook {stage} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set hook [file join $::env(FLOW_HOOKS) $stage.tcl]
+    if {[file exists $hook]} {
+      source $hook
+    }
+  }
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
