@@ -1,0 +1,7 @@
+# simulation: poppy
+# SIMULATE(file list, top) and SIMULATE_NETLIST(file list, top); plusargs may follow the call
+
+SIMULATE = poppy sim -F $(1) --timescale 1ps/1ps --top $(2) --seed 1
+
+# netlists run with zero-delay cells: the cell models' specify blocks and timing checks are off
+SIMULATE_NETLIST = poppy sim -F $(1) --top $(2) --seed 1 -nospecify
