@@ -85,7 +85,8 @@
       "+test=crc +seed=1",
       "+test=queue +seed=1",
       "+test=credits +seed=1",
-      "+test=rate_switch +seed=1"
+      "+test=rate_switch +seed=1",
+      "+test=cases +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -458,7 +458,7 @@ package u3a_model_pkg;
       if (open && current != null) begin
         current.complete   = 1;
         current.uncertain  = 1;
-        current.may_vanish = 1;
+        current.may_vanish = cycle - current.word_cycle[0] <= window;
         current.expect_bad = 1;
       end
       open = 0;
@@ -678,6 +678,7 @@ package u3a_model_pkg;
     bit delivering;
     expected_packet head;
     int position;
+    int delivered;
     bit skip_allowed;
     longint skip_until;
 
@@ -801,6 +802,7 @@ package u3a_model_pkg;
         void'(expected.pop_front());
         delivering = 0;
         head = null;
+        delivered++;
       end
     endfunction
 

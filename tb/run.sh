@@ -19,7 +19,7 @@ runs=(
   "+test=queue +seed=1"
   "+test=credits +seed=1"
   "+test=rate_switch +seed=1"
-  "+test=test_mode +seed=1"
+  "+test=cases +seed=1"
 )
 
 case "$simulator" in

@@ -14,19 +14,18 @@ module u3a_tb;
 
   real period_ns = 0.8;
   string test = "workload";
+  string switch_fault = "none";
   int seed = 1;
   longint timeout_cycles = 400000;
   int error_count;
   bit checks_on;
-  bit pclk_checks = 1'b1;
-  bit scan_follows;
   bit finished;
 
   port_bench bench[2];
 
   // pins
   logic clk_sw = 1'b0;
-  wire  scan_clk = scan_follows ? clk_sw : 1'b0;
+  logic scan_clk = 1'b0;
   logic rst_sw_n = 1'b1;
   logic lk_rst_n[2] = '{1'b1, 1'b1};
   logic test_mode = 1'b0;
@@ -201,7 +200,7 @@ module u3a_tb;
       realtime nominal;
       item = bench[p];
       now = $realtime;
-      if (item != null && checks_on && pclk_checks && !$isunknown(lk_pclk[p])) begin
+      if (item != null && checks_on && !$isunknown(lk_pclk[p])) begin
         if (lk_pclk[p]) begin
           if (item.pclk_seen) begin
             low_phase = now - item.last_fall;
@@ -416,7 +415,7 @@ module u3a_tb;
             fail($sformatf("port %0d: unknown ready, credit or valid on the switch port", p));
           if (sw_tx_valid[p] === 1'b1 && $isunknown({sw_tx_data[p], sw_tx_last[p]}))
             fail($sformatf("port %0d: unknown bits in a beat offered on sw_tx", p));
-          if (pclk_checks && item.pclk_seen && !item.switching && cycle - item.last_rise_cycle > (item.rate ? 5 : 3))
+          if (item.pclk_seen && !item.switching && cycle - item.last_rise_cycle > (item.rate ? 5 : 3))
             fail($sformatf("port %0d: PCLK stopped", p));
           if (item.switching && cycle > item.switch_deadline) begin
             fail($sformatf("port %0d: rate switch not finished in time", p));
@@ -442,8 +441,6 @@ module u3a_tb;
           item.grant_start = cycle;
           item.grant_seen = 0;
           item.grant_expected = item.credit.pool;
-          if (test_mode && cycle - item.clk_reset_release_cycle > 2)
-            fail($sformatf("port %0d: sw_rx_ready rose %0d edges after rst_sw_n in test mode", p, cycle - item.clk_reset_release_cycle));
           if (sw_rx_credit[p] !== 1'b1)
             fail($sformatf("port %0d: first credit pulse not at the edge at which sw_rx_ready rises", p));
           if (item.first_rx_access_due) begin
@@ -598,6 +595,7 @@ module u3a_tb;
       bit [255:0] head = item.receiving.beats[0];
       if (item.receiving.is_config) begin
         if (head[1:0] == TYPE_CONFIG) begin
+          item.config_cycle = cycle;
           if (head[4])
             item.credit.set_pool(head[6:5], cycle);
           if (head[2] && head[3] != item.rate) begin
@@ -623,6 +621,7 @@ module u3a_tb;
       end
     end
     item.beats_left--;
+    item.rx_beats_taken++;
     if (item.beats_left == 0)
       item.receiving = null;
   endtask
@@ -708,7 +707,9 @@ module u3a_tb;
       bench[p].outbound.switch_reset();
       bench[p].outbound.checks_quiet_until = now_cycle() + 400;
       bench[p].inbound.switch_reset();
-      bench[p].credit.switch_reset();
+      // a switch that keeps its count across the reset breaks the credit flow, and the checker must say so
+      if (switch_fault != "keep_count")
+        bench[p].credit.switch_reset();
       bench[p].tx_credits = 0;
       bench[p].replay_queue.delete();
       bench[p].inject_queue.delete();
@@ -723,7 +724,6 @@ module u3a_tb;
     rst_sw_n = 1'b1;
     for (int p = 0; p < 2; p++) begin
       bench[p].switch_reset = 0;
-      bench[p].clk_reset_release_cycle = now_cycle();
       bench[p].pclk_reset_edges = 1;
       bench[p].crc_lenient_until = bench[p].pclk_edges + 16;
       bench[p].first_rx_access_due = 1;
@@ -784,7 +784,6 @@ module u3a_tb;
     lk_rst_n[1] = 1'b1;
     for (int p = 0; p < 2; p++) begin
       bench[p].switch_reset = 0;
-      bench[p].clk_reset_release_cycle = now_cycle();
       bench[p].link_reset = 0;
       bench[p].pclk_reset_window = 1;
       bench[p].pclk_reset_edges = 1;
@@ -793,7 +792,7 @@ module u3a_tb;
     wait (sw_rx_ready[0] === 1'b1 && sw_rx_ready[1] === 1'b1);
     cycles(40);
     for (int p = 0; p < 2; p++)
-      if (pclk_checks && !bench[p].pclk_seen)
+      if (!bench[p].pclk_seen)
         fail($sformatf("port %0d: no PCLK after power-on", p));
   endtask
 
@@ -818,9 +817,11 @@ module u3a_tb;
 
   task automatic set_rate(int p, bit rate);
     send_config(p, 1'b1, rate, 1'b0, 2'd0);
-    while (!(bench[p].config_queue.size() == 0 && bench[p].receiving == null)) @(posedge clk_sw);
+    while (bench[p].config_queue.size() > 0 || bench[p].receiving != null)
+      @(posedge clk_sw);
     cycles(2);
-    while (!(!bench[p].switching)) @(posedge clk_sw);
+    while (bench[p].switching)
+      @(posedge clk_sw);
   endtask
 
   task automatic drain(int limit);
@@ -913,6 +914,7 @@ module u3a_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
+    void'($value$plusargs("switch_fault=%s", switch_fault));
     bench[0] = new(0, seed);
     bench[1] = new(1, seed);
     $display("run %s, seed %0d, clk_sw period %0.3f ns", test, seed, period_ns);

@@ -73,12 +73,13 @@ package u3a_tb_pkg;
     int tx_expected_beats;
     int payloads_received;
     int payloads_injected;
+    int rx_beats_taken;
+    longint config_cycle;
 
     // resets as the switch and the link layer see them
     bit switch_reset;
     bit clk_reset_window;
     longint clk_reset_assert_cycle;
-    longint clk_reset_release_cycle;
     int grant_expected;
     longint grant_start;
     int grant_seen;

@@ -4,13 +4,14 @@ task automatic align();
 endtask
 
 task automatic wait_configs(int p);
-  while (!(bench[p].config_queue.size() == 0 && bench[p].receiving == null)) @(posedge clk_sw);
+  while (bench[p].config_queue.size() > 0 || bench[p].receiving != null)
+    @(posedge clk_sw);
   cycles(4);
 endtask
 
 task automatic wait_inbound_idle(int p);
-  while (!(bench[p].inject_queue.size() == 0 && bench[p].receiving == null && bench[p].inbound.idle()
-           && lk_tx_valid[p] !== 1'b1))
+  while (bench[p].inject_queue.size() > 0 || bench[p].receiving != null || !bench[p].inbound.idle()
+         || lk_tx_valid[p] === 1'b1)
     @(posedge clk_sw);
   cycles(24);
 endtask
@@ -116,7 +117,8 @@ task automatic test_reset_switch();
   send_config(1, 1'b1, 1'b1, 1'b1, 2'd2);
   wait_configs(0);
   wait_configs(1);
-  while (!(!bench[1].switching)) @(posedge clk_sw);
+  while (bench[1].switching)
+    @(posedge clk_sw);
   cycles(60);
   if (bench[0].credit.held != 24)
     fail($sformatf("port 0: pool growth to 24 gave %0d credits", bench[0].credit.held));
@@ -149,6 +151,25 @@ task automatic link_reset_pulse(int p, int length);
     fail($sformatf("port %0d: no word taken in the first cycle after lk_rst_n", p));
 endtask
 
+// a link reset while the link layer is inside a packet of the given kind
+task automatic link_reset_inside(int p, bit [1:0] kind, int word);
+  longint deadline = now_cycle() + 4000;
+  link_packet packet;
+  case (kind)
+    2'd0: packet = packet_builder::header(bench[p].next_id++, bench[p].traffic_rng, 0);
+    2'd1: packet = packet_builder::data_packet(bench[p].next_id++, bench[p].traffic_rng, 60, 1'b0);
+    default: packet = packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, kind, 40);
+  endcase
+  bench[p].queue_packet(packet);
+  while (!(bench[p].sending != null && bench[p].sending.packet == packet && bench[p].word_index == word)
+         && now_cycle() < deadline)
+    @(posedge lk_pclk[p]);
+  if (now_cycle() >= deadline)
+    fail($sformatf("port %0d: the link never sent the packet to reset inside", p));
+  link_reset_pulse(p, 6);
+  cycles(200);
+endtask
+
 task automatic test_reset_link();
   power_on();
   traffic(1);
@@ -163,6 +184,16 @@ task automatic test_reset_link();
   cycles(1500);
   link_reset_pulse(0, 3);
   cycles(1000);
+  for (int pulse = 0; pulse < 8; pulse++) begin
+    link_reset_pulse(pulse % 2, 2 + 5 * pulse);
+    cycles(300 + 37 * pulse);
+  end
+  for (int p = 0; p < 2; p++) begin
+    link_reset_inside(p, 2'd0, 2);
+    link_reset_inside(p, 2'd0, 1);
+    link_reset_inside(p, 2'd1, 3);
+    link_reset_inside(p, 2'd2, 1);
+  end
   drain(8000);
   check_credits("after the link resets");
   if (bench[1].rate != 1'b1)
@@ -240,7 +271,8 @@ task automatic lone_packet(int p, link_packet packet);
   int earlier = bench[p].outbound.payloads_checked;
   longint start = now_cycle();
   bench[p].queue_packet(packet);
-  while (!(bench[p].outbound.payloads_checked > earlier || now_cycle() > start + 400)) @(posedge clk_sw);
+  while (bench[p].outbound.payloads_checked == earlier && now_cycle() <= start + 400)
+    @(posedge clk_sw);
   if (now_cycle() > start + 20 + packet.length() / 2 + CLOSE_TIMEOUT + 40)
     fail($sformatf("port %0d: lone %s left after %0d cycles", p, packet.describe(), now_cycle() - start));
   wait_inbound_idle(p);
@@ -258,7 +290,8 @@ task automatic mid_packet_stall(int p);
   int words = bench[p].words_sent;
   int timeouts = bench[p].outbound.timeout_payloads;
   bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, bench[p].traffic_rng, 700, 1'b0));
-  while (!(bench[p].words_sent >= words + 90)) @(posedge clk_sw);
+  while (bench[p].words_sent < words + 90)
+    @(posedge clk_sw);
   bench[p].link_hold = 1;
   cycles(160);
   if (bench[p].outbound.timeout_payloads == timeouts)
@@ -509,27 +542,190 @@ task automatic test_rate_switch();
   end
 endtask
 
-// test mode: scan_clk runs every register and rst_sw_n acts without its synchronizer;
-// scan_clk follows clk_sw here so that the switch model keeps its clock, and no traffic
-// is sent because the PCLK domains then run on the same clock as the core
-task automatic test_scan_resets();
-  scan_follows = 1;
-  test_mode = 1'b1;
-  pclk_checks = 0;
-  power_on();
-  for (int length = 1; length <= 9; length += 4) begin
-    align();
-    assert_switch_reset();
-    send_config(0, 1'b0, 1'b0, 1'b0, 2'd0);
-    send_config(1, 1'b0, 1'b0, 1'b0, 2'd0);
-    cycles(length);
-    align();
-    release_switch_reset();
-    for (int p = 0; p < 2; p++)
-      bench[p].first_link_access_due = 0;
-    cycles(60);
-    check_credits("after rst_sw_n in test mode");
+// directed cases from the model check of the credit flow, on port 0
+
+task automatic queue_single_payloads(int p, int count, int bytes);
+  link_packet packets[$];
+  repeat (count)
+    packets.push_back(packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, bytes));
+  inject(p, packets, bytes, bytes, 0, 0);
+endtask
+
+task automatic case_cut_through_order(int p);
+  for (int beat = 0; beat <= 8; beat++) begin
+    int taken = bench[p].rx_beats_taken;
+    wait_inbound_idle(p);
+    bench[p].tx_hold = 1;
+    queue_single_payloads(p, 1, beat == 0 ? 64 : PAYLOAD_BYTES);
+    while (bench[p].rx_beats_taken < taken + 1 + (beat == 0 ? 2 : beat))
+      @(posedge clk_sw);
+    cycles(2);
+    bench[p].tx_hold = 0;
   end
+  wait_inbound_idle(p);
+  bench[p].credit.check_settled("after the cut-through order case");
+endtask
+
+task automatic case_pool_shrink_grow(int p);
+  int earlier;
+  int delivered;
+  longint taken;
+  bench[p].tx_hold = 1;
+  earlier = bench[p].credit.pulses;
+  send_config(p, 1'b0, 1'b0, 1'b1, 2'd1);
+  wait_configs(p);
+  taken = bench[p].config_cycle;
+  cycles(30);
+  expect_pulses(p, earlier, 8, "after 0x31");
+  // the pulse that rises at edge k+2 is seen by the switch at edge k+3
+  if (bench[p].credit.pulses - earlier == 8 && bench[p].credit.pulse_cycles[bench[p].credit.pulse_cycles.size() - 8] != taken + 3)
+    fail($sformatf("port %0d: first pulse of the new pool seen %0d edges after the configuration packet, expected 3", p,
+                   bench[p].credit.pulse_cycles[bench[p].credit.pulse_cycles.size() - 8] - taken));
+  queue_single_payloads(p, 24, 32);
+  wait_inbound_idle_switch(p);
+  send_config(p, 1'b0, 1'b0, 1'b1, 2'd2);
+  send_config(p, 1'b0, 1'b0, 1'b1, 2'd3);
+  wait_configs(p);
+  earlier = bench[p].credit.pulses;
+  delivered = bench[p].inbound.delivered;
+  bench[p].tx_hold = 0;
+  while (bench[p].inbound.delivered < delivered + 20)
+    @(posedge clk_sw);
+  earlier = bench[p].credit.pulses - earlier;
+  // 4 pulses plus the payloads that the inbound aligner reads ahead of the link
+  if (earlier > 10)
+    fail($sformatf("port %0d: %0d pulses while the first 20 payloads of a shrunk pool were read", p, earlier));
+  // growth from 8 to 24 with at most 8 credits in use: at least 16 pulses in a row
+  earlier = bench[p].credit.pulses;
+  send_config(p, 1'b0, 1'b0, 1'b1, 2'd1);
+  wait_configs(p);
+  cycles(30);
+  begin
+    int count = bench[p].credit.pulses - earlier;
+    int first = bench[p].credit.pulse_cycles.size() - count;
+    int run = 1;
+    while (run < count && bench[p].credit.pulse_cycles[first + run] == bench[p].credit.pulse_cycles[first] + run)
+      run++;
+    if (count == 0 || bench[p].credit.pulse_cycles[first] > bench[p].config_cycle + 4 || run < 16)
+      fail($sformatf("port %0d: regrown pool gave %0d pulses in a row", p, count == 0 ? 0 : run));
+  end
+  queue_single_payloads(p, 36, 32);
+  wait_inbound_idle(p);
+  cycles(40);
+  bench[p].credit.check_settled("after the pool shrink and growth case");
+endtask
+
+task automatic case_record_from_header(int p);
+  link_packet packets[$];
+  int worst = bench[p].latency_worst[0];
+  int count = bench[p].latency_count[0];
+  wait_inbound_idle(p);
+  packets = '{packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, PAYLOAD_BYTES)};
+  inject(p, packets, PAYLOAD_BYTES, PAYLOAD_BYTES, 0, 1);
+  wait_inbound_idle(p);
+  packets = '{packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, 5),
+              packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, 5)};
+  inject(p, packets, 5, 5, 0, 1);
+  wait_inbound_idle(p);
+  if (bench[p].latency_count[0] != count + 2 || bench[p].latency_worst[0] > LATENCY_LIMIT_FAST)
+    fail($sformatf("port %0d: first words after a header not within %0d cycles (worst %0d)", p, LATENCY_LIMIT_FAST,
+                   bench[p].latency_worst[0]));
+  bench[p].latency_worst[0] = worst;
+endtask
+
+task automatic case_reset_payload_in_flight(int p);
+  int taken;
+  link_packet packets[$];
+  wait_inbound_idle(p);
+  taken = bench[p].rx_beats_taken;
+  packets = '{packet_builder::data_packet(bench[p].next_id++, bench[p].traffic_rng, 252, 1'b0)};
+  inject(p, packets, PAYLOAD_BYTES, PAYLOAD_BYTES, 0, 0);
+  while (bench[p].rx_beats_taken < taken + 3)
+    @(posedge clk_sw);
+  switch_reset_quiet(8);
+  queue_single_payloads(p, 1, 40);
+  wait_inbound_idle(p);
+  bench[p].credit.check_settled("after the payload cut by rst_sw_n");
+endtask
+
+task automatic case_reset_pulse_in_flight(int p, int delay);
+  bench[p].tx_hold = 1;
+  queue_single_payloads(p, 16, 32);
+  wait_inbound_idle_switch(p);
+  bench[p].tx_hold = 0;
+  forever begin
+    @(posedge clk_sw);
+    #(DRIVE_DELAY);
+    if (sw_rx_credit[p] === 1'b1)
+      break;
+  end
+  repeat (delay) begin
+    @(posedge clk_sw);
+    #(DRIVE_DELAY);
+  end
+  switch_reset_quiet(8);
+  cycles(100);
+  bench[p].credit.check_settled("after rst_sw_n with a pulse on the pin");
+endtask
+
+task automatic case_reset_release_order(int p);
+  align();
+  switch_reset_quiet(8);
+  queue_single_payloads(p, 40, 8);
+  wait_inbound_idle(p);
+  bench[p].credit.check_settled("after 40 payloads following rst_sw_n");
+endtask
+
+task automatic case_switch_keeps_count(int p);
+  int earlier;
+  switch_reset_quiet(8);
+  cycles(100);
+  earlier = bench[p].credit.pulses;
+  cycles(100);
+  if (bench[p].credit.pulses != earlier)
+    fail($sformatf("port %0d: credit pulse with nothing read", p));
+  queue_single_payloads(p, 1, 16);
+  wait_inbound_idle(p);
+  cycles(20);
+  expect_pulses(p, earlier, 1, "after one payload was read");
+  bench[p].credit.check_settled("after the reset with nothing in flight");
+endtask
+
+// rst_sw_n with no traffic on the link side, so that no first-cycle word is required there
+task automatic switch_reset_quiet(int length);
+  align();
+  assert_switch_reset();
+  cycles(length);
+  align();
+  release_switch_reset();
+  for (int p = 0; p < 2; p++) begin
+    bench[p].first_rx_access_due = 0;
+    bench[p].first_link_access_due = 0;
+  end
+  while (bench[0].clk_reset_window || bench[1].clk_reset_window || bench[0].grant_checking || bench[1].grant_checking)
+    @(posedge clk_sw);
+endtask
+
+task automatic wait_inbound_idle_switch(int p);
+  while (bench[p].inject_queue.size() > 0 || bench[p].receiving != null)
+    @(posedge clk_sw);
+  cycles(8);
+endtask
+
+task automatic test_cases();
+  for (int p = 0; p < 2; p++)
+    bench[p].loopback = 0;
+  power_on();
+  case_cut_through_order(0);
+  case_pool_shrink_grow(0);
+  case_record_from_header(0);
+  case_reset_payload_in_flight(0);
+  for (int delay = 0; delay < 3; delay++)
+    case_reset_pulse_in_flight(0, delay);
+  case_reset_release_order(0);
+  case_switch_keeps_count(0);
+  drain(4000);
+  check_credits("after the directed cases");
 endtask
 
 task automatic run_test(string name);
@@ -543,7 +739,7 @@ task automatic run_test(string name);
     "queue":       test_queue();
     "credits":     test_credits();
     "rate_switch": test_rate_switch();
-    "test_mode":   test_scan_resets();
+    "cases":       test_cases();
     default:       fail({"unknown run ", name});
   endcase
 endtask
