@@ -101,6 +101,19 @@ module u3a_lk_tx_if (
   always_ff @(posedge pclk) begin
     if (take) begin
       lk_tx_data <= transfer_data;
+    end
+  end
+
+  // framing outputs are reset so that no control pin is unknown before the
+  // first word
+  always_ff @(posedge pclk) begin
+    if (rst_pclk) begin
+      lk_tx_sop <= 1'b0;
+      lk_tx_eop <= 1'b0;
+      lk_tx_bytes <= 2'd0;
+      lk_tx_kind <= 2'd0;
+      lk_tx_bad <= 1'b0;
+    end else if (take) begin
       lk_tx_sop <= transfer_sop;
       lk_tx_eop <= transfer_eop;
       lk_tx_bytes <= transfer_bytes;
