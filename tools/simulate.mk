@@ -1,5 +1,5 @@
 # simulation: poppy
-# SIMULATE(file list, top) and SIMULATE_NETLIST(file list, top); plusargs may follow the call
+# SIMULATE and SIMULATE_NETLIST take a file list and a top module, and plusargs may follow them
 
 SIMULATE = poppy sim -F $(1) --timescale 1ps/1ps --top $(2) --seed 1
 
