@@ -13,8 +13,8 @@ module u3a_rstgen (
 
   logic       switch_sync;
   logic [1:0] link_sync;
-  logic [1:0] pclk_sync;
-  logic [1:0] pclk_arst_n;
+  logic [1:0] pclk_link_sync;
+  logic [1:0] pclk_switch_sync;
 
   // core clock domain
   u3a_reset_sync u_switch_sync (
@@ -36,19 +36,30 @@ module u3a_rstgen (
   );
 
   // pclk domains, asserted by either pin
-  assign pclk_arst_n[0] = lk0_rst_n & rst_sw_n;
-  assign pclk_arst_n[1] = lk1_rst_n & rst_sw_n;
-
-  u3a_reset_sync u_pclk0_sync (
+  // each pin has a synchronizer of its own in each pclk domain, so that no
+  // raw reset passes through a gate to a synchronizer
+  u3a_reset_sync u_pclk0_link_sync (
     .clk    (pclk[0]),
-    .arst_n (pclk_arst_n[0]),
-    .rst    (pclk_sync[0])
+    .arst_n (lk0_rst_n),
+    .rst    (pclk_link_sync[0])
   );
 
-  u3a_reset_sync u_pclk1_sync (
+  u3a_reset_sync u_pclk0_switch_sync (
+    .clk    (pclk[0]),
+    .arst_n (rst_sw_n),
+    .rst    (pclk_switch_sync[0])
+  );
+
+  u3a_reset_sync u_pclk1_link_sync (
     .clk    (pclk[1]),
-    .arst_n (pclk_arst_n[1]),
-    .rst    (pclk_sync[1])
+    .arst_n (lk1_rst_n),
+    .rst    (pclk_link_sync[1])
+  );
+
+  u3a_reset_sync u_pclk1_switch_sync (
+    .clk    (pclk[1]),
+    .arst_n (rst_sw_n),
+    .rst    (pclk_switch_sync[1])
   );
 
   // rst_cfg is formed from the synchronized resets, not from the pins, because
@@ -60,7 +71,7 @@ module u3a_rstgen (
   assign rst = test_mode ? ~rst_sw_n : switch_sync;
   assign rst_link[0] = test_mode ? ~rst_sw_n : link_sync[0];
   assign rst_link[1] = test_mode ? ~rst_sw_n : link_sync[1];
-  assign rst_pclk[0] = test_mode ? ~rst_sw_n : pclk_sync[0];
-  assign rst_pclk[1] = test_mode ? ~rst_sw_n : pclk_sync[1];
+  assign rst_pclk[0] = test_mode ? ~rst_sw_n : (pclk_link_sync[0] | pclk_switch_sync[0]);
+  assign rst_pclk[1] = test_mode ? ~rst_sw_n : (pclk_link_sync[1] | pclk_switch_sync[1]);
 
 endmodule
