@@ -129,3 +129,5 @@ picture: doc/figures/$(TOP)_placed.png
 
 print-%:
 	@echo $($*)
+include mk/project.mk
+include mk/checks.mk

@@ -1,0 +1,33 @@
+# continuous integration: the checks that run on every landing, about 20 minutes
+CI_DIR ?= $(BUILD)/ci
+CI_JOBS ?= 4
+CI_STEPS := ci-signoff ci-flow equiv ci-early check-cells check-scan check-x-rtl check-x-netlist check-rate-switch
+
+.PHONY: ci ci-signoff ci-early
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "ok $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAILED $$step"; tail -40 $(CI_DIR)/$$step.log; \
+	  fi; \
+	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures:)' $(CI_DIR)/$$step.log || true; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# lock, sources, bench, coverage and mutants
+ci-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci
+
+# constraints and taps on the placed design, in every mode and corner
+ci-early: $(FLOW_DIR)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def -j $(CI_JOBS) --out $(BUILD)/signoff/early
+
+# credit-flow models, outside CI
+.PHONY: model
+model:
+	bash model/murphi/run.sh $(BUILD)/model
