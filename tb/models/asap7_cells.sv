@@ -27,11 +27,19 @@ module DFFASRHQNx1_ASAP7_75t_R (
   output logic QN
 );
 
+  logic set_active;
+  logic reset_active;
+
+  // the asynchronous inputs go through continuous assignments, so that a pin
+  // held low from time zero still gives an edge and acts on its level
+  assign set_active = !SETN;
+  assign reset_active = !RESETN;
+
   // set wins when both are asserted, as in the liberty view
-  always_ff @(posedge CLK or negedge SETN or negedge RESETN) begin
-    if (!SETN) begin
+  always_ff @(posedge CLK or posedge set_active or posedge reset_active) begin
+    if (set_active) begin
       QN <= 1'b0;
-    end else if (!RESETN) begin
+    end else if (reset_active) begin
       QN <= 1'b1;
     end else begin
       QN <= ~D;
