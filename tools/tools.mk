@@ -15,7 +15,8 @@ SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF* DFFHQx4_*
 SYNTH_SDC_READ_DIR ?= /opt/signoff
 
 # synthesis at the slow corner
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(SYNTH_DIR)_inputs/inputs.sha1: $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)_inputs/inputs.sha1
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
@@ -25,7 +26,8 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	grep -E "FLOW-040|PROOF-001|threshold mix" $(SYNTH_DIR)/synth.log
 
 # the same synthesis with module borders kept, counted by unit
-$(SYNTH_UNIT_DIR)/cells_by_unit.txt: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(SYNTH_UNIT_DIR)_inputs/inputs.sha1: $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
+$(SYNTH_UNIT_DIR)/cells_by_unit.txt: $(SYNTH_UNIT_DIR)_inputs/inputs.sha1
 	rm -rf $(SYNTH_UNIT_DIR) && mkdir -p $(SYNTH_UNIT_DIR)
 	SYNTH_BY_UNIT=1 SYNTH_OUT=$(SYNTH_UNIT_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
