@@ -31,6 +31,8 @@ LIBS_FAST := $(call corner_libs,FF) $(MACRO_LIBS)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+SC_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
 
 # the kit's flow bars the smallest cells to ease routing
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
@@ -58,31 +60,46 @@ define run_stage
 	  || { tail -40 $(FLOW_DIR)/$(1)/$(1).log; exit 1; }
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_TOOL_FILES)
+# A stage reruns when the content of its inputs changes, not their dates. Each stage depends on
+# a stamp that holds the hashes of its inputs, and the stamp is rewritten only when one differs.
+%/inputs.sha1: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_DIR)/floorplan/$(TOP).odb: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
+.PHONY: FORCE
+FORCE:
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_TOOL_FILES) $(sort $(wildcard constraints/*.sdc))
+stage_db = $(FLOW_DIR)/$(1)/$(TOP).odb
+
+$(FLOW_DIR)/floorplan/inputs.sha1: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
+$(call stage_db,floorplan): $(FLOW_DIR)/floorplan/inputs.sha1
 	$(call run_stage,floorplan,)
 
-.PHONY: floorplan
-floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
+# each later stage starts from the database of the one before
+define next_stage
+$(FLOW_DIR)/$(2)/inputs.sha1: $(call stage_db,$(1)) flow/$(2).tcl $(FLOW_COMMON)
+$(call stage_db,$(2)): $(FLOW_DIR)/$(2)/inputs.sha1
+	$$(call run_stage,$(2),$(call stage_db,$(1)))
+endef
+$(eval $(call next_stage,floorplan,pins))
+$(eval $(call next_stage,pins,pdn))
+$(eval $(call next_stage,pdn,scan_swap))
+$(eval $(call next_stage,scan_swap,seed_place))
+$(eval $(call next_stage,seed_place,scan_stitch))
+$(eval $(call next_stage,scan_stitch,place))
+$(eval $(call next_stage,place,cts))
+$(eval $(call next_stage,cts,global_route))
+$(eval $(call next_stage,global_route,detailed_route))
+$(eval $(call next_stage,detailed_route,final))
+$(eval $(call next_stage,final,eco))
 
-$(FLOW_DIR)/pins/$(TOP).odb: $(FLOW_DIR)/floorplan/$(TOP).odb flow/pins.tcl $(FLOW_COMMON)
-	$(call run_stage,pins,$<)
+# every stage writes its DEF beside its database
+$(FLOW_DIR)/%/$(TOP).def: $(FLOW_DIR)/%/$(TOP).odb ;
 
-$(FLOW_DIR)/pdn/$(TOP).odb: $(FLOW_DIR)/pins/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
-	$(call run_stage,pdn,$<)
-
-$(FLOW_DIR)/scan_swap/$(TOP).odb: $(FLOW_DIR)/pdn/$(TOP).odb flow/scan_swap.tcl $(FLOW_COMMON)
-	$(call run_stage,scan_swap,$<)
-
-$(FLOW_DIR)/seed_place/$(TOP).odb: $(FLOW_DIR)/scan_swap/$(TOP).odb flow/seed_place.tcl $(FLOW_COMMON)
-	$(call run_stage,seed_place,$<)
-
-$(FLOW_DIR)/scan_stitch/$(TOP).odb: $(FLOW_DIR)/seed_place/$(TOP).odb flow/scan_stitch.tcl $(FLOW_COMMON)
-	$(call run_stage,scan_stitch,$<)
-
-$(FLOW_DIR)/place/$(TOP).odb: $(FLOW_DIR)/scan_stitch/$(TOP).odb flow/place.tcl $(FLOW_COMMON)
-	$(call run_stage,place,$<)
+.PHONY: floorplan place cts global_route detailed_route final eco
+floorplan place cts global_route detailed_route final eco: %: $(FLOW_DIR)/%/$(TOP).odb
 
 # timing of each functional mode and a quick global route of the placed design
 MODES := $(basename $(notdir $(SDC_FUNC)))
@@ -100,9 +117,18 @@ $(FLOW_DIR)/route_estimate/congestion.log: $(FLOW_DIR)/place/$(TOP).odb flow/rou
 	$(OPENROAD_EXE) $(OPENROAD_ARGS) flow/route_estimate.tcl > $@.tmp 2>&1 || { tail -40 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-.PHONY: place reports
-place: $(FLOW_DIR)/place/$(TOP).odb
+.PHONY: reports
 reports: $(foreach mode,$(MODES),$(FLOW_DIR)/report/timing_$(mode).txt) $(FLOW_DIR)/route_estimate/congestion.log
+
+# GDS of a routed stage (final or eco): the cells' own layout merged into its DEF
+$(FLOW_DIR)/%/$(TOP).gds: $(FLOW_DIR)/%/$(TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/$*/$(TOP).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) --allow-empty $(MACROS) \
+	  --out $@.tmp > $(FLOW_DIR)/$*/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/$*/gds.log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: gds
+gds: $(FLOW_DIR)/final/$(TOP).gds
 
 # floorplan and scan targets on the placed layout
 .PHONY: check-floorplan
@@ -124,8 +150,25 @@ doc/figures/$(TOP)_placed.png: $(FLOW_DIR)/place/$(TOP).odb flow/picture.tcl
 	  || { tail -20 $(FLOW_DIR)/place/picture.log; exit 1; }
 	convert $(FLOW_DIR)/place/picture.png -colors 16 PNG8:$@
 
+doc/figures/$(TOP)_routed.png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl
+	mkdir -p doc/figures
+	PICTURE_DEF=$(FLOW_DIR)/final/$(TOP).def PICTURE_PNG=$(FLOW_DIR)/final/picture.png \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_EXE) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
+	convert $(FLOW_DIR)/final/picture.png -colors 16 PNG8:$@
+
+# the congestion map of the design as the clock tree left it, routed again by the picture tool
+doc/figures/$(TOP)_congestion.png: $(FLOW_DIR)/cts/$(TOP).odb flow/congestion_picture.tcl flow/settings.tcl
+	mkdir -p doc/figures
+	PICTURE_DEF=$(FLOW_DIR)/cts/$(TOP).def PICTURE_PNG=$(FLOW_DIR)/cts/congestion.png \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_EXE) -no_splash -exit flow/congestion_picture.tcl > $(FLOW_DIR)/cts/congestion_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/cts/congestion_picture.log; exit 1; }
+	convert $(FLOW_DIR)/cts/congestion.png -colors 16 PNG8:$@
+
 .PHONY: picture
-picture: doc/figures/$(TOP)_placed.png
+picture: doc/figures/$(TOP)_placed.png doc/figures/$(TOP)_routed.png doc/figures/$(TOP)_congestion.png
 
 print-%:
 	@echo $($*)

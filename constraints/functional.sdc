@@ -30,6 +30,12 @@ create_generated_clock -name pclk1 -source $divider_pin($pclk_master) -master_cl
 set_sense -type clock -stop_propagation -clocks [get_clocks $pclk_stopped] \
   [get_pins "u_clkgen.u_pclk0_$pclk_stopped_leg.u_icg/GCLK u_clkgen.u_pclk1_$pclk_stopped_leg.u_icg/GCLK"]
 
+# The OR that joins the legs gets an inferred gating check of one leg against the
+# other, which fails hold by a whole period once a leg is stopped. Both of its
+# inputs are gated clocks whose ICGs carry their own gating checks, so the OR's
+# check is disabled.
+set_disable_inferred_clock_gating [get_cells {u_clkgen.u_pclk0_or.u_or u_clkgen.u_pclk1_or.u_or}]
+
 # every pclk phase is one core cycle or longer, and the check keeps 100 ps of
 # that for duty-cycle distortion in the mux and the tree
 set_min_pulse_width 700 [get_clocks {pclk0 pclk1}]

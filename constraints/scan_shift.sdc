@@ -30,6 +30,12 @@ set_input_delay {*}$scan_clock -min 0 $scan_inputs
 set_output_delay {*}$scan_clock -max 2000 $scan_outputs
 set_output_delay {*}$scan_clock -min 0 $scan_outputs
 
+# switch reset into its synchronizers
+# In test mode every reset is taken from rst_sw_n through the bypass, and the synchronizers'
+# outputs are deselected by the test_mode case above, so their removal checks time nothing that is
+# used. The hold side of rst_sw_n into their set and clear pins is therefore not checked here.
+set_false_path -hold -from [get_ports rst_sw_n] -to [get_pins {u_rstgen.*.u_stage*/SETN u_rstgen.*.u_stage*/RESETN}]
+
 # link resets
 # in test mode every reset comes from rst_sw_n, so the link resets reach only
 # their synchronizers; they stay asynchronous, bounded to one scan_clk period

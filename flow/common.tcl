@@ -154,3 +154,94 @@ proc dbu {microns} {
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
+
+# Clock latency of each register clock pin at one corner, midway between early and late, by clock.
+# The dividers hang on the root and are left out.
+proc clock_latencies {corner} {
+  set latencies [dict create]
+  foreach clock {clk_sw pclk0 pclk1 scan_clk} {
+    if {![llength [get_clocks -quiet $clock]]} {
+      continue
+    }
+    set head "($clock ^) r "
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {[get_full_name [get_cells -of_objects $pin]] in $::clock_dividers} {
+        continue
+      }
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      set at [string first $head $text]
+      if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+        dict set latencies $clock [get_full_name $pin] [expr {($early + $late) / 2 - $rise}]
+      }
+    }
+  }
+  return $latencies
+}
+
+proc spread {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list $low $high [expr {$high - $low}]]
+}
+
+# insertion delay and skew of each clock over its registers, the SRAMs apart, and the skew
+# between clk_sw and each pclk over the registers of the link interfaces
+proc report_clock_figures {corner} {
+  set latencies [clock_latencies $corner]
+  dict for {clock pins} $latencies {
+    set registers {}
+    set macros {}
+    dict for {pin latency} $pins {
+      if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getMaster] isBlock]} {
+        lappend macros $latency
+      } else {
+        lappend registers $latency
+      }
+    }
+    lassign [spread $registers] low high skew
+    puts [format "clock %s %s: %d registers, insertion %.1f to %.1f ps, skew %.1f ps" $clock $corner [llength $registers] $low $high $skew]
+    if {[llength $macros]} {
+      lassign [spread $macros] low high
+      puts [format "clock %s %s: %d SRAM clock pins at %.1f to %.1f ps" $clock $corner [llength $macros] $low $high]
+    }
+  }
+  foreach port {0 1} {
+    if {![dict exists $latencies pclk$port]} {
+      continue
+    }
+    set transfer {}
+    foreach clock [list clk_sw pclk$port] {
+      dict for {pin latency} [dict get $latencies $clock] {
+        if {[regexp "^u_port$port\\.u_lk_(rx|tx)_if\\." $pin]} {
+          lappend transfer $latency
+        }
+      }
+    }
+    lassign [spread $transfer] low high skew
+    puts [format "transfer registers of port %d %s: %d, %.1f to %.1f ps, skew %.1f ps" $port $corner [llength $transfer] $low $high $skew]
+  }
+}
+
+# Hold repair names its buffers hold*. Every one in the design is listed with its area, for the
+# cell-mix check, and their share of the cell area is printed.
+proc write_hold_buffers {file_name} {
+  set list_file [open $file_name w]
+  puts $list_file "instance\tcell\tarea_um2"
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      puts $list_file [format "%s\t%s\t%.4f" [$inst getName] [$master getName] $area]
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  close $list_file
+  puts [format "hold buffers: %.1f um2, %.2f%% of %.1f um2 of cells" $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+}

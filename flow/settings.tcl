@@ -22,11 +22,15 @@ set max_routing_layer M7
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set strap_pitch 5.4
+# M5 straps are the macros' only way to the grid, so they stand at half the M6 pitch
+set macro_strap_pitch 2.7
 set top_strap_pitch 10.8
 
 # scan
 set scan_chains 16
-set scan_exclude {*u_rstgen*}
+# The dividers hang on the clock root, about 250 ps ahead of every other register, so a chain hop
+# out of them would need that much hold delay. They stay plain flip-flops, as do the synchronizers.
+set scan_exclude {*u_rstgen* u_clkgen.div2_q* u_clkgen.div4_q*}
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_band_height 5.0
 set scan_enable_fanout 64
@@ -34,3 +38,33 @@ set scan_enable_fanout 64
 # placement
 set place_density 0.62
 set setup_margin 0.0
+set clock_cluster_offset 4.0
+set reset_cluster_offset 12.0
+set divider_register_cell DFFHQNx3_ASAP7_75t_SL
+set divider_inverter_cell INVx4_ASAP7_75t_SL
+set clock_wrappers {*u_icg *u_buf *u_or *u_mux *u_select_inv *u_delay *u_stage1 *u_stage2}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+set clock_max_skew 40
+set clock_max_slew 70
+set clock_trunk_layers M6-M7
+set clock_leaf_layers M4-M7
+set clock_dividers {u_clkgen.div2_q$_DFF_P_ u_clkgen.div4_q$_DFF_P_}
+set clock_forward_buffers {u_clkgen.u_lk0_pclk_buf.u_buf u_clkgen.u_lk1_pclk_buf.u_buf}
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set pclk_root_buffer BUFx16f_ASAP7_75t_SL
+set pclk_leaf_buffer BUFx12f_ASAP7_75t_SL
+set pclk_leaf_size 24
+set hold_margin 0
+
+# fill
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

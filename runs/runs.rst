@@ -1,0 +1,85 @@
+Runs
+====
+
+Every run below is of the full-size design in ``func_gen2x2``, with four threads. Setup and hold
+are the layout tool's own figures at the slow and the fast corner (estimated wires up to global
+routing, extracted wires at the final stage), except where the sign-off run is named. Area is cell
+and macro area. Overflow is that of global routing, and DRC is the router's violation count at the
+end of detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 9 11 9 9 8 12
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - placement, before the clock stage
+     - place
+     - +21.6
+     - 0
+     - -41.9
+     - 0
+     -
+     - 19,574
+   * - first clock tree (see clock_tree_trials)
+     - cts
+     - -206.3
+     - -171,297
+     - -321.9
+     -
+     -
+     - 20,689
+   * - divider path held, SRAM buffers
+     - cts
+     - -97.5
+     - -2,359
+     - -232.4
+     -
+     -
+     - 20,564
+   * - builder's pclk trees, routed
+     - detailed_route
+     - -49.6
+     - -4,673
+     - -201.6
+     - 0
+     - 0
+     - 21,229
+   * - first whole layout
+     - final
+     - +8.5
+     - 0
+     - -202.4
+     - 0
+     - 0
+     - 20,952
+   * - first whole layout, whole sign-off (see first_signoff)
+     - sign-off
+     - +65.0
+     -
+     - -205.2
+     -
+     - 0
+     - 20,756
+   * - second layout (new reset generator, dividers out of the chains, M5 straps at 2.7 um)
+     - final
+     - +6.1
+     - 0
+     - -138.4
+     - 0
+     - 0
+     - 21,078
+   * - second layout, partial sign-off (slack, electrical, clocks, crossings, rtl, ir)
+     - sign-off
+     - met
+     -
+     - -55.6
+     -
+     -
+     -
