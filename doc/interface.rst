@@ -628,14 +628,15 @@ Resets and traffic in flight
    * - ``test_mode`` high
      - The reset synchronizers are bypassed, and every reset of the block
        follows ``rst_sw_n`` directly. ``lk0_rst_n`` and ``lk1_rst_n`` have
-       no effect.
+       no effect. ``lkN_pclk`` follows ``scan_clk``.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer. After ``rst_sw_n`` is released, the clk_sw domain leaves
 reset at the second ``clk_sw`` edge, and ``swN_rx_ready`` and the first
-``swN_rx_credit`` pulse rise together at the third. After a reset of port
-N's PCLK domain is released, the domain leaves reset at the second
-``lkN_pclk`` edge, and ``lkN_rx_ready`` can rise at the third. A release
+``swN_rx_credit`` pulse rise together at the third. The PCLK domains take
+their resets from the same clk_sw synchronizers. After they let go, the PCLK
+domain of port N stays in reset through the next ``lkN_pclk`` edge, leaves it
+at the second, and ``lkN_rx_ready`` can rise at the third. A release
 that falls within the setup window of a synchronizer can add one edge.
 The clk side of a link reset (``lkN_rst_n``) follows the same two
 ``clk_sw`` edges.

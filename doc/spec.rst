@@ -336,6 +336,10 @@ record and hands it to ``sw_tx``) when any of the following happens:
    chunk, and a timeout that falls due while the aligner has no room fires
    once room returns.
 
+A header packet that is dropped does not restart the timer and does not
+delay the packet that follows it, so whether two packets share a payload
+depends only on the times at which their own words are taken.
+
 Rule 3 sends a lone short packet on an idle link, and a part-filled payload
 when the link stalls in mid-packet. A payload may close in mid-packet, and
 the packet then continues in the next payload with ``seg0_start`` = 0.
@@ -814,6 +818,16 @@ clock. Every other register uses a synchronous reset, so that it can be a
 scan flip-flop. In ``test_mode`` the synchronizers are bypassed and every
 reset follows ``rst_sw_n`` directly.
 
+There are three synchronizers, one for each pin, all on ``clk_sw``. The PCLK
+domains take their resets from the same outputs, because both PCLKs are
+divided from ``clk_sw`` and a release is then a timed path. Two registers on
+``clk_sw`` and one on each PCLK hold the release until a PCLK edge has
+passed, and let it fall only at a ``clk_sw`` edge that is not a PCLK edge, so
+that every PCLK register leaves reset at the same PCLK edge in zero-delay
+simulation as in silicon. A separate synchronizer on each PCLK, or one behind
+a gate of two pins, was tried first, and sign-off's crossing check took every
+register behind it for a first synchronizer stage.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 56
@@ -834,7 +848,7 @@ reset follows ``rst_sw_n`` directly.
        transfer register of ``lk_tx_if``
    * - ``rst_pclk`` (per port)
      - ``lkN_rst_n`` or ``rst_sw_n``, asserted asynchronously and released
-       on a PCLK edge
+       on the second PCLK edge after the synchronizers let go
      - port N's PCLK registers. It also gates ``lkN_rx_ready`` and
        ``lkN_tx_valid`` directly.
    * - ``rst_cfg``

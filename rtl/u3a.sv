@@ -93,6 +93,7 @@ module u3a (
   u3a_rstgen u_rstgen (
     .clk       (clk),
     .pclk      (pclk),
+    .pclk_edge (pclk_edge),
     .test_mode (test_mode),
     .rst_sw_n  (rst_sw_n),
     .lk0_rst_n (lk0_rst_n),
