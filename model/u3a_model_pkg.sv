@@ -3,7 +3,7 @@ package u3a_model_pkg;
   localparam int BEAT_BYTES    = 32;
   localparam int PAYLOAD_BYTES = 256;
   localparam int MAX_ENDS      = 4;
-  localparam int CLOSE_TIMEOUT = 32;
+  localparam int CLOSE_TIMEOUT = 64;
   localparam int SLOT_COUNT    = 32;
   localparam int POOL_RESET    = 16;
 
@@ -354,6 +354,7 @@ package u3a_model_pkg;
 
     int payloads_checked;
     int timeout_payloads;
+    int cut_packets;
     int full_payloads;
 
     function new(int port);
@@ -376,7 +377,7 @@ package u3a_model_pkg;
       end
       if (sop) begin
         if (open)
-          error("bench sent a sop in_packet a packet");
+          cut_open();
         building = new();
         building.id = id;
         building.kind = kind;
@@ -415,6 +416,19 @@ package u3a_model_pkg;
         return building.crc_error;
       end
       return 0;
+    endfunction
+
+    // a sop inside an open packet ends it as a link reset would: kinds 1 to 3
+    // end bad after the last byte taken, a header packet is dropped, and
+    // neither gives a crc_err pulse
+    function void cut_open();
+      if (current != null) begin
+        current.complete   = 1;
+        current.expect_bad = 1;
+      end
+      open = 0;
+      current = null;
+      cut_packets++;
     endfunction
 
     // a timeout close at Gen 2x2 needs a pause in the words between the

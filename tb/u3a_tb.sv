@@ -11,6 +11,7 @@ module u3a_tb;
   localparam int LATENCY_LIMIT_SLOW = 15;
   localparam int PAYLOAD_CYCLES_LIMIT = 9;
   localparam int CRC_PULSE_WINDOW = 8;
+  localparam real SCAN_PERIOD = 5.0;
 
   real period_ns = 0.8;
   string test = "workload";
@@ -20,6 +21,8 @@ module u3a_tb;
   int error_count;
   bit checks_on;
   bit finished;
+  bit scan_phase;
+  realtime switch_release_time;
 
   port_bench bench[2];
 
@@ -263,6 +266,8 @@ module u3a_tb;
         @(posedge lk_pclk[p]);
         if (finished)
           break;
+        if (scan_phase)
+          continue;
         item.pclk_edges++;
         out_reset = item.link_reset || item.pclk_reset_window;
 
@@ -311,8 +316,9 @@ module u3a_tb;
           item.first_link_access_due = 0;
         end
 
-        // CRC error pulses
-        if (lk_rx_crc_err[p] === 1'b1) begin
+        // CRC error pulses, judged once the PCLK domain has left reset, since
+        // PCLK is stopped through power-on and crc_err keeps its start value until its first edge
+        if (lk_rx_crc_err[p] === 1'b1 && !out_reset) begin
           item.crc_pulses++;
           if (item.crc_pending.size() > 0)
             void'(item.crc_pending.pop_front());
@@ -355,8 +361,13 @@ module u3a_tb;
               item.sending = item.next_item();
               item.word_index = 0;
             end
-            if (item.sending != null && (item.first_link_access_due || !item.link_rng.chance(item.link_gap_percent)))
+            if (item.sending != null && item.sending.pause > 0) begin
+              item.sending.pause--;
+              if (item.sending.pause == 0)
+                item.sending = null;
+            end else if (item.sending != null && (item.first_link_access_due || !item.link_rng.chance(item.link_gap_percent))) begin
               item.word_offered = 1;
+            end
           end
           if (item.word_offered) begin
             item.word_of(item.sending, item.word_index, word, sop, eop, count, kind);
@@ -407,6 +418,8 @@ module u3a_tb;
         @(posedge clk_sw);
         if (finished)
           break;
+        if (scan_phase)
+          continue;
         cycle = now_cycle();
         quiet = item.switch_reset || item.clk_reset_window;
 
@@ -443,6 +456,9 @@ module u3a_tb;
           item.grant_expected = item.credit.pool;
           if (sw_rx_credit[p] !== 1'b1)
             fail($sformatf("port %0d: first credit pulse not at the edge at which sw_rx_ready rises", p));
+          if ($ceil(($realtime - switch_release_time) / period_ns - TOLERANCE) != 4.0)
+            fail($sformatf("port %0d: sw_rx_ready rose %0.0f clk_sw edges after the release of rst_sw_n, expected 3", p,
+                           $ceil(($realtime - switch_release_time) / period_ns - TOLERANCE) - 1.0));
           if (item.first_rx_access_due) begin
             item.first_rx_access_due = 0;
             if (sw_rx_valid[p] === 1'b1)
@@ -722,6 +738,7 @@ module u3a_tb;
 
   task automatic release_switch_reset();
     rst_sw_n = 1'b1;
+    switch_release_time = $realtime;
     for (int p = 0; p < 2; p++) begin
       bench[p].switch_reset = 0;
       bench[p].pclk_reset_edges = 1;
@@ -788,6 +805,7 @@ module u3a_tb;
       bench[p].pclk_reset_window = 1;
       bench[p].pclk_reset_edges = 1;
     end
+    switch_release_time = $realtime;
     checks_on = 1;
     wait (sw_rx_ready[0] === 1'b1 && sw_rx_ready[1] === 1'b1);
     cycles(40);

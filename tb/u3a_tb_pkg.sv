@@ -5,6 +5,8 @@ package u3a_tb_pkg;
   class send_item;
     link_packet packet;
     bit stray;
+    bit cut;
+    int pause;
   endclass
 
   // beats that the switch offers on swN_rx
@@ -148,7 +150,12 @@ package u3a_tb_pkg;
       if (draw < header_percent) begin
         return packet_builder::header(id, traffic_rng, faulty ? traffic_rng.range(1, 3) : 0);
       end else if (draw < header_percent + other_percent) begin
-        return packet_builder::other(id, traffic_rng, 2'(traffic_rng.range(2, 3)), traffic_rng.range(1, 40));
+        bit [1:0] kind;
+        int count;
+        // one draw a statement, because simulators may evaluate arguments in any order
+        kind = 2'(traffic_rng.range(2, 3));
+        count = traffic_rng.range(1, 40);
+        return packet_builder::other(id, traffic_rng, kind, count);
       end else begin
         int size;
         int band = traffic_rng.range(0, 99);
@@ -167,6 +174,23 @@ package u3a_tb_pkg;
     function void queue_packet(link_packet packet);
       send_item item = new();
       item.packet = packet;
+      send_queue.push_back(item);
+    endfunction
+
+    // the packet's first words with no eop, so that the next sop arrives inside it
+    function void queue_cut(link_packet packet, int words);
+      send_item item = new();
+      while (packet.data.size() > 4 * words)
+        void'(packet.data.pop_back());
+      item.packet = packet;
+      item.cut = 1;
+      send_queue.push_back(item);
+    endfunction
+
+    // the link stays idle for this many PCLK edges
+    function void queue_pause(int edges);
+      send_item item = new();
+      item.pause = edges;
       send_queue.push_back(item);
     endfunction
 
@@ -202,7 +226,7 @@ package u3a_tb_pkg;
         if (4 * index + i < item.packet.data.size())
           word[8*i +: 8] = item.packet.data[4 * index + i];
       sop = (index == 0) && !item.stray;
-      eop = (index == total - 1) && !item.stray;
+      eop = (index == total - 1) && !item.stray && !item.cut;
       count = 2'(item.packet.data.size() % 4);
       kind = item.packet.kind;
     endfunction

@@ -50,14 +50,14 @@ task automatic latency_cases(int p);
   latency_case(p, packets, 0);
 
   // back-to-back full payloads
-  packets = '{packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b0),
-              packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b0)};
+  packets = '{packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b0)};
+  packets.push_back(packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b0));
   latency_case(p, packets, 0);
 
   // the first packet starts in the last bytes of a beat, or at the next beat
   for (int start = 28; start <= BEAT_BYTES; start++) begin
-    packets = '{packet_builder::other(bench[p].next_id++, rng, 2'd2, start),
-                packet_builder::data_packet(bench[p].next_id++, rng, 400, 1'b0)};
+    packets = '{packet_builder::other(bench[p].next_id++, rng, 2'd2, start)};
+    packets.push_back(packet_builder::data_packet(bench[p].next_id++, rng, 400, 1'b0));
     latency_case(p, packets, 1);
   end
 endtask
@@ -111,6 +111,20 @@ task automatic switch_reset_pulse(int length);
     fail($sformatf("only %0d of 4 first-cycle accesses after rst_sw_n", first_access_total() - earlier));
 endtask
 
+// rst_sw_n with one link reset is not power-on, so rates and pools stay
+task automatic switch_and_link_reset_pulse(int p, int length);
+  align();
+  assert_switch_reset();
+  assert_link_reset(p);
+  send_config(0, 1'b0, 1'b0, 1'b0, 2'd0);
+  send_config(1, 1'b0, 1'b0, 1'b0, 2'd0);
+  cycles(length);
+  align();
+  release_link_reset(p);
+  release_switch_reset();
+  cycles(400);
+endtask
+
 task automatic test_reset_switch();
   power_on();
   send_config(0, 1'b0, 1'b0, 1'b1, 2'd1);
@@ -132,10 +146,63 @@ task automatic test_reset_switch();
   cycles(700);
   switch_reset_pulse(30);
   cycles(1500);
+  switch_and_link_reset_pulse(1, 10);
+  cycles(1000);
+  switch_and_link_reset_pulse(0, 10);
+  cycles(1000);
   drain(8000);
   check_credits("after rst_sw_n");
   if (bench[0].rate != 1'b0 || bench[1].rate != 1'b1)
     fail("rates changed across rst_sw_n");
+  scan_reset_check();
+endtask
+
+// test mode: every clock is scan_clk and every reset follows rst_sw_n directly
+task automatic scan_clock_pulse();
+  scan_clk = 1'b1;
+  #(SCAN_PERIOD / 2.0);
+  for (int p = 0; p < 2; p++)
+    if (lk_pclk[p] !== 1'b1)
+      fail($sformatf("port %0d: lk_pclk does not follow scan_clk in test mode", p));
+  scan_clk = 1'b0;
+  #(SCAN_PERIOD / 2.0);
+  for (int p = 0; p < 2; p++)
+    if (lk_pclk[p] !== 1'b0)
+      fail($sformatf("port %0d: lk_pclk does not follow scan_clk in test mode", p));
+endtask
+
+// only one scan_clk edge is given with rst_sw_n high, because pclk_edge is
+// held high in test mode and the link receive assertion of two clk cycles
+// between PCLK edges fires from the second
+task automatic scan_reset_check();
+  scan_phase = 1;
+  checks_on = 0;
+  align();
+  rst_sw_n = 1'b0;
+  test_mode = 1'b1;
+  #(SCAN_PERIOD / 2.0);
+  repeat (4)
+    scan_clock_pulse();
+
+  // the link resets act on nothing in test mode
+  lk_rst_n[0] = 1'b0;
+  lk_rst_n[1] = 1'b0;
+  rst_sw_n = 1'b1;
+  #(SCAN_PERIOD / 2.0);
+  scan_clk = 1'b1;
+  #(SCAN_PERIOD / 4.0);
+  for (int p = 0; p < 2; p++)
+    if (sw_rx_ready[p] !== 1'b1)
+      fail($sformatf("port %0d: sw_rx_ready low after a scan_clk edge with rst_sw_n released in test mode", p));
+  rst_sw_n = 1'b0;
+  #(SETTLE_DELAY);
+  for (int p = 0; p < 2; p++)
+    if (sw_rx_ready[p] !== 1'b0)
+      fail($sformatf("port %0d: sw_rx_ready did not fall at once with rst_sw_n in test mode", p));
+  #(SCAN_PERIOD / 4.0 - SETTLE_DELAY);
+  scan_clk = 1'b0;
+  #(SCAN_PERIOD / 2.0);
+  scan_clock_pulse();
 endtask
 
 // each link reset alone in mid-traffic, and one at Gen 2x1
@@ -161,9 +228,12 @@ task automatic link_reset_inside(int p, bit [1:0] kind, int word);
     default: packet = packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, kind, 40);
   endcase
   bench[p].queue_packet(packet);
+  // the link agent updates word_index at the same edge, so look after it has run
   while (!(bench[p].sending != null && bench[p].sending.packet == packet && bench[p].word_index == word)
-         && now_cycle() < deadline)
+         && now_cycle() < deadline) begin
     @(posedge lk_pclk[p]);
+    #(SETTLE_DELAY);
+  end
   if (now_cycle() >= deadline)
     fail($sformatf("port %0d: the link never sent the packet to reset inside", p));
   link_reset_pulse(p, 6);
@@ -240,6 +310,16 @@ task automatic directed_faults(int p);
   bench[p].queue_stray(2);
   bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, rng, 1024, 1'b1));
   bench[p].queue_stray(1);
+
+  // a sop inside an open packet, at a chunk boundary too
+  bench[p].queue_cut(packet_builder::data_packet(bench[p].next_id++, rng, 60, 1'b0), 3);
+  bench[p].queue_cut(packet_builder::data_packet(bench[p].next_id++, rng, 60, 1'b0), 8);
+  bench[p].queue_cut(packet_builder::data_packet(bench[p].next_id++, rng, 300, 1'b1), 9);
+  bench[p].queue_cut(packet_builder::other(bench[p].next_id++, rng, 2'd2, 40), 1);
+  bench[p].queue_cut(packet_builder::other(bench[p].next_id++, rng, 2'd3, 40), 5);
+  bench[p].queue_cut(packet_builder::header(bench[p].next_id++, rng, 0), 1);
+  bench[p].queue_cut(packet_builder::header(bench[p].next_id++, rng, 0), 3);
+  bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, rng, 20, 1'b0));
 endtask
 
 task automatic test_crc();
@@ -263,6 +343,8 @@ task automatic test_crc();
       fail($sformatf("port %0d: only %0d failed packets sent", p, bench[p].crc_expected));
     if (bench[p].outbound.discarded_words == 0)
       fail($sformatf("port %0d: no stray word was sent", p));
+    if (bench[p].outbound.cut_packets < 14)
+      fail($sformatf("port %0d: only %0d packets cut by a sop", p, bench[p].outbound.cut_packets));
   end
 endtask
 
@@ -378,8 +460,65 @@ task automatic short_streams(int p);
     bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, rng, 1, 1'b0));
 endtask
 
+// two packets around the idle timeout, with and without an oversize header
+// between them, which is dropped and must not move the timeout
+task automatic timeout_trial(int p, bit shifted, bit dropped, int pause, output int payloads);
+  random_source rng = bench[p].traffic_rng;
+  int earlier;
+  while (!bench[p].link_idle() || !bench[p].outbound.idle())
+    @(posedge clk_sw);
+  cycles(100);
+  earlier = bench[p].outbound.payloads_checked;
+  if (shifted)
+    bench[p].queue_cut(packet_builder::other(bench[p].next_id++, rng, 2'd2, 4), 1);
+  bench[p].queue_packet(packet_builder::other(bench[p].next_id++, rng, 2'd3, 1));
+  if (dropped) begin
+    link_packet header = packet_builder::header(bench[p].next_id++, rng, 0);
+    // 40 bytes, more than a chunk
+    repeat (24)
+      header.data.push_back(rng.octet());
+    header.classify();
+    bench[p].queue_packet(header);
+    bench[p].queue_pause(pause - (header.length() + 3) / 4);
+  end else begin
+    bench[p].queue_pause(pause);
+  end
+  bench[p].queue_packet(packet_builder::other(bench[p].next_id++, rng, 2'd3, 1));
+  while (!bench[p].link_idle() || !bench[p].outbound.idle())
+    @(posedge clk_sw);
+  payloads = bench[p].outbound.payloads_checked - earlier;
+endtask
+
+// words arrive only at even clk edges, so each pause is also tried with the
+// first packet one clk cycle later, behind a packet that its sop cuts
+task automatic dropped_header_timing(int p);
+  int plain;
+  int dropped;
+  bit joined = 0;
+  bit split = 0;
+  // the trials judge the closing themselves, so the model's timing checks are off
+  bench[p].outbound.checks_quiet_until = 64'h7fff_ffff_ffff;
+  for (int shifted = 0; shifted < 2; shifted++) begin
+    for (int pause = 28; pause <= 34; pause++) begin
+      timeout_trial(p, shifted, 0, pause, plain);
+      timeout_trial(p, shifted, 1, pause, dropped);
+      if (plain != dropped)
+        fail($sformatf("port %0d: a dropped header packet in a pause of %0d PCLK cycles changed the payloads from %0d to %0d", p, pause, plain, dropped));
+      joined |= plain == 1;
+      split |= plain == 2;
+    end
+  end
+  if (!joined || !split)
+    fail($sformatf("port %0d: the pauses did not straddle the idle timeout", p));
+  bench[p].outbound.checks_quiet_until = now_cycle();
+endtask
+
 task automatic test_queue();
   power_on();
+  fork
+    dropped_header_timing(0);
+    dropped_header_timing(1);
+  join
   fork
     lone_packets(0);
     lone_packets(1);
@@ -623,8 +762,8 @@ task automatic case_record_from_header(int p);
   packets = '{packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, PAYLOAD_BYTES)};
   inject(p, packets, PAYLOAD_BYTES, PAYLOAD_BYTES, 0, 1);
   wait_inbound_idle(p);
-  packets = '{packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, 5),
-              packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, 5)};
+  packets = '{packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, 5)};
+  packets.push_back(packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, 5));
   inject(p, packets, 5, 5, 0, 1);
   wait_inbound_idle(p);
   if (bench[p].latency_count[0] != count + 2 || bench[p].latency_worst[0] > LATENCY_LIMIT_FAST)
