@@ -31,3 +31,14 @@ ci-early: $(FLOW_DIR)/place/$(TOP).def
 .PHONY: model
 model:
 	bash model/murphi/run.sh $(BUILD)/model
+
+# the whole sign-off of the routed layout, then the project's own checks on it
+# with sign-off's extracted parasitics; both run to their end, outside CI
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(CI_JOBS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final \
+	  CHECK_SPEF_SLOW=$(BUILD)/signoff/$(TOP)/parasitics/SS.spef \
+	  CHECK_SPEF_FAST=$(BUILD)/signoff/$(TOP)/parasitics/FF.spef || status=1; \
+	exit $$status

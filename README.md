@@ -2,29 +2,47 @@
 
 Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a USB4 v2 host router. Each port checks the packets of its USB3 link layer and packs them back to back into transport payloads of up to 256 bytes for the router's transport switch, and splits the payloads it receives back into packets for the link. The block runs at 1.25 GHz on the ASAP7 PDK, with two forwarded PCLKs of 625 or 312.5 MHz, and holds about 50,000 instances and 20 SRAM macros. It is implemented flat as one level.
 
-![placed layout](doc/figures/u3a_placed.png)
+![routed layout](doc/figures/u3a_routed.png)
 
-The design is **not signed off**. The table gives each target of the specification against the latest measured figure, with the run and commit it comes from; misses stand in `signoff/pending`.
+The design is **not signed off**. One layout has been routed to GDS and through the whole sign-off once (SIGNOFF FAIL, 20 checks passed and 9 failed), and a second layout mended five of the nine. What is still open stands in `signoff/pending` with its figure and in the table below. The runs are recorded in `runs/`.
 
 ## Status
 
-| target | limit | measured | run | commit |
+Layouts are built by the flow of commit b100b70; "first layout" and "second layout" are the runs of those names in `runs/runs.rst` (RTL of commits 5483199 and c5a864b). Bench figures come from sign-off's bench check in `make ci`.
+
+| target | limit | measured | run | met |
 |---|---|---|---|---|
-| payload cycles (full payload and header) | at most 9 | 9 | `signoff run --only lock,design,bench` | b344742 |
-| inbound latency, Gen 2x2 | at most 11 cycles | 8 | same | b344742 |
-| inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | b344742 |
-| setup, slow corner, both functional modes | WNS at least 0 | +21.6 ps at placement (ideal clocks) | `make ci-flow` | bdd512a |
-| starting utilization | 54% | 54.00% | `make ci-flow` | bdd512a |
-| SLVT share | at most 25% of cells | 7.3% at placement | `make ci-flow` | bdd512a |
-| instances | about 50,000 | 48,666 cells and 20 macros at placement | `make ci-flow` | bdd512a |
-| equivalence, placed netlist against RTL | proved | proved | `make equiv` | bdd512a |
+| payload cycles, full payload and header | at most 9 | 9 | `make ci`, commit 14e7c89 | yes |
+| inbound latency, Gen 2x2 | at most 11 cycles | 8 | same | yes |
+| inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | yes |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 16 | sign-off mutants, commit d4a9278 | yes |
+| coverage, lines and branches | 90% | passes | same | yes |
+| setup, every mode, slow and fast corner | 0 ps | met (+65 ps first layout) | whole sign-off, first layout; slack, second layout | yes |
+| hold, every mode and corner | 0 ps | -56 ps at SS, -47 ps at FF | slack, second layout | **no** |
+| hold-buffer area | under 10% of cell area | 14.6% | clock stage, second layout | **no** |
+| clk_sw insertion delay | at most 350 ps | 290 to 342 ps | clock stage, second layout, SS, func_gen2x2 | yes |
+| skew within clk_sw | at most 80 ps | 52 ps | same | yes |
+| PCLK insertion delay | at most 420 ps | 355 to 380 ps | same | yes |
+| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 70 to 77 ps | same; gen2x1, scan_shift and FF not yet measured on a routed layout | yes, where measured |
+| shortest PCLK phase | at least 700 ps | 727.5 ps (placed, ideal clocks) | `make checks`, placed design | yes, not yet routed |
+| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back | `make check-rate-switch`, placed netlist | yes, not yet routed |
+| SLVT share | at most 25% of cells | 8.5% | `make check-cells`, placed design | yes |
+| starting utilization | 54% | 54.00% (core 223.1 x 149.6 um) | `make ci-flow` | yes |
+| static IR drop per rail | at most 2% | 1.65% VDD, 1.60% VSS | ir, second layout | yes |
+| DRC, LVS, routing, antennas | clean | clean | whole sign-off, first layout | yes |
+| reset crossings | every crossing by its scheme | fails on rst_sw_n | crossings, second layout | **no** |
+| scan chains | 16, balanced, every bit through | 16 of 836, shift passes | `make check-scan`, placed netlist | yes |
+| instances | about 50,000 | 37,444 synthesized; 48,666 and 20 macros placed | whole sign-off, `make ci-flow` | yes |
+| equivalence of the netlist with the RTL | proved | proved | `make equiv`; sign-off equiv | yes |
 
 ## Using it
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
-| `make synth`, `make place` | synthesis, and the layout through detailed placement |
+| `make synth`, `make place`, `make final gds` | synthesis, the layout through placement, and through routing to GDS |
+| `make checks` | the project's own checks of clocks, cell mix, scan chains, unknown outputs and the netlist rate switch |
+| `signoff run signoff/u3a.toml` | the whole sign-off of the layout in `build/flow/final` |
 | `make model` | the Murphi models of the credit flow (outside CI) |
 | `tb/run.sh verilator` | the top-level testbench, every run |
 
