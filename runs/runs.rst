@@ -83,3 +83,11 @@ end of detailed routing.
      -
      -
      -
+   * - placed trials of the reset generator (see reset_crossing)
+     - place
+     -
+     -
+     -
+     -
+     -
+     -
