@@ -20,11 +20,12 @@ Layouts are built by the flow of commit b100b70; "first layout" and "second layo
 | setup, every mode, slow and fast corner | 0 ps | met (+65 ps first layout) | whole sign-off, first layout; slack, second layout | yes |
 | hold, every mode and corner | 0 ps | -56 ps at SS, -47 ps at FF | slack, second layout | **no** |
 | hold-buffer area | under 10% of cell area | 14.6% | clock stage, second layout | **no** |
-| clk_sw insertion delay | at most 350 ps | 290 to 342 ps | clock stage, second layout, SS, func_gen2x2 | yes |
-| skew within clk_sw | at most 80 ps | 52 ps | same | yes |
-| PCLK insertion delay | at most 420 ps | 355 to 380 ps | same | yes |
-| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 70 to 77 ps | same; gen2x1, scan_shift and FF not yet measured on a routed layout | yes, where measured |
-| shortest PCLK phase | at least 700 ps | 727.5 ps (placed, ideal clocks) | `make checks`, placed design | yes, not yet routed |
+| clk_sw insertion delay | at most 350 ps | 372.3 ps at SS, 228.7 ps at FF | `make check-clocks`, second layout, extracted, 5% late derate | **no** |
+| skew within clk_sw | at most 80 ps | 68.2 ps at SS, 49.1 ps at FF | same | yes |
+| PCLK insertion delay | at most 420 ps | 401.7 to 409.4 ps at SS | same | yes |
+| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 81.3 ps (pclk0) and 71.7 ps (pclk1) at SS in func_gen2x2, 80.2 and 70.6 in func_gen2x1, 31.2 and 24.2 at FF | same | **no**, by 1.3 ps |
+| skew within scan_clk in scan_shift | at most 80 ps | 302.2 ps at SS, 185.1 ps at FF | same | **no** |
+| shortest PCLK phase | at least 700 ps | 777.7 ps (low phase at lk0_pclk, SS, func_gen2x2) | same | yes |
 | PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back | `make check-rate-switch`, placed netlist | yes, not yet routed |
 | SLVT share | at most 25% of cells | 8.5% | `make check-cells`, placed design | yes |
 | starting utilization | 54% | 54.00% (core 223.1 x 149.6 um) | `make ci-flow` | yes |
