@@ -43,7 +43,7 @@ Layouts are built by the flow of commit b100b70; "first layout" and "second layo
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
 | `make synth`, `make place`, `make final gds` | synthesis, the layout through placement, and through routing to GDS |
 | `make checks` | the project's own checks of clocks, cell mix, scan chains, unknown outputs and the netlist rate switch |
-| `signoff run signoff/u3a.toml` | the whole sign-off of the layout in `build/flow/final` |
+| `make signoff` | the layout to GDS, the whole sign-off (`signoff run signoff/u3a.toml`) and then the project's own checks on the routed layout, outside CI |
 | `make model` | the Murphi models of the credit flow (outside CI) |
 | `tb/run.sh verilator` | the top-level testbench, every run |
 
