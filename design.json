@@ -22,6 +22,7 @@
     "rtl/u3a_pack_queue.sv",
     "rtl/u3a_port.sv",
     "rtl/u3a_port_cfg.sv",
+    "rtl/u3a_reset_mux.sv",
     "rtl/u3a_reset_sync.sv",
     "rtl/u3a_rstgen.sv",
     "rtl/u3a_sram_256x64.sv",

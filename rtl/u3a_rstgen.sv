@@ -17,6 +17,9 @@ module u3a_rstgen (
   logic [1:0] pclk_held;
   logic [1:0] pclk_stage;
   logic [1:0] pclk_seen;
+  logic [1:0] pclk_sync;
+  logic       cfg_sync;
+  logic       test_rst;
 
   // core clock domain
   u3a_reset_sync u_switch_sync (
@@ -66,13 +69,53 @@ module u3a_rstgen (
   // rst_cfg is formed from the synchronized resets, not from the pins, because
   // a gate on the pins can pulse as one reset is released and another asserted,
   // and that pulse would reset the dividers
-  assign rst_cfg = test_mode ? ~rst_sw_n : (switch_sync & link_sync[0] & link_sync[1]);
+  assign cfg_sync = switch_sync & link_sync[0] & link_sync[1];
 
   // test mode bypass
-  assign rst = test_mode ? ~rst_sw_n : switch_sync;
-  assign rst_link[0] = test_mode ? ~rst_sw_n : link_sync[0];
-  assign rst_link[1] = test_mode ? ~rst_sw_n : link_sync[1];
-  assign rst_pclk[0] = test_mode ? ~rst_sw_n : (switch_sync | link_sync[0] | pclk_held[0] | pclk_stage[0]);
-  assign rst_pclk[1] = test_mode ? ~rst_sw_n : (switch_sync | link_sync[1] | pclk_held[1] | pclk_stage[1]);
+  assign test_rst = ~rst_sw_n;
+  assign pclk_sync[0] = switch_sync | link_sync[0] | pclk_held[0] | pclk_stage[0];
+  assign pclk_sync[1] = switch_sync | link_sync[1] | pclk_held[1] | pclk_stage[1];
+
+  u3a_reset_mux u_cfg_mux (
+    .func_rst  (cfg_sync),
+    .test_rst  (test_rst),
+    .test_mode (test_mode),
+    .rst       (rst_cfg)
+  );
+
+  u3a_reset_mux u_switch_mux (
+    .func_rst  (switch_sync),
+    .test_rst  (test_rst),
+    .test_mode (test_mode),
+    .rst       (rst)
+  );
+
+  u3a_reset_mux u_link0_mux (
+    .func_rst  (link_sync[0]),
+    .test_rst  (test_rst),
+    .test_mode (test_mode),
+    .rst       (rst_link[0])
+  );
+
+  u3a_reset_mux u_link1_mux (
+    .func_rst  (link_sync[1]),
+    .test_rst  (test_rst),
+    .test_mode (test_mode),
+    .rst       (rst_link[1])
+  );
+
+  u3a_reset_mux u_pclk0_mux (
+    .func_rst  (pclk_sync[0]),
+    .test_rst  (test_rst),
+    .test_mode (test_mode),
+    .rst       (rst_pclk[0])
+  );
+
+  u3a_reset_mux u_pclk1_mux (
+    .func_rst  (pclk_sync[1]),
+    .test_rst  (test_rst),
+    .test_mode (test_mode),
+    .rst       (rst_pclk[1])
+  );
 
 endmodule
