@@ -13,6 +13,8 @@ module u3a_clkgen (
 
   logic       div2_q;
   logic       div4_q;
+  logic       phase2_q;
+  logic       phase4_q;
   logic       clk_div2;
   logic       clk_div4;
   logic       div2_falls;
@@ -61,8 +63,22 @@ module u3a_clkgen (
     .clk_out (clk_div4)
   );
 
-  assign div2_falls = div2_q;
-  assign div4_falls = div4_q & ~div2_q;
+  // divider phase for the core clock logic
+  // The dividers are clocked from the root, well ahead of the tree's leaves, so the logic
+  // that follows their phase reads a copy clocked on the tree. Reading the dividers
+  // themselves would need about 250 ps of hold delay on every such path.
+  always_ff @(posedge clk) begin
+    if (rst_cfg) begin
+      phase2_q <= 1'b0;
+      phase4_q <= 1'b0;
+    end else begin
+      phase2_q <= ~phase2_q;
+      phase4_q <= phase4_q ^ ~phase2_q;
+    end
+  end
+
+  assign div2_falls = phase2_q;
+  assign div4_falls = phase4_q & ~phase2_q;
 
   // rate switch sequencers
   // an enable changes only at an edge where its own divided clock falls, and
@@ -99,7 +115,7 @@ module u3a_clkgen (
   // next edge rises on the gated output
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      pclk_edge[port] = test_mode | (~rst_cfg & ~div2_q & (div2_enable[port] | (div4_enable[port] & ~div4_q)));
+      pclk_edge[port] = test_mode | (~rst_cfg & ~phase2_q & (div2_enable[port] | (div4_enable[port] & ~phase4_q)));
     end
   end
 
