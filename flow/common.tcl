@@ -26,6 +26,15 @@ proc read_libraries {} {
 proc load_stage {} {
   read_libraries
   read_db $::env(FLOW_IN)
+
+  set ::clock_dividers {}
+  foreach pattern $::clock_divider_patterns {
+    set found [get_cells -quiet $pattern]
+    if {[llength $found] != 1} {
+      error "divider $pattern matches [llength $found] cells"
+    }
+    lappend ::clock_dividers [get_full_name $found]
+  }
 }
 
 # A constraint that names nothing stops the flow, since it would leave its paths untimed.

@@ -53,7 +53,8 @@ set clock_max_skew 40
 set clock_max_slew 70
 set clock_trunk_layers M6-M7
 set clock_leaf_layers M4-M7
-set clock_dividers {u_clkgen.div2_q$_DFF_P_ u_clkgen.div4_q$_DFF_P_}
+# synthesis names a register by its kind of flip-flop, so the dividers are found by pattern
+set clock_divider_patterns {u_clkgen.div2_q$_*_ u_clkgen.div4_q$_*_}
 set clock_forward_buffers {u_clkgen.u_lk0_pclk_buf.u_buf u_clkgen.u_lk1_pclk_buf.u_buf}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set pclk_root_buffer BUFx16f_ASAP7_75t_SL
