@@ -94,3 +94,10 @@ set_false_path -hold -from [get_ports {rst_sw_n lk0_rst_n lk1_rst_n}]
 # subtracts the port's output delay, which is added back here to keep 800 ps
 set_max_delay [expr {800 + $link_delay}] -ignore_clock_latency -from [get_ports {rst_sw_n lk0_rst_n lk1_rst_n}] \
   -to [get_ports {lk0_rx_ready lk0_tx_valid lk1_rx_ready lk1_tx_valid}]
+# The core clock terms of each pclk reset (the switch and link synchronizers and
+# pclk_held) rise only while the reset is already asserted through the pins, and
+# fall only while pclk_stage still holds it, so no edge of clk_sw launched by them
+# reaches the link's ready and valid pins. Only pclk_stage releases those pins, at
+# a pclk edge. The reset generator asserts both conditions in simulation.
+set_false_path -from [get_cells {u_rstgen.u_switch_sync.u_stage2 u_rstgen.u_link0_sync.u_stage2 u_rstgen.u_link1_sync.u_stage2 u_rstgen.pclk_held*}] \
+  -to [get_ports {lk0_rx_ready lk0_tx_valid lk1_rx_ready lk1_tx_valid}]

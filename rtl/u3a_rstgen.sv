@@ -118,4 +118,13 @@ module u3a_rstgen (
     .rst       (rst_pclk[1])
   );
 
+  // checks
+  // the core clock terms of a pclk reset change it only while it is held otherwise
+  for (genvar port = 0; port < 2; port++) begin : g_check
+    assert property (@(posedge clk) disable iff (test_mode) $fell(switch_sync | link_sync[port] | pclk_held[port]) |-> pclk_stage[port])
+      else $error("pclk reset released by a core clock term");
+    assert property (@(posedge clk) disable iff (test_mode) $rose(pclk_held[port]) |-> $past(switch_sync | link_sync[port]))
+      else $error("pclk reset asserted by a core clock edge");
+  end
+
 endmodule
