@@ -208,4 +208,12 @@ module u3a_clkgen (
     .clk_out (lk_pclk[1])
   );
 
+  // checks
+  // every pclk edge is two or more clk cycles from the next, which the link
+  // interfaces rely on to move a word between the two clocks
+  for (genvar port = 0; port < 2; port++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst_cfg || test_mode) pclk_edge[port] |=> !pclk_edge[port])
+      else $error("pclk edges closer than two clk cycles");
+  end
+
 endmodule

@@ -111,8 +111,6 @@ module u3a_lk_rx_if (
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) after_edge |-> !pclk_edge)
-    else $error("pclk edges closer than two clk cycles");
   assert property (@(posedge clk) disable iff (rst) !(error_count == 3'd7 && crc_error))
     else $error("crc error count overflow");
 
