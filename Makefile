@@ -90,7 +90,8 @@ $(eval $(call next_stage,scan_swap,seed_place))
 $(eval $(call next_stage,seed_place,scan_stitch))
 $(eval $(call next_stage,scan_stitch,place))
 $(eval $(call next_stage,place,cts))
-$(eval $(call next_stage,cts,global_route))
+$(eval $(call next_stage,cts,scan_hold))
+$(eval $(call next_stage,scan_hold,global_route))
 $(eval $(call next_stage,global_route,detailed_route))
 $(eval $(call next_stage,detailed_route,final))
 $(eval $(call next_stage,final,eco))
@@ -98,8 +99,8 @@ $(eval $(call next_stage,final,eco))
 # every stage writes its DEF beside its database
 $(FLOW_DIR)/%/$(TOP).def: $(FLOW_DIR)/%/$(TOP).odb ;
 
-.PHONY: floorplan place cts global_route detailed_route final eco
-floorplan place cts global_route detailed_route final eco: %: $(FLOW_DIR)/%/$(TOP).odb
+.PHONY: floorplan place cts scan_hold global_route detailed_route final eco
+floorplan place cts scan_hold global_route detailed_route final eco: %: $(FLOW_DIR)/%/$(TOP).odb
 
 # timing of each functional mode and a quick global route of the placed design
 MODES := $(basename $(notdir $(SDC_FUNC)))

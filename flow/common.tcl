@@ -254,3 +254,48 @@ proc write_hold_buffers {file_name} {
   close $list_file
   puts [format "hold buffers: %.1f um2, %.2f%% of %.1f um2 of cells" $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 }
+
+# The clock root of a register is found by walking back from its clock pin through buffers,
+# inverters and clock gates. Registers of one root share one tree.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  error "[[$iterm getInst] getName] has no clock"
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# hold repair with the delay cells freed for it alone
+proc repair_hold {} {
+  set delay_cells [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $delay_cells
+}

@@ -143,11 +143,12 @@ foreach net $pclk_nets port {0 1} {
 }
 
 # SRAM clock pins
-# Each macro gets a strong buffer of its own, fed from the tree two stages above the leaf buffer
-# nearest to its clock pin and placed beside the driver of that stage, so that the tree nets carry
-# only a short stub and the new buffer drives the wire to the macro. The macro then sees the edge
-# about one stage before the registers around it, and its 50 ps of hold is met without delay
-# chains.
+# A macro's clock pin lies at the far end of its pin edge, some 60 to 90 um from the logic, and
+# takes 25 fF, so a buffer in the band that drives it directly loses about 60 ps in the wire.
+# Each macro therefore gets two buffers: a feed buffer beside a tree buffer, which drives the long
+# wire, and a pin buffer beside the clock pin. The feed is taken from the tree stage whose
+# arrival brings the pin closest to $sram_clock_lead ahead of the registers that drive the
+# macro, measured on the estimated wires, so that its 50 ps of hold is met without delay chains.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -165,7 +166,54 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# the tree stages above a leaf buffer, leaf net first, up to the core clock mux
+proc tree_stages {leaf} {
+  set stages {}
+  set inst $leaf
+  while {[on_core_tree $inst] && ![string match *u_clk_mux* [$inst getName]]} {
+    lappend stages [list [[$inst findITerm Y] getNet] $inst]
+    set inst [net_driver [upper_net $inst]]
+  }
+  return $stages
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# mean clock arrival of the registers that drive a macro's inputs
+proc driver_latency {macro} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction==input"] {
+    if {[get_property $pin name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  set latencies {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      lappend latencies [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {![llength $latencies]} {
+    error "no register drives [$macro getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set feeds {}
 foreach iterm $sram_pins {
   set macro [$iterm getInst]
   set pin_box [$iterm getBBox]
@@ -178,18 +226,164 @@ foreach iterm $sram_pins {
       set nearest $inst
     }
   }
-  set stage [net_driver [upper_net $nearest]]
-  set net [upper_net $stage]
-  set buffer [odb::dbInst_create $block $sram_buffer_master "[$macro getName]_clock_buffer"]
-  $buffer setLocation {*}[$stage getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
+  set target [expr {[driver_latency $macro] - $sram_clock_lead}]
+  set stages [tree_stages $nearest]
+
+  set feed [odb::dbInst_create $block $sram_buffer_master "[$macro getName]_clock_feed"]
+  set feed_net [odb::dbNet_create $block "[$macro getName]_clock_feed"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  set pin_buffer [odb::dbInst_create $block $sram_buffer_master "[$macro getName]_clock_buffer"]
+  [$pin_buffer findITerm A] connect $feed_net
   set macro_net [odb::dbNet_create $block "[$macro getName]_clock"]
   $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
+  [$pin_buffer findITerm Y] connect $macro_net
   $iterm connect $macro_net
-  puts [format "%s/clk through %s from %s, ahead of %s (%.1f um away)" [$macro getName] [$buffer getName] [$net getName] [$nearest getName] [um $best]]
+  # the pin buffer stands in the pin channel, two sites out from the macro's edge
+  $pin_buffer setLocation [expr {[$pin_box xMin] - 2 * $site_width - [[$pin_buffer getMaster] getWidth]}] [$pin_box yMin]
+  $pin_buffer setPlacementStatus PLACED
+
+  # start two stages above the leaf and move by one stage while that brings the pin nearer
+  set level [expr {min(2, [llength $stages] - 1)}]
+  set tried [dict create]
+  while {![dict exists $tried $level]} {
+    lassign [lindex $stages $level] net stage
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect $net
+    $feed setLocation {*}[$stage getLocation]
+    $feed setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set error [expr {[pin_arrival "[$macro getName]/clk"] - $target}]
+    dict set tried $level $error
+    if {$error > 0 && $level < [llength $stages] - 1} {
+      incr level
+    } elseif {$error < 0 && $level > 0} {
+      incr level -1
+    }
+  }
+  set level [lindex [lsort -real -index 1 [lmap {candidate error} $tried {list $candidate [expr {abs($error)}]}]] 0 0]
+  lassign [lindex $stages $level] net stage
+  [$feed findITerm A] disconnect
+  [$feed findITerm A] connect $net
+  $feed setLocation {*}[$stage getLocation]
+  lappend feeds [list $macro $target]
+  puts [format "%s/clk fed from %s, %d stages above %s, %.1f ps from its target" [$macro getName] [$net getName] $level [$nearest getName] [dict get $tried $level]]
 }
+estimate_parasitics -placement
+foreach feed $feeds {
+  lassign $feed macro target
+  puts [format "%s/clk at %.1f ps, target %.1f ps" [$macro getName] [pin_arrival "[$macro getName]/clk"] $target]
+}
+
+# scan chains by leaf
+# The chains were stitched by place before the tree stood, so many hops joined two leaves of the
+# tree, and each such hold check carries their skew and the derate of both branches. Each chain
+# keeps its flip-flops and ends, and is ordered again with the flip-flops of one leaf net together,
+# leaves in the order in which the chain first reached them, so that most hops share their whole
+# clock path. Lockup latches are placed again where a chain changes tree.
+set stitch_file [file join [file dirname [file dirname $::env(FLOW_IN)]] scan_stitch scan_chains.tsv]
+set chain_file [open $stitch_file]
+gets $chain_file
+set chains [dict create]
+while {[gets $chain_file line] >= 0} {
+  lassign [split $line \t] chain position name
+  dict lappend chains $chain $name
+}
+close $chain_file
+
+set lockup_master [[ord::get_db] findMaster $scan_lockup_cell]
+set list_file [open $out_dir/scan_chains.tsv w]
+puts $list_file "chain\tposition\tinstance\tcell\tclock_root"
+set leaf_count 0
+set lockups 0
+dict for {chain names} $chains {
+  set flops {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan chain $chain: $name is not in the design"
+    }
+    if {[string match scan_lockup_* $name]} {
+      set latch_net [[$inst findITerm Q] getNet]
+      odb::dbInst_destroy $inst
+      if {$latch_net ne "NULL"} {
+        odb::dbNet_destroy $latch_net
+      }
+    } else {
+      lappend flops $inst
+    }
+  }
+  set net [[[lindex $flops 0] findITerm SI] getNet]
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set tail [lindex [lmap iterm [$out_net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] findITerm A] : [continue]}}] 0]
+  if {$tail eq ""} {
+    error "scan_out\[$chain\] has no output buffer"
+  }
+
+  set groups [dict create]
+  foreach inst $flops {
+    set clock_pin [$inst findITerm CLK]
+    dict lappend groups "[clock_root $clock_pin] [[$clock_pin getNet] getName]" $inst
+    [$inst findITerm SI] disconnect
+  }
+  incr leaf_count [dict size $groups]
+
+  set previous_root ""
+  set previous_clock "NULL"
+  set position 0
+  dict for {key members} $groups {
+    set root [lindex $key 0]
+    foreach inst $members {
+      if {$previous_root ne "" && $root ne $previous_root} {
+        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect $previous_clock
+        $latch setLocation {*}[$inst getLocation]
+        $latch setPlacementStatus PLACED
+        set net [output_net $latch Q]
+        puts $list_file "$chain\t$position\t[$latch getName]\t$scan_lockup_cell\t$previous_root"
+        incr position
+        incr lockups
+      }
+      [$inst findITerm SI] connect $net
+      puts $list_file "$chain\t$position\t[$inst getName]\t[[$inst getMaster] getName]\t$root"
+      set net [output_net $inst QN]
+      set previous_root $root
+      set previous_clock [[$inst findITerm CLK] getNet]
+      incr position
+    }
+  }
+  $tail disconnect
+  $tail connect $net
+}
+close $list_file
+
+# nets and buffers that the old order left without a load
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads]} {
+      continue
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] == 1 && [regexp {^(BUF|HB)} [[[lindex $drivers 0] getMaster] getName]]} {
+      odb::dbInst_destroy [lindex $drivers 0]
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    } elseif {[llength $drivers] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "scan chains ordered by leaf: [dict size $chains] chains over $leaf_count leaf groups, $lockups lockup latches, $removed buffers left without a load removed"
+
 global_connect
 detailed_placement
 
@@ -217,16 +411,18 @@ foreach iterm $forward_pins {
 
 # timing behind the tree
 # The east port budgets follow the mean clock arrival, so the constraints are read again once
-# the tree stands.
+# the tree stands, with its wires estimated first so that the mean is that of the built tree.
 set ::clock_tree_built 1
-read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_figures slow
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 write_hold_buffers $out_dir/hold_buffers.tsv

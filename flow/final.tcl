@@ -21,6 +21,9 @@ write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $out_dir/$to
 # timing on extracted wires
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
+read_constraints
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing
 report_clock_figures slow
 report_worst_slack -max
 report_worst_slack -min

@@ -22,6 +22,11 @@ puts "clock nets on $clock_leaf_layers: [llength $clock_nets]"
 
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the port budgets follow the mean clock arrival on the routed estimate
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_clock_figures slow
 report_worst_slack -max
 report_worst_slack -min
@@ -30,7 +35,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

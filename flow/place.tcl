@@ -17,6 +17,31 @@ set_wire_rc -clock -layer M5
 # scan leg are of a size that the dont-use list bars, and their match with the divider is derived.
 set_dont_touch [get_cells $clock_wrappers]
 
+# clock path cells
+# The wrappers name RVT cells, and the tree is built of SLVT buffers. RVT cells gain more delay
+# than SLVT from the fast corner to the slow one, so with RVT gates in some branches a tree
+# balanced at one corner is skewed at the other, and the RVT cells added about 50 ps to the
+# insertion delay. Every cell on a clock path is swapped to its SLVT twin, and each clock gate,
+# which drives a subtree of its own, to a stronger size.
+set block [ord::get_db_block]
+set swapped 0
+foreach cell [get_cells $clock_path_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set new_master $clock_gate_cell
+  } else {
+    regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} new_master
+  }
+  if {$new_master ne $master} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $new_master]
+    $inst setDoNotTouch 1
+    incr swapped
+  }
+}
+puts "clock path cells on SLVT: $swapped swapped"
+
 # The divided clocks are defined on the buffers after the dividers, so the timer takes the way
 # from each divider to its buffer for data and repair would buffer it. Each buffer therefore gets
 # an inverter of its own beside it, apart from the divider's logic, and the divider, that inverter

@@ -4,43 +4,6 @@ load_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The clock root of a register is found by walking back from its clock pin through buffers,
-# inverters and clock gates. Registers of one root share one tree.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return [$inst getName]
-    }
-  }
-  error "[[$iterm getInst] getName] has no clock"
-}
-
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # scan flip-flops with their place and clock root
 set flops {}
 foreach inst [$block getInsts] {

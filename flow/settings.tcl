@@ -43,6 +43,8 @@ set reset_cluster_offset 12.0
 set divider_register_cell DFFHQNx3_ASAP7_75t_SL
 set divider_inverter_cell INVx4_ASAP7_75t_SL
 set clock_wrappers {*u_icg *u_buf *u_or *u_mux *u_select_inv *u_delay *u_stage1 *u_stage2}
+set clock_path_cells {*u_icg *u_buf *u_or *u_mux *u_delay}
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -57,10 +59,19 @@ set clock_leaf_layers M4-M7
 set clock_divider_patterns {u_clkgen.div2_q$_*_ u_clkgen.div4_q$_*_}
 set clock_forward_buffers {u_clkgen.u_lk0_pclk_buf.u_buf u_clkgen.u_lk1_pclk_buf.u_buf}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+# SRAM clock pins ahead of the registers that drive the macro, against its 50 ps of hold
+set sram_clock_lead 40
 set pclk_root_buffer BUFx16f_ASAP7_75t_SL
 set pclk_leaf_buffer BUFx12f_ASAP7_75t_SL
 set pclk_leaf_size 24
 set hold_margin 0
+# The dont-use list bars every cell of the smallest sizes, the kit's delay cells among them. Hold
+# repair alone may use the delay cells, which give three to four times the delay of a BUFx2 for
+# the same area.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# scan shift hold
+set scan_shift_sdc constraints/scan_shift.sdc
 
 # fill
 set filler_cells {}
