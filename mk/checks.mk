@@ -8,7 +8,8 @@ CHECK_STAGE ?= place
 CHECK_DB ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(TOP).odb
 CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(TOP).def
 CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(TOP).v
-CHECK_CHAINS ?= $(FLOW_DIR)/scan_stitch/scan_chains.tsv
+# the clock tree stage orders the chains again by leaf
+CHECK_CHAINS ?= $(FLOW_DIR)/$(if $(filter place,$(CHECK_STAGE)),scan_stitch,cts)/scan_chains.tsv
 CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan/$(TOP).def
 CHECK_MODES ?= func_gen2x2 func_gen2x1 scan_shift
 CHECK_CORNERS ?= slow fast
@@ -18,10 +19,13 @@ CHECK_CORNERS ?= slow fast
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 
-# Hold buffers are those in the list that the clock tree stage writes. Before that stage they are
-# found by the name that the router's hold repair gives them.
+# divider registers, which hang on the clock root ahead of the trunk
+CHECK_DIVIDERS ?= u_clkgen.div2_q* u_clkgen.div4_q*
+
+# Hold buffers are those in the list that each stage from the clock tree on writes. Before that
+# they are found by the name that the router's hold repair gives them.
 CHECK_HOLD_PATTERN ?= hold*
-CHECK_HOLD_LIST ?= $(if $(filter place,$(CHECK_STAGE)),,$(wildcard $(FLOW_DIR)/cts/hold_buffers.tsv))
+CHECK_HOLD_LIST ?= $(wildcard $(FLOW_DIR)/$(CHECK_STAGE)/hold_buffers.tsv)
 
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
@@ -56,7 +60,7 @@ check-clocks:
 	  if [ $$corner = slow ]; then libs="$(LIBS_SLOW)"; spef="$(CHECK_SPEF_SLOW)"; \
 	  else libs="$(LIBS_FAST)"; spef="$(CHECK_SPEF_FAST)"; fi; \
 	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	  CHECK_SDC=constraints/$$mode.sdc CHECK_LIBS="$$libs" CHECK_OUT=$(STAGE_DIR)/clocks \
+	  CHECK_SDC=constraints/$$mode.sdc CHECK_LIBS="$$libs" CHECK_OUT=$(STAGE_DIR)/clocks CHECK_DIVIDERS='$(CHECK_DIVIDERS)' \
 	  $(OPENROAD_EXE) $(OPENROAD_ARGS) scripts/clock_figures.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(clock figures|transfer registers|ERROR)|(PASS|FAIL|INFO)$$' $$log || { echo "$$log: no figures"; failed=1; }; \
 	done; done; \

@@ -111,6 +111,14 @@ proc run_checks {} {
       }
     }
   }
+  # In scan shift no generated clock names them, so the dividers are also found by name.
+  foreach pattern $::env(CHECK_DIVIDERS) {
+    foreach cell [get_cells -quiet $pattern] {
+      if {[dict exists $registers [get_full_name $cell]]} {
+        lappend dividers [get_full_name $cell]
+      }
+    }
+  }
   set dividers [lsort -unique $dividers]
 
   set arrival [dict create]
@@ -121,7 +129,8 @@ proc run_checks {} {
       continue
     }
     dict set arrival $cell [get_property $pin arrival_max_rise]
-    if {$cell in $dividers} {
+    # macros are clocked ahead on purpose and have lines of their own below
+    if {$cell in $dividers || [[[[ord::get_db_block] findInst $cell] getMaster] isBlock]} {
       continue
     }
     foreach name $names {
@@ -147,6 +156,10 @@ proc run_checks {} {
       at_most "insertion $name ($count registers)" [tcl::mathfunc::max {*}$values] $limit
     }
     at_most "skew within $name" [spread $values] 80
+    set ranked [lsort -real -index 1 [lmap cell [dict get $by_clock $name] {list $cell [dict get $arrival $cell]}]]
+    foreach {label entry} [list earliest [lindex $ranked 0] latest [lindex $ranked end]] {
+      puts [format "%-12s %-5s %s register of %s: %s at %.1f ps" $mode $corner $label $name {*}$entry]
+    }
   }
   foreach cell $dividers {
     figure "insertion divider $cell" [dict get $arrival $cell] "ahead of trunk" INFO
