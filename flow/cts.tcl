@@ -230,7 +230,7 @@ foreach iterm $sram_pins {
   set stages [tree_stages $nearest]
 
   set feed [odb::dbInst_create $block $sram_buffer_master "[$macro getName]_clock_feed"]
-  set feed_net [odb::dbNet_create $block "[$macro getName]_clock_feed"]
+  set feed_net [odb::dbNet_create $block "[$macro getName]_clock_feed_net"]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
   set pin_buffer [odb::dbInst_create $block $sram_buffer_master "[$macro getName]_clock_buffer"]
