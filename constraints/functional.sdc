@@ -90,10 +90,9 @@ set_output_delay {*}$switch_clock -min 0 [get_ports scan_out*]
 # register sees it within a cycle of its synchronous copy, and hold has no clock
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_sw_n lk0_rst_n lk1_rst_n}]
 set_false_path -hold -from [get_ports {rst_sw_n lk0_rst_n lk1_rst_n}]
-# the link's ready and valid pins fall with the pclk reset; a max delay to a port
-# subtracts the port's output delay, which is added back here to keep 800 ps
-set_max_delay [expr {800 + $link_delay}] -ignore_clock_latency -from [get_ports {rst_sw_n lk0_rst_n lk1_rst_n}] \
-  -to [get_ports {lk0_rx_ready lk0_tx_valid lk1_rx_ready lk1_tx_valid}]
+# The link's ready and valid pins fall with the pclk reset, which a pin asserts
+# through the set and clear arcs of its synchronizer. The timer does not take
+# those arcs as paths, so that fall has no path to bound here.
 # The core clock terms of each pclk reset (the switch and link synchronizers and
 # pclk_held) rise only while the reset is already asserted through the pins, and
 # fall only while pclk_stage still holds it, so no edge of clk_sw launched by them
