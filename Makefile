@@ -131,6 +131,26 @@ $(FLOW_DIR)/%/$(TOP).gds: $(FLOW_DIR)/%/$(TOP).odb flow/gds.py
 .PHONY: gds
 gds: $(FLOW_DIR)/final/$(TOP).gds
 
+# hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF, constraints and pin order
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SDC_DIR := $(HANDOFF_DIR)/constraints_for_views
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final/$(TOP).gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SDC_DIR)
+	for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(HANDOFF_SDC_DIR)/$$(basename $$sdc); done
+	first=1; for mode in $(MODES); do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(LIBS_SLOW)"; else libs="$(LIBS_FAST)"; fi; \
+	  FLOW_IN=$(FLOW_DIR)/final/$(TOP).odb FLOW_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" \
+	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$$mode.sdc HANDOFF_FIRST=$$first \
+	  $(OPENROAD_EXE) $(OPENROAD_ARGS) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log; exit 1; }; \
+	  first=0; \
+	done; done
+	cp $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).def $(HANDOFF_DIR)/
+	mkdir -p $(HANDOFF_DIR)/constraints && cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	ls -l $(HANDOFF_DIR)
+
 # floorplan and scan targets on the placed layout
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_DIR)/place/$(TOP).odb
