@@ -102,7 +102,9 @@ The block is timed in three modes, each with its own SDC: ``func_gen2x2``
 ``scan_shift``. A chip mode with one port at each rate is covered by the two
 functional modes, because the ports share no path. Setup is timed at the
 slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with
-5% derate and 10% on the SRAMs, whose views are typical only.
+5% derate and 10% on the SRAMs, whose views are typical only. ``make
+handoff`` writes the views below into ``build/handoff`` from the final
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -114,12 +116,21 @@ slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with
      - Routed block, with pins and obstructions on M1 to M7 and supply
        pins on M8 and M9.
    * - Liberty
-     - One view for each mode and corner, each written in a session with
-       that corner alone, from an SDC without driving cells.
+     - One view for each functional mode and corner
+       (``u3a_func_gen2x2_slow.lib`` and so on), each written in a session
+       with that corner alone, from copies of the constraints without
+       driving cells. The writer leaves out path exceptions with
+       ``-through`` or ``-to``, so a view can be tighter than the block.
    * - netlist and SPEF
-     - Final netlist with its extracted parasitics for each corner.
+     - Final netlist and its extracted parasitics. ASAP7 has one set of
+       extraction rules, so one SPEF serves both corners.
+   * - DEF
+     - The routed block, as sign-off reads it.
    * - SDC
      - The three mode constraints as the block was signed off.
+   * - pin order
+     - ``u3a_pins.tsv``: every pin with its direction, edge, layer and
+       place. The supply pins are straps over the whole block.
 
 In each functional mode ``test_mode`` and ``scan_en`` are held low by case
 analysis. ``pclk0`` and ``pclk1`` are generated clocks at the output of each
@@ -132,8 +143,11 @@ checks of both legs stay timed in every mode. In ``scan_shift``,
 ``scan_clk``.
 
 The reset pins are asynchronous inputs. In the functional modes their paths
-to the synchronizers and to the gated west ready and valid outputs are
-bounded to one ``clk_sw`` period, and they have no hold check.
+to the synchronizers are bounded to one ``clk_sw`` period, and they have no
+hold check. A pin reaches the gated west ready and valid outputs only
+through the set and clear arcs of its synchronizer, which static timing
+does not take as paths, so the time from a reset pin to the fall of those
+outputs is not timed.
 
 Requirements on the neighbours
 ==============================

@@ -613,9 +613,11 @@ from the root to the PCLK mux output, not for the divider alone.
      - 96
 
 One delay cell would leave the PCLK loads about 90 ps early at the slow
-corner, over the 80 ps skew target. Two match within 15 ps at SS and 5 ps at
-FF with RVT cells, and the match moves by a few ps if the divider is mapped
-to another threshold.
+corner, over the 80 ps skew target. The figures above are of RVT cells. The
+layout swaps every cell of the clock paths (clock gates, ORs, muxes, buffers
+and these delay cells) to SLVT, because RVT gates in some branches of an SLVT
+tree skewed it by about 40 ps between the corners. Both paths then shrink
+alike, and the measured skew within ``scan_clk`` is in the run records.
 
 The leg enables are not under case analysis in any mode. In each functional
 mode the unused leg is stopped by its own gate, so that clock-gating setup
@@ -790,10 +792,13 @@ PCLK edge strobe
 ----------------
 
 ``pclk_edge`` is a clk domain signal that is high in exactly those clk cycles
-whose ending edge is a rising edge of the port's PCLK. It is decoded from
-the divider registers and the leg enables, which change only while their
-leg's clock is low, so it follows the gated output through the gap of a
-switch. In ``test_mode`` it is held high, because every scan_clk edge is
+whose ending edge is a rising edge of the port's PCLK. It is decoded from a
+copy of the divider state and from the leg enables, which change only while
+their leg's clock is low, so it follows the gated output through the gap of a
+switch. The copy (``phase2_q``, ``phase4_q``) has the dividers' reset and
+next-state logic and is clocked on the tree, because the dividers themselves
+hang on the clock root about 250 ps ahead of the leaves, and logic that read
+them needed that much hold delay on every path. In ``test_mode`` it is held high, because every scan_clk edge is
 then a PCLK edge. The clk side of the link interface uses it for every
 transfer with the PCLK domain, by two rules:
 
@@ -816,7 +821,11 @@ domain. Each synchronizer is two flip-flops with asynchronous set and reset,
 so the reset is asserted at once and released at the second edge of its
 clock. Every other register uses a synchronous reset, so that it can be a
 scan flip-flop. In ``test_mode`` the synchronizers are bypassed and every
-reset follows ``rst_sw_n`` directly.
+reset follows ``rst_sw_n`` directly. Each bypass is an inverter and an AO22
+behind a reset mux wrapper, with ``test_mode`` on both selecting inputs, so
+that synthesis cannot fold ``rst_sw_n`` into the logic that the reset clears.
+When it did, sign-off's crossing check found the pin at ordinary registers
+and took them for synchronizer stages.
 
 There are three synchronizers, one for each pin, all on ``clk_sw``. The PCLK
 domains take their resets from the same outputs, because both PCLKs are
@@ -827,6 +836,13 @@ that every PCLK register leaves reset at the same PCLK edge in zero-delay
 simulation as in silicon. A separate synchronizer on each PCLK, or one behind
 a gate of two pins, was tried first, and sign-off's crossing check took every
 register behind it for a first synchronizer stage.
+
+The ready and valid pins toward the link are gated by the whole PCLK domain
+reset, but only ``pclk_stage`` can change them at a clock edge. The
+``clk_sw`` terms (the synchronizers and ``pclk_held``) rise only while the
+reset is already asserted through a pin, and fall only while ``pclk_stage``
+still holds it. The constraints take their ``clk_sw`` edges off those pins
+with this reason, and ``u3a_rstgen`` asserts both conditions in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -868,33 +884,40 @@ Floorplan
 The outline is 1.5 to 1 with the long side east to west, sized for a
 starting utilization of 54%, counted as cell and macro area over core area.
 The plan started from a trial estimate, and the outline now follows the
-first synthesis of the full design. It joins the specification's limits at
-RTL freeze.
+synthesis of the frozen RTL (see RTL freeze in the README). It joins the
+specification's limits at RTL freeze.
 
 .. list-table:: Outline
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - item
      - trial estimate
      - first synthesis
+     - frozen RTL
    * - standard cells (um2)
      - 7,800
      - 6,435.5
+     - 6,446.2
    * - 16 x fakeram_256x64 and 4 x fakeram7_64x28 (um2)
+     - 11,587
      - 11,587
      - 11,587
    * - core area at 54% (um2)
      - 35,900
      - 33,375
+     - 33,400
    * - core (um)
      - 232 x 155
      - 223.128 x 149.580
+     - 223.290 x 149.580
    * - die, with a margin of 2.16 um (um)
      -
      - 227.448 x 153.900
+     - 227.610 x 153.900
    * - band between the macro rows (um)
      - 71
+     - 65.58
      - 65.58
 
 The core height is the square root of the area over 1.5, rounded up to two
@@ -1082,7 +1105,9 @@ logic. Paths that span the band also lose the skew between distant tree
 branches, so each stage keeps its registers close together.
 
 An SRAM read gives data about 240 ps after the macro clock, derate
-included. The macro clock runs about 40 ps early, which leaves about 530 ps
+included. The macro clock runs about 40 ps early (each macro's clock pin is
+fed through two buffers, one on the tree and one beside the pin, from the
+tree stage whose measured arrival comes nearest that lead), which leaves about 530 ps
 after the read for wire and logic into the next register. That is why the
 rotate select of ``ib_aligner`` is registered before the read. A transfer
 between ``clk_sw`` and a PCLK also has one full clk period, because every
@@ -1118,6 +1143,14 @@ one clock root at a time, so that a chain changes trees as seldom as it
 can. A lockup latch (``DLLx1``) is placed wherever a chain passes from one
 tree to another. ``scan_en`` gets a buffer tree of ``BUFx4`` cells with
 at most 45 flip-flops on a leaf net.
+
+Once the clock tree stands, each chain keeps its flip-flops and its ends and
+is ordered again so that the flip-flops of one leaf net of the tree follow
+each other, leaves in the order in which the chain first reached them. A hop
+between two leaves carries their skew and the derate of both branches into
+its hold check. Ordered by leaf, the 16 chains change leaf 909 times in
+13,376 hops. The
+lockup latches are placed again where a chain changes tree.
 
 ASAP7's scan flip-flop has only an inverted output, so the data inverts at
 each stage of a chain. The flow writes the order of every chain with its
