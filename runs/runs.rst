@@ -91,3 +91,51 @@ end of detailed routing.
      -
      -
      -
+   * - third layout, present RTL, flow as the second (see hold_closure)
+     - final
+     - -6.4
+     - -9.7
+     - -64.1
+     -
+     - 0
+     - 21,218
+   * - third layout, clock path on SLVT, chains ordered by leaf
+     - final
+     - +0.1
+     - 0
+     - -21.9
+     - 0
+     - 0
+     - 20,855
+   * - third layout, same, partial sign-off (slack, electrical)
+     - sign-off
+     - met
+     -
+     - -33.1 (scan_shift)
+     -
+     -
+     -
+   * - fourth layout, delay cells for hold, SRAM clock feeds by arrival
+     - final
+     - -10.3
+     - -12.1
+     - +0.9
+     - 0
+     - 0
+     - 20,160
+   * - fourth layout, partial sign-off (slack, electrical)
+     - sign-off
+     - met
+     -
+     - -32.0 (scan_shift)
+     -
+     -
+     -
+   * - fifth layout, hold of the west inputs in scan shift
+     - final
+     - -4.0
+     - -4.0
+     - +2.0
+     - 0
+     - 0
+     - 20,194

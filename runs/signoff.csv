@@ -1,0 +1,17 @@
+name,figure,value
+u3a,bench_inbound_latency_gen2x1,10
+u3a,bench_inbound_latency_gen2x2,8
+u3a,bench_payload_cycles,9
+u3a,cell_area_um2,8412.02
+u3a,core_area_um2,33399.7
+u3a,die_area_um2,35029.2
+u3a,excepted_endpoints,66
+u3a,exceptions,14
+u3a,hold_slack_ns,0.009636
+u3a,max_delays_ns,9.56
+u3a,period_ns,0.8
+u3a,power_mw,151.304
+u3a,setup_slack_ns,0.045351
+u3a,synth_cells,36814
+u3a,timed_endpoints,86444
+u3a,wire_length_um,515462
