@@ -81,6 +81,7 @@
       "+test=latency +seed=1",
       "+test=reset_sw +seed=1",
       "+test=reset_link +seed=1",
+      "+test=reset_release +seed=1",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=crc +seed=1",

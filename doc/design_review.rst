@@ -66,6 +66,10 @@ the plan in which it was found, and each fix is part of the specification.
        either reset pin and gates the west ready and valid directly.
      - ``+test=reset_sw``, with ``rst_sw_n`` alone in mid-traffic on both
        ports and an access in the first cycle after release.
+       ``+test=reset_release``, with each reset pin alone released at every
+       phase of ``lkN_pclk`` at both rates, checking that ``lkN_rx_ready``
+       rises exactly at the third ``lkN_pclk`` edge after the synchronizers
+       let go.
    * - R6
      - ``rst_sw_n`` alone with port 1 at Gen 2x1 restarts ``pclk1`` at the
        reset rate.

@@ -279,17 +279,28 @@ module u3a_tb;
             fail($sformatf("port %0d: unknown bits in a word offered on lk_tx", p));
         end
 
-        // nothing moves while the PCLK domain is in reset
+        // nothing moves while the PCLK domain is in reset, which lasts through the
+        // second lk_pclk edge after the synchronizers let go
         if (out_reset) begin
+          if (item.link_reset || item.switch_reset)
+            item.pclk_reset_edges = 0;
+          else if (now_cycle() > item.sync_free_cycle)
+            item.pclk_reset_edges++;
           if (lk_rx_ready[p] !== 1'b0)
-            fail($sformatf("port %0d: lk_rx_ready high while the PCLK domain is in reset", p));
+            fail($sformatf("port %0d: lk_rx_ready high at lk_pclk edge %0d after the synchronizers let go, while the PCLK domain is in reset",
+                           p, item.pclk_reset_edges));
           if (lk_tx_valid[p] !== 1'b0)
-            fail($sformatf("port %0d: lk_tx_valid high while the PCLK domain is in reset", p));
-          if (!item.link_reset && !item.switch_reset) begin
-            item.pclk_reset_edges--;
-            if (item.pclk_reset_edges <= 0)
-              item.pclk_reset_window = 0;
+            fail($sformatf("port %0d: lk_tx_valid high at lk_pclk edge %0d after the synchronizers let go, while the PCLK domain is in reset",
+                           p, item.pclk_reset_edges));
+          if (item.pclk_reset_edges >= 3) begin
+            item.pclk_reset_window = 0;
+            item.rise_due = item.rise_expected;
           end
+        end else if (item.rise_due) begin
+          item.rise_due = 0;
+          item.releases_timed++;
+          if (checks_on && lk_rx_ready[p] !== 1'b1)
+            fail($sformatf("port %0d: lk_rx_ready did not rise at the third lk_pclk edge after the synchronizers let go", p));
         end
 
         // words from the link layer
@@ -741,7 +752,9 @@ module u3a_tb;
     switch_release_time = $realtime;
     for (int p = 0; p < 2; p++) begin
       bench[p].switch_reset = 0;
-      bench[p].pclk_reset_edges = 1;
+      bench[p].sync_free_cycle = now_cycle() + 2;
+      bench[p].pclk_reset_edges = 0;
+      bench[p].rise_expected = !bench[p].link_reset;
       bench[p].crc_lenient_until = bench[p].pclk_edges + 16;
       bench[p].first_rx_access_due = 1;
       bench[p].first_link_access_due = 1;
@@ -770,7 +783,9 @@ module u3a_tb;
     port_bench item = bench[p];
     lk_rst_n[p] = 1'b1;
     item.link_reset = 0;
-    item.pclk_reset_edges = 1;
+    item.sync_free_cycle = now_cycle() + 2;
+    item.pclk_reset_edges = 0;
+    item.rise_expected = item.link_release_exact;
     item.crc_lenient_until = item.pclk_edges + 16;
     item.inbound.link_reset(now_cycle() + 16);
     item.first_link_access_due = item.send_queue.size() > 0 || item.auto_traffic;
@@ -803,7 +818,9 @@ module u3a_tb;
       bench[p].switch_reset = 0;
       bench[p].link_reset = 0;
       bench[p].pclk_reset_window = 1;
-      bench[p].pclk_reset_edges = 1;
+      bench[p].sync_free_cycle = now_cycle() + 2;
+      bench[p].pclk_reset_edges = 0;
+      bench[p].rise_expected = 1;
     end
     switch_release_time = $realtime;
     checks_on = 1;

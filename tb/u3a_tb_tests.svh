@@ -191,9 +191,12 @@ task automatic scan_reset_check();
   #(SCAN_PERIOD / 2.0);
   scan_clk = 1'b1;
   #(SCAN_PERIOD / 4.0);
-  for (int p = 0; p < 2; p++)
+  for (int p = 0; p < 2; p++) begin
     if (sw_rx_ready[p] !== 1'b1)
       fail($sformatf("port %0d: sw_rx_ready low after a scan_clk edge with rst_sw_n released in test mode", p));
+    if (lk_rx_crc_err[p] !== 1'b0)
+      fail($sformatf("port %0d: lk_rx_crc_err pulse with no packet sent after rst_sw_n in test mode", p));
+  end
   rst_sw_n = 1'b0;
   #(SETTLE_DELAY);
   for (int p = 0; p < 2; p++)
@@ -867,12 +870,104 @@ task automatic test_cases();
   check_credits("after the directed cases");
 endtask
 
+task automatic release_at(int p, int offset);
+  @(posedge lk_pclk[p]);
+  repeat (offset)
+    @(posedge clk_sw);
+  #(DRIVE_DELAY);
+endtask
+
+// each reset alone, released at every phase of the Gen 2x1 port's lk_pclk,
+// with one packet waiting on each link for the first ready edge
+task automatic release_sweep(int reference);
+  for (int offset = 0; offset < 4; offset++) begin
+    drain(4000);
+    align();
+    assert_switch_reset();
+    for (int p = 0; p < 2; p++) begin
+      send_config(p, 1'b0, 1'b0, 1'b0, 2'd0);
+      bench[p].queue_packet(packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, 12));
+    end
+    cycles(5 + offset);
+    release_at(reference, offset);
+    release_switch_reset();
+    drain(4000);
+
+    for (int p = 0; p < 2; p++) begin
+      align();
+      assert_link_reset(p);
+      bench[p].queue_packet(packet_builder::data_packet(bench[p].next_id++, bench[p].traffic_rng, 20, 1'b0));
+      cycles(3 + offset);
+      release_at(reference, offset);
+      bench[p].link_release_exact = 1;
+      release_link_reset(p);
+      bench[p].link_release_exact = 0;
+      drain(4000);
+    end
+  end
+endtask
+
+// a full packing queue, then rst_sw_n, after which outbound traffic must flow again
+task automatic full_queue_reset();
+  int earlier[2];
+  int low[2] = '{0, 0};
+  longint deadline = now_cycle() + 8000;
+  drain(4000);
+  for (int p = 0; p < 2; p++) begin
+    bench[p].sw_hold = 1;
+    repeat (240)
+      bench[p].queue_packet(packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd3, 1));
+  end
+  while ((low[0] < 100 || low[1] < 100) && now_cycle() < deadline) begin
+    @(posedge clk_sw);
+    for (int p = 0; p < 2; p++)
+      low[p] = lk_rx_ready[p] === 1'b0 ? low[p] + 1 : 0;
+  end
+  for (int p = 0; p < 2; p++)
+    if (low[p] < 100)
+      fail($sformatf("port %0d: lk_rx_ready never stayed low behind a full packing queue", p));
+  align();
+  assert_switch_reset();
+  for (int p = 0; p < 2; p++) begin
+    bench[p].sw_hold = 0;
+    send_config(p, 1'b0, 1'b0, 1'b0, 2'd0);
+  end
+  cycles(10);
+  align();
+  release_switch_reset();
+  for (int p = 0; p < 2; p++)
+    earlier[p] = bench[p].outbound.payloads_checked;
+  drain(8000);
+  for (int p = 0; p < 2; p++)
+    if (bench[p].outbound.payloads_checked - earlier[p] < 8)
+      fail($sformatf("port %0d: only %0d payloads on sw_tx after rst_sw_n cleared a full packing queue", p,
+                     bench[p].outbound.payloads_checked - earlier[p]));
+endtask
+
+task automatic test_reset_release();
+  power_on();
+  set_rate(1, 1'b1);
+  release_sweep(1);
+  fork
+    set_rate(0, 1'b1);
+    set_rate(1, 1'b0);
+  join
+  release_sweep(0);
+  full_queue_reset();
+  drain(8000);
+  check_credits("after the reset releases");
+  for (int p = 0; p < 2; p++)
+    if (bench[p].releases_timed < 17)
+      fail($sformatf("port %0d: only %0d of 17 releases timed to the lk_pclk edge", p, bench[p].releases_timed));
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload":    test_workload();
     "latency":     test_latency();
     "reset_sw":    test_reset_switch();
     "reset_link":  test_reset_link();
+    "reset_release": test_reset_release();
     "stalls":      test_stalls();
     "crc":         test_crc();
     "queue":       test_queue();
