@@ -1,0 +1,71 @@
+Whole sign-off of the fifth layout
+==================================
+
+The fifth layout (see hold_closure) went through the whole sign-off three times, each in
+about 55 minutes with four jobs.
+
+First run
+---------
+
+Run with ``--record`` at commit e513401. Every check of the design passed, and the run failed
+only on its own bookkeeping:
+
+.. code-block:: text
+
+   FAIL  slack        63 of 64 items passed
+           fail pending/hold/*: nothing fails under the pending row u3a:slack:hold/*: remove the row
+   FAIL  gatesim      22 of 23 items passed
+           fail pending/*: nothing fails under the pending row u3a:gatesim:*: remove the row
+   OPEN  exceptions   2 of 3 items passed
+           fail paths: 2 of 15 exceptions match no path in any mode: set_max_delay at
+                constraints/functional.sdc:95, set_false_path at constraints/functional.sdc:102
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row u3a:record: remove the row
+
+The exception item compared two versions of the functional constraints: the
+``set_max_delay`` from the reset pins to the link's ready and valid pins, which matched no path
+once the reset bypass stood in its own cells, was removed while the run went on, so some modes
+read the file with it and some without, and each line number of the later part matched nothing
+in the other version. The early check of CI had failed on the same line, and the line is gone.
+The pending list was emptied.
+
+Second run
+----------
+
+``make signoff`` at commit 765154b, on a rebuild of the same layout (identical DEF):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  record       16 of 18 items passed
+           fail exceptions: 13, recorded as 14 (within 0.02)
+           fail max_delays_ns: 5.8, recorded as 9.56 (within 0.191)
+   SIGNOFF FAIL u3a (not signed off): 28 passed; failed: record
+
+   checks of final: 6 passed, 0 failed
+
+The recorded figures were those of the first run, which still counted the removed exception.
+The sdc, constrained and exceptions checks were run again with ``--record`` to renew them.
+
+Figures of the second run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - worst setup slack, every mode and corner
+     - +45.4 ps (func_gen2x2 and func_gen2x1, SS, sw0_rx_data[26] to its capture register)
+   * - worst hold slack, every mode and corner
+     - +9.6 ps (FF)
+   * - static IR drop, VDD and VSS
+     - 1.63% and 1.54%, at a boundary store of port 1
+   * - power on the workload
+     - 151.3 mW
+   * - mutants caught, all and control
+     - 27 of 30 and 16 of 20
+   * - synthesized cells, cell area, core area
+     - 36,814, 8,412 um2, 33,400 um2
