@@ -6,9 +6,9 @@ u3a,cell_area_um2,8412.02
 u3a,core_area_um2,33399.7
 u3a,die_area_um2,35029.2
 u3a,excepted_endpoints,66
-u3a,exceptions,14
+u3a,exceptions,13
 u3a,hold_slack_ns,0.009636
-u3a,max_delays_ns,9.56
+u3a,max_delays_ns,5.8
 u3a,period_ns,0.8
 u3a,power_mw,151.304
 u3a,setup_slack_ns,0.045351
