@@ -139,3 +139,11 @@ end of detailed routing.
      - 0
      - 0
      - 20,194
+   * - fifth layout, whole sign-off, SIGNOFF PASS (see whole_signoff)
+     - sign-off
+     - +45.4
+     - 0
+     - +9.6
+     -
+     - 0
+     - 19,999

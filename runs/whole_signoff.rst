@@ -2,7 +2,7 @@ Whole sign-off of the fifth layout
 ==================================
 
 The fifth layout (see hold_closure) went through the whole sign-off three times, each in
-about 55 minutes with four jobs.
+55 to 77 minutes with four jobs. The third run passed.
 
 First run
 ---------
@@ -69,3 +69,42 @@ Figures of the second run:
      - 27 of 30 and 16 of 20
    * - synthesized cells, cell area, core area
      - 36,814, 8,412 um2, 33,400 um2
+
+Third run
+---------
+
+``make signoff`` at commit c51af28, with the renewed record and the bench of 12 runs (the new
+``reset_release`` run and the test-mode check of ``lkN_rx_crc_err``), on the same layout:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Antennas are not applicable because the kit's LEF carries no antenna rules. The figures are
+those of the second run. The mutant check caught 29 of 30 mutants of the whole design and 17 of
+20 control mutants (3 more proved equivalent). These survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - mutant
+     - why no test catches it
+   * - ``u_rstgen.u_cfg_mux`` bypass select held on (``u3a_reset_mux``)
+     - In test mode the power-on reset would follow the synchronized resets for two more
+       ``scan_clk`` edges after ``rst_sw_n`` rises. A configuration packet needs three edges to
+       load, and in test mode the divided clocks are not used, so the ports cannot show it.
+   * - ``!write_hit`` held at 1 in the unpacking queue's read
+     - Adds bank reads that no write meets and can hand the aligner the right beat a cycle
+       early, in a backlog only. Timing only at the ports.
+   * - ``!rec_take`` held at 0 in the inbound boundary copy
+     - The record then comes from the register or the store, which holds both words by then.
+       Later only with a queue that is not empty, where the latency bound does not apply.
+   * - the end of a packet at the end of a payload does not clear ``in_packet`` (inbound aligner)
+     - Applied by hand to the RTL it fails every run, so the survivor is the check's own form
+       of the change in the netlist. Not resolved.
+

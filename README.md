@@ -4,37 +4,44 @@ Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a
 
 ![routed layout](doc/figures/u3a_routed.png)
 
-The design is **not signed off**. One layout has been routed to GDS and through the whole sign-off once (SIGNOFF FAIL, 20 checks passed and 9 failed), and a second layout mended five of the nine. What is still open stands in `signoff/pending` with its figure and in the table below. The runs are recorded in `runs/`.
+The design is **signed off**: `make signoff` at commit c51af28 gave `SIGNOFF PASS u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` on the fifth layout, in all three modes at the slow, typical and fast corners, and the project's own checks of that layout passed (`runs/whole_signoff.rst`). The pending list is empty.
+
+## RTL freeze
+
+The RTL is frozen at commit 581b757. The outline that 54% starting utilization gives from its synthesized area is a die of 227.610 x 153.900 um (core 223.290 x 149.580 um, 1.5 to 1), derived in the specification's Floorplan section. From here an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Status
 
-Layouts are built by the flow of commit b100b70; "first layout" and "second layout" are the runs of those names in `runs/runs.rst` (RTL of commits 5483199 and c5a864b). Bench figures come from sign-off's bench check in `make ci`.
+Layout figures are of the fifth layout (`runs/runs.rst`), built from the frozen RTL by the flow of commit 765154b, and rebuilt at that commit with an identical DEF. Sign-off figures come from `make signoff` at commit c51af28 (`runs/signoff.csv` holds the recorded figures), the project's own figures from `make checks CHECK_STAGE=final` with sign-off's extracted parasitics and 5% late derate.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| payload cycles, full payload and header | at most 9 | 9 | `make ci`, commit 14e7c89 | yes |
+| payload cycles, full payload and header | at most 9 | 9 | sign-off bench, commit c51af28 | yes |
 | inbound latency, Gen 2x2 | at most 11 cycles | 8 | same | yes |
 | inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | yes |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 16 | sign-off mutants, commit d4a9278 | yes |
-| coverage, lines and branches | 90% | passes | same | yes |
-| setup, every mode, slow and fast corner | 0 ps | met (+65 ps first layout) | whole sign-off, first layout; slack, second layout | yes |
-| hold, every mode and corner | 0 ps | -56 ps at SS, -47 ps at FF | slack, second layout | **no** |
-| hold-buffer area | under 10% of cell area | 14.6% | clock stage, second layout | **no** |
-| clk_sw insertion delay | at most 350 ps | 372.3 ps at SS, 228.7 ps at FF | `make check-clocks`, second layout, extracted, 5% late derate | **no** |
-| skew within clk_sw | at most 80 ps | 68.2 ps at SS, 49.1 ps at FF | same | yes |
-| PCLK insertion delay | at most 420 ps | 401.7 to 409.4 ps at SS | same | yes |
-| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 81.3 ps (pclk0) and 71.7 ps (pclk1) at SS in func_gen2x2, 80.2 and 70.6 in func_gen2x1, 31.2 and 24.2 at FF | same | **no**, by 1.3 ps |
-| skew within scan_clk in scan_shift | at most 80 ps | 302.2 ps at SS, 185.1 ps at FF | same | **no** |
-| shortest PCLK phase | at least 700 ps | 777.7 ps (low phase at lk0_pclk, SS, func_gen2x2) | same | yes |
-| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back | `make check-rate-switch`, placed netlist | yes, not yet routed |
-| SLVT share | at most 25% of cells | 8.5% | `make check-cells`, placed design | yes |
-| starting utilization | 54% | 54.00% (core 223.1 x 149.6 um) | `make ci-flow` | yes |
-| static IR drop per rail | at most 2% | 1.65% VDD, 1.60% VSS | ir, second layout | yes |
-| DRC, LVS, routing, antennas | clean | clean | whole sign-off, first layout | yes |
-| reset crossings | every crossing by its scheme | fails on rst_sw_n | crossings, second layout | **no** |
-| scan chains | 16, balanced, every bit through | 16 of 836, shift passes | `make check-scan`, placed netlist | yes |
-| instances | about 50,000 | 37,444 synthesized; 48,666 and 20 macros placed | whole sign-off, `make ci-flow` | yes |
-| equivalence of the netlist with the RTL | proved | proved | `make equiv`; sign-off equiv | yes |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 17 (4 survivors listed in `runs/whole_signoff.rst`) | sign-off mutants, commit c51af28 | yes |
+| coverage, lines and branches | 90% | passes | sign-off coverage, commit c51af28 | yes |
+| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +45.4 ps (SS, east input sw0_rx_data[26]) | sign-off slack, fifth layout | yes |
+| hold, every mode and corner | 0 ps | met, worst +9.6 ps (FF) | same | yes |
+| hold-buffer area | under 10% of cell area | 5.80% | `make check-cells`, fifth layout | yes |
+| clk_sw insertion delay | at most 350 ps | 334.8 ps at SS, 221.0 ps at FF | `make check-clocks`, fifth layout | yes |
+| skew within clk_sw | at most 80 ps | 55.2 ps at SS, 42.4 ps at FF | same | yes |
+| PCLK insertion delay | at most 420 ps | 305.4 to 307.6 ps at SS | same | yes |
+| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 39.4 to 42.9 ps, both modes, both corners | same | yes |
+| skew within scan_clk in scan_shift | at most 80 ps | 59.2 ps at SS, 51.1 ps at FF | same | yes |
+| shortest PCLK phase | at least 700 ps | 788.3 ps (low phase at the pclk1 registers, SS, func_gen2x2) | same | yes |
+| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back, port 0 switching 3 times and port 1 4 times | `make check-rate-switch`, routed netlist of the fifth layout | yes |
+| SLVT share | at most 25% of cells | 12.11% | `make check-cells`, fifth layout | yes |
+| starting utilization | 54% | 53.99% (core 223.290 x 149.580 um) | same | yes |
+| static IR drop per rail | at most 2% | 1.63% VDD, 1.54% VSS | sign-off ir, fifth layout | yes |
+| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing, fifth layout | yes |
+| reset and clock crossings | every crossing by its scheme | passes | sign-off crossings, fifth layout | yes |
+| scan chains | 16, balanced, every bit through | 16 of 836, shift passes on the routed netlist | `make check-scan`, fifth layout | yes |
+| four-state control outputs after reset | none unknown | none in 8,001 cycles on the routed netlist | `make check-x-netlist`, fifth layout | yes |
+| instances | about 50,000 | 36,814 synthesized; 48,821 and 20 macros routed | synthesis, fifth layout | yes |
+| equivalence of the netlist with the RTL | proved | proved | sign-off equiv and rtl, fifth layout | yes |
+
+Antennas are not judged, because the kit's LEF has no antenna rules. The time from a reset pin to the fall of the west ready and valid outputs is not timed, since the pin reaches them only through its synchronizer's set and clear arcs (integration notes, Views and constraints). `make handoff` writes the views for chip integration into `build/handoff`.
 
 ## Using it
 
@@ -42,6 +49,7 @@ Layouts are built by the flow of commit b100b70; "first layout" and "second layo
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
 | `make synth`, `make place`, `make final gds` | synthesis, the layout through placement, and through routing to GDS |
+| `make handoff` | the views for chip integration from the routed layout: GDS, DEF, LEF, Liberty of each functional mode and corner, netlist, SPEF, constraints and pin order |
 | `make checks` | the project's own checks of clocks, cell mix, scan chains, unknown outputs and the netlist rate switch |
 | `make signoff` | the layout to GDS, the whole sign-off (`signoff run signoff/u3a.toml`) and then the project's own checks on the routed layout, outside CI |
 | `make model` | the Murphi models of the credit flow (outside CI) |
