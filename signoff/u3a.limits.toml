@@ -125,3 +125,11 @@ max = 11
 [[goal]]
 figure = "bench_inbound_latency_gen2x1"
 max = 15
+
+# outline at RTL freeze: die 227.610 x 153.900 um from 54% starting
+# utilization of the frozen netlist, 1.5 to 1
+
+[[goal]]
+figure = "die_area_um2"
+min = 35029
+max = 35030
