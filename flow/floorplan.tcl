@@ -21,13 +21,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core outline from the starting utilization, width over height fixed
+# fixed outline from the settings
 set site [[[ord::get_db] findMaster $hold_buffer_cell] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $row_height}]]
-set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+if {abs([snap_up $core_height [expr {2 * $row_height}]] - $core_height) > 1e-6
+    || abs([snap_up $core_width $site_width] - $core_width) > 1e-6} {
+  error "core of $core_width x $core_height um is not on the site and double-row grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

@@ -1,7 +1,12 @@
 # floorplan
-set core_utilization 0.54
-set core_aspect 1.5
+# The outline was derived from the frozen netlist at 54% starting utilization and is now fixed,
+# so a netlist that moves the utilization is seen in the floorplan check, not absorbed here.
+set core_width 223.290
+set core_height 149.580
 set core_margin 2.16
+set core_utilization 0.54
+set core_utilization_tolerance 0.005
+set core_aspect 1.5
 set macro_halo 1.08
 set channel_track_share 0.5
 set hold_buffers_per_input 5

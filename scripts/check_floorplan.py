@@ -125,8 +125,19 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
     target = float(settings["core_utilization"])
-    check.check(abs(utilization - target) <= 0.005,
-                f"starting utilization {utilization:.4f} is not {target}")
+    allowed = float(settings["core_utilization_tolerance"])
+    print(f"starting utilization {utilization:.4f} of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
+          f"({area:.1f} um2 of cells and macros)")
+    print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {(die[2] - die[0]) * (die[3] - die[1]):.1f} um2")
+    check.check(abs(utilization - target) <= allowed,
+                f"starting utilization {utilization:.4f} is outside {target} +- {allowed}")
+
+    # the outline is the fixed one of the settings
+    for label, layout in (("floorplan", floorplan), ("placed", placed)):
+        width, height = layout["die"][2] - layout["die"][0], layout["die"][3] - layout["die"][1]
+        check.check(abs(width - (float(settings["core_width"]) + 2 * margin)) <= 1e-3
+                    and abs(height - (float(settings["core_height"]) + 2 * margin)) <= 1e-3,
+                    f"{label} die is {width:.3f} x {height:.3f} um, not the fixed outline")
     width, height = core[2] - core[0], core[3] - core[1]
     check.check(abs(width / height - float(settings["core_aspect"])) <= 0.02,
                 f"core is {width:.2f} x {height:.2f} um, not {settings['core_aspect']}:1 wide")
