@@ -46,11 +46,46 @@ cell count nearest the planned 50,000.
      - 37,503
 
 The counts come from synthesis at the slow corner, before scan insertion
-and layout. No depth reaches 50,000 cells. The final RTL at a depth of 6
-synthesizes to 37,525 cells, 13,386 of them registers, with 6,435.5 um2 of
-cell area. Scan flip-flops, taps, port buffers and repair bring the placed
-block to 48,666 cells and the 20 macros. The largest units are the two
-aligners of each port, about 5,400 cells outbound and 4,700 inbound.
+and layout. No depth reaches 50,000 cells, so the planned size is corrected
+to what the largest depth gives. The frozen RTL at a depth of 6 synthesizes
+to 36,814 standard cells and the 20 macros, 13,390 of the cells registers,
+with 6,446.2 um2 of cell area. Layout adds scan lockup latches, the clock
+trees, hold and delay cells, port buffers, repair buffers and taps, as the
+table below gives for the signed-off layout, and these are not counted
+toward the planned size. The largest units are the two aligners of each
+port, about 5,400 cells outbound and 4,700 inbound.
+
+.. list-table:: Routed instances by kind (``make check-cells`` on the routed layout)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - kind
+     - instances
+   * - synthesized logic
+     - 23,108
+   * - synthesized registers, as scan flip-flops
+     - 13,376
+   * - synthesized registers, not scanned (reset generator and the two dividers)
+     - 14
+   * - scan lockup latches
+     - 7
+   * - clock tree buffers, SRAM clock feeds and clock inverters
+     - 690
+   * - hold and delay cells
+     - 6,733
+   * - port buffers
+     - 1,226
+   * - repair buffers and tie cells
+     - 3,667
+   * - taps
+     - 6,703
+   * - SRAM macros
+     - 20
+   * - all, fill and decaps aside
+     - 55,544
+
+Repair removes or merges 332 of the synthesized cells, so the synthesized
+kinds add up to 36,498 of the 36,814.
 
 Every unit module is named ``u3a_`` followed by the unit name, and
 ``crc_check`` uses the module ``u3a_crc_step`` for its parallel CRC
@@ -883,9 +918,13 @@ Floorplan
 
 The outline is 1.5 to 1 with the long side east to west, sized for a
 starting utilization of 54%, counted as cell and macro area over core area.
-The plan started from a trial estimate, and the outline now follows the
-synthesis of the frozen RTL (see RTL freeze in the README). It joins the
-specification's limits at RTL freeze.
+The plan started from a trial estimate. The outline was then derived from
+the synthesis of the frozen RTL (see RTL freeze in the README), as the table
+and the rule below it give, and is now fixed in the flow's settings, with
+its die area (35,029.2 um2) a goal of the specification's limits. The
+floorplan check reports the starting utilization that the present netlist
+gives inside the fixed outline and fails outside 54% plus or minus half a
+point, so a netlist change that moves it is seen.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -922,7 +961,8 @@ specification's limits at RTL freeze.
 
 The core height is the square root of the area over 1.5, rounded up to two
 rows (0.54 um), and the width is the area over the height, rounded up to a
-site (0.054 um).
+site (0.054 um). The floorplan refuses a fixed outline that is off that
+grid.
 
 Port 0 fills the north half and port 1 the south half, as mirror images
 about the east-west midline. Each port's eight 256x64 banks form one row

@@ -69,7 +69,7 @@ check-clocks:
 check-cells:
 	python3 scripts/cell_mix.py --stage $(CHECK_STAGE) --def $(CHECK_DEF) --floorplan $(CHECK_FLOORPLAN) \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --hold-pattern '$(CHECK_HOLD_PATTERN)' \
-	  $(if $(CHECK_HOLD_LIST),--hold-list $(CHECK_HOLD_LIST))
+	  $(if $(CHECK_HOLD_LIST),--hold-list $(CHECK_HOLD_LIST)) --netlist $(SYNTH_DIR)/$(TOP).v
 
 # The kit models only the RVT cells, so the LVT and SLVT cells of a netlist get modules that
 # stand for them, written into the build folder.

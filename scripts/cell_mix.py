@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Threshold mix, hold-buffer area and utilization of a layout stage."""
+"""Threshold mix, hold-buffer area, utilization and instance kinds of a layout stage."""
 
 import argparse
 import fnmatch
@@ -99,6 +99,57 @@ def placed_area(components, masters):
     return total
 
 
+# cells that the layout adds, by the names that the flow's steps give them
+ADDED_KINDS = [
+    ("scan lockup latches", ["scan_lockup_*"]),
+    ("clock tree buffers", ["clkbuf_*", "pclk*_tree_*", "*.u_macro_clock_feed", "*.u_macro_clock_buffer",
+                            "*_clock_inverter"]),
+    ("port buffers", ["input*", "output*"]),
+    ("repair buffers and ties", ["rebuffer*", "load_slew*", "remap*", "split*", "wire*", "max_length*",
+                                 "*$_DFF_*_[0-9]*", "*$_SDFF*_[0-9]*"]),
+]
+
+
+def read_netlist_instances(path):
+    """Instance names of a flat structural netlist."""
+    with open(path) as handle:
+        text = handle.read()
+    names = re.findall(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", text, re.M)
+    names = {name.lstrip("\\") for name in names} - {"module"}
+    if not names:
+        raise ValueError(f"{path} has no instances")
+    return names
+
+
+def instance_kinds(components, masters, synthesized, hold_names, hold_pattern):
+    """Count the placed instances by what put them there."""
+    kinds = {}
+    for name, master in components:
+        kind = masters.get(master, {}).get("class", "")
+        classes = set(kind.split()[1:])
+        if kind.startswith("BLOCK"):
+            label = "macros"
+        elif "SPACER" in classes or master.startswith(("FILLER", "DECAP")):
+            continue
+        elif classes & PHYSICAL_CLASSES:
+            label = "taps"
+        elif (name in hold_names) if hold_names is not None else fnmatch.fnmatchcase(name, hold_pattern):
+            label = "hold and delay cells"
+        elif name in synthesized:
+            sequential = master.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC"))
+            if master.startswith("SDF"):
+                label = "synthesized registers, as scan flip-flops"
+            elif sequential:
+                label = "synthesized registers, not scanned"
+            else:
+                label = "synthesized logic"
+        else:
+            label = next((kind_name for kind_name, patterns in ADDED_KINDS
+                          if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)), "other added cells")
+        kinds[label] = kinds.get(label, 0) + 1
+    return kinds
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", required=True)
@@ -109,6 +160,7 @@ def main():
                         help="instance names that the hold repair gives its buffers")
     parser.add_argument("--hold-list", help="hold-buffer instance names in the first column, header 'instance'")
     parser.add_argument("--start-utilization", type=float, default=0.54)
+    parser.add_argument("--netlist", help="synthesized netlist, to split the instances by kind")
     args = parser.parse_args()
     report = Report(args.stage)
 
@@ -143,6 +195,11 @@ def main():
         if logic_cells == 0:
             raise ValueError(f"{args.layout} has no logic cells")
 
+        kinds = None
+        if args.netlist:
+            kinds = instance_kinds(components, masters, read_netlist_instances(args.netlist),
+                                   hold_names, args.hold_pattern)
+
         start = placed_area(start_components, masters) / core_area(start_units, start_rows, sites)
         final = placed_area(components, masters) / core_area(units, rows, sites)
     except (OSError, ValueError, KeyError) as error:
@@ -159,6 +216,13 @@ def main():
     report.line("starting utilization", 100.0 * start, "%",
                 f"target {100 * args.start_utilization:g} +-0.5", start_verdict)
     report.line("utilization", 100.0 * final, "%", "no limit", "INFO")
+    if kinds is not None:
+        order = ["synthesized logic", "synthesized registers, as scan flip-flops", "synthesized registers, not scanned",
+                 "scan lockup latches", "clock tree buffers", "hold and delay cells", "port buffers",
+                 "repair buffers and ties", "other added cells", "taps", "macros"]
+        for label in order:
+            print(f"{args.stage:<12} {'instances: ' + label:<56} {kinds.get(label, 0):9d}")
+        print(f"{args.stage:<12} {'instances: all, fill aside':<56} {sum(kinds.values()):9d}")
     print(f"{args.stage}: {report.failures} failed")
     return 1 if report.failures else 0
 

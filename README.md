@@ -1,6 +1,6 @@
 # Willowherb-U3A
 
-Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a USB4 v2 host router. Each port checks the packets of its USB3 link layer and packs them back to back into transport payloads of up to 256 bytes for the router's transport switch, and splits the payloads it receives back into packets for the link. The block runs at 1.25 GHz on the ASAP7 PDK, with two forwarded PCLKs of 625 or 312.5 MHz, and holds about 50,000 instances and 20 SRAM macros. It is implemented flat as one level.
+Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a USB4 v2 host router. Each port checks the packets of its USB3 link layer and packs them back to back into transport payloads of up to 256 bytes for the router's transport switch, and splits the payloads it receives back into packets for the link. The block runs at 1.25 GHz on the ASAP7 PDK, with two forwarded PCLKs of 625 or 312.5 MHz. It was planned at about 50,000 instances and 20 SRAM macros. At the largest depth that its sizing parameter allows it synthesizes to 36,814 cells and the 20 macros, so the planned size is corrected to that figure. It is implemented flat as one level.
 
 ![routed layout](doc/figures/u3a_routed.png)
 
@@ -38,7 +38,7 @@ Layout figures are of the fifth layout (`runs/runs.rst`), built from the frozen 
 | reset and clock crossings | every crossing by its scheme | passes | sign-off crossings, fifth layout | yes |
 | scan chains | 16, balanced, every bit through | 16 of 836, shift passes on the routed netlist | `make check-scan`, fifth layout | yes |
 | four-state control outputs after reset | none unknown | none in 8,001 cycles on the routed netlist | `make check-x-netlist`, fifth layout | yes |
-| instances | about 50,000 | 36,814 synthesized; 48,821 and 20 macros routed | synthesis, fifth layout | yes |
+| planned size | about 50,000 instances | 36,814 synthesized cells and 20 macros at the largest sizing depth (`MERGE_ENTRIES` = 6); the layout adds 12,007 cells and 6,703 taps (by kind in the specification, Hierarchy) | synthesis of the frozen RTL, `make check-cells` on the fifth layout | no, corrected to 36,814 synthesized cells |
 | equivalence of the netlist with the RTL | proved | proved | sign-off equiv and rtl, fifth layout | yes |
 
 Antennas are not judged, because the kit's LEF has no antenna rules. The time from a reset pin to the fall of the west ready and valid outputs is not timed, since the pin reaches them only through its synchronizer's set and clear arcs (integration notes, Views and constraints). `make handoff` writes the views for chip integration into `build/handoff`.
