@@ -151,6 +151,12 @@ handoff: $(FLOW_DIR)/final/$(TOP).gds
 	mkdir -p $(HANDOFF_DIR)/constraints && cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
 	ls -l $(HANDOFF_DIR)
 
+# the abstract against the pin order file and the integration notes
+.PHONY: check-abstract
+check-abstract:
+	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --pins $(HANDOFF_DIR)/$(TOP)_pins.tsv \
+	  --notes doc/integration.rst --settings flow/settings.tcl
+
 # floorplan and scan targets on the placed layout
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_DIR)/place/$(TOP).odb

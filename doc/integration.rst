@@ -12,41 +12,59 @@ block and not by the chip's clock tree.
 Pins
 ====
 
-The supply pins are the block's M8 and M9 straps, which the chip grid joins
-from above. Signal pins lie along the band between the two macro rows on the
-east and west edges, and between the packing and unpacking banks of port 0
-on the north edge.
+The supply pins are the block's M8 and M9 straps, which run across the
+whole core (M8 east to west, M9 north to south) and which the chip grid
+joins from above. Signal pins lie along the band between the two macro rows
+on the east and west edges, and between the packing and unpacking banks of
+port 0 on the north edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 80
+   :widths: 10 10 10 70
 
    * - edge
      - layers
+     - count
      - order
    * - west
+     - M4
+     - 1
+     - ``clk_sw`` at the middle
+   * - west
      - M4, M6
-     - ``clk_sw`` at the middle. ``lk0_*`` run from the middle northward and
-       ``lk1_*`` from the middle southward, in the same order, so that
-       ``lk0_pclk`` and ``lk1_pclk`` are next to ``clk_sw``.
+     - 84
+     - ``lk0_*`` from the middle northward
+   * - west
+     - M4, M6
+     - 84
+     - ``lk1_*`` from the middle southward
+   * - east
+     - M4
+     - 1
+     - ``rst_sw_n`` at the middle
    * - east
      - M4, M6
-     - ``rst_sw_n`` at the middle. ``sw0_tx_*`` then ``sw0_rx_*`` run from
-       the middle northward, and ``sw1_tx_*`` then ``sw1_rx_*`` from the
-       middle southward, so that the transmit pins of both ports are next
-       to the middle.
+     - 520
+     - ``sw0_tx_*`` then ``sw0_rx_*`` from the middle northward
+   * - east
+     - M4, M6
+     - 520
+     - ``sw1_tx_*`` then ``sw1_rx_*`` from the middle southward
    * - north
      - M5, M7
-     - From west to east ``scan_in[0]`` to ``scan_in[15]``, ``scan_clk``,
-       ``test_mode``, ``scan_en``, ``scan_out[0]`` to ``scan_out[15]``.
+     - 35
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_clk``, ``test_mode``,
+       ``scan_en``, ``scan_out[0]`` to ``scan_out[15]`` from west to east
 
-Within a run, pins follow the order of their names and, within a bus, bit 0
-first. Layers alternate from one pin to the next. The block has 1,245
-signal pins, 1,041 on the east edge, 169 on the west edge and 35 on the
-north edge. The east and west pins lie only along the band between the
-macro rows, so each port's 520 switch pins share about 31 um of edge and
-neighbouring pins of one layer are one or two tracks apart. The chip's
-wiring to them should arrive on the same layers and tracks.
+Within a row, pins follow the order of their names and, within a bus, bit 0
+first, and their layers alternate from one pin to the next. Both link ports
+therefore run in the same order, with ``lk0_pclk`` and ``lk1_pclk`` next to
+``clk_sw``, and the transmit pins of both switch ports are next to the
+middle of the east edge. The east and west pins lie only along the band
+between the macro rows, so each port's switch pins share about 31 um of
+edge. Neighbouring pins of one layer are one or two tracks apart on M6 and
+two or three on M4. The chip's wiring to them should arrive on the same
+layers and tracks.
 
 Clocks
 ======

@@ -50,6 +50,7 @@ Antennas are not judged, because the kit's LEF has no antenna rules. The time fr
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
 | `make synth`, `make place`, `make final gds` | synthesis, the layout through placement, and through routing to GDS |
 | `make handoff` | the views for chip integration from the routed layout: GDS, DEF, LEF, Liberty of each functional mode and corner, netlist, SPEF, constraints and pin order |
+| `make check-abstract` | the hand-off LEF against the pin order file and the pin table of the integration notes, in the folder that `HANDOFF_DIR` names (`build/handoff` by default) |
 | `make checks` | the project's own checks of clocks, cell mix, scan chains, unknown outputs and the netlist rate switch |
 | `make signoff` | the layout to GDS, the whole sign-off (`signoff run signoff/u3a.toml`) and then the project's own checks on the routed layout, outside CI |
 | `make model` | the Murphi models of the credit flow (outside CI) |
