@@ -233,6 +233,18 @@ are both high. The rules below hold on both directions of both ports.
   the beats of a payload. On ``swN_tx`` this happens after a stall and when
   a write takes the packing banks, because the next beat is then read
   again.
+* While ``lkN_tx_valid`` is low, ``lkN_tx_data``, ``lkN_tx_sop``,
+  ``lkN_tx_eop``, ``lkN_tx_bytes``, ``lkN_tx_kind`` and ``lkN_tx_bad`` keep
+  the values of the last word offered. A reset of port N's PCLK domain
+  clears the five flags at its first ``lkN_pclk`` edge, and they stay 0
+  until the next word is offered. ``lkN_tx_data`` has no meaning from that
+  edge until the next word is offered.
+* While ``swN_tx_valid`` is low, ``swN_tx_data`` and ``swN_tx_last`` have no
+  meaning.
+* ``lkN_rx_crc_err`` and ``swN_rx_credit`` are low outside their pulses.
+  ``lkN_rx_crc_err`` and the flags of ``lkN_tx`` are reset only at
+  ``lkN_pclk`` edges, so after power-on they have no defined value before
+  the first of them.
 * The adapter does not require a sender to hold a word that was not taken.
   ``lkN_rx_valid`` and ``swN_rx_valid`` may change at any edge.
 * No port accepts or offers a transfer while the logic behind it is in
@@ -242,6 +254,17 @@ are both high. The rules below hold on both directions of both ports.
   so they fall as soon as it is asserted and stay low through the first
   ``lkN_pclk`` edge after it is released. No credit pulse is given during a
   reset.
+
+With a backlog of full payloads and ``swN_tx_ready`` held high, a payload
+and its header leave ``swN_tx`` every 9 cycles (``FIGURE payload_cycles``).
+The first full payload whose header beat has waited 16 cycles or more with
+``swN_tx_ready`` low can take longer. The read pipeline of the packing
+queue may restart after the stall, and a write of the outbound aligner that
+waited through the stall may take the banks, after which the lost beat is
+read again. Counted from the edge that takes the header beat through the
+edge that takes the last beat, such a payload takes 11 cycles at most in
+the workload run (``FIGURE payload_cycles_after_hold``) and 9 to 13 cycles
+in the other runs of the testbench.
 
 Packets on the link ports
 =========================

@@ -395,8 +395,8 @@ queue makes one access a cycle.
   first, so that the aligner never overflows. With a backlog of closed full
   payloads and ``swN_tx_ready`` held high, payloads leave back to back at 9
   cycles each (``FIGURE payload_cycles``). The first payload after a long
-  stall of ``swN_tx_ready`` takes up to 11 cycles, because the read pipeline
-  restarts, and is not counted in the figure. Payloads of one data beat
+  stall of ``swN_tx_ready`` takes longer, as the u3a Interface gives under
+  Handshakes, and is not counted in the figure. Payloads of one data beat
   leave about 5 cycles apart, because ``sw_tx`` fetches a record one word
   every other cycle.
 * Unpacking queue. Writes from ``sw_rx`` always go first. While the queue

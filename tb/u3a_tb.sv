@@ -942,6 +942,7 @@ module u3a_tb;
       bench[p].inject_queue.push_back(bench[p].data_transfer(items[i], measure_first && i == 0));
   endtask
 
+  `include "u3a_tb_outputs.svh"
   `include "u3a_tb_tests.svh"
 
   initial begin

@@ -30,6 +30,7 @@ task automatic test_workload();
   drain(8000);
   check_credits("after the workload");
   $display("FIGURE payload_cycles %0d", payload_cycles_figure());
+  report_hold_cycles();
 endtask
 
 // one latency case into an idle port
