@@ -82,6 +82,40 @@ clock pauses during a rate switch. The pause is 4 to 7 ``clk_sw`` cycles
 ``scan_clk`` is used only in ``scan_shift``. ``test_mode`` must be held
 low in functional operation.
 
+.. list-table:: Clocking by mode
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - mode
+     - case values
+     - ``pclk0`` and ``pclk1``
+     - forwarded clocks
+   * - ``func_gen2x2``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - Generated at each PCLK mux output from ``clk_div2`` (leg 0),
+       1,600 ps. Leg 1 is stopped behind its clock gate.
+     - ``pclk0_fwd`` and ``pclk1_fwd`` on ``lk0_pclk`` and ``lk1_pclk``,
+       from ``pclk0`` and ``pclk1``.
+   * - ``func_gen2x1``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - Generated at each PCLK mux output from ``clk_div4`` (leg 1),
+       3,200 ps. Leg 0 is stopped behind its clock gate.
+     - As in ``func_gen2x2``.
+   * - ``scan_shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - Not defined. ``scan_clk`` (5,000 ps) reaches every register and SRAM
+       through the test muxes at the ``clk_sw`` root and ahead of each PCLK
+       tree.
+     - ``pclk0_fwd`` and ``pclk1_fwd`` from ``scan_clk``, with no data
+       check at the pin.
+
+``clk_div2`` and ``clk_div4`` are generated from ``clk_sw`` on the buffer
+after each divider register in both functional modes. A chip mode with one
+port at each rate is covered by the two functional modes, because the ports
+share no path. The rate switch itself is not a timing mode. It is covered
+by the netlist rate-switch simulation, in which no PCLK phase was shorter
+than 800 ps.
+
 Timing at the pins
 ==================
 
@@ -228,8 +262,37 @@ Power-on is signalled by asserting ``rst_sw_n``, ``lk0_rst_n`` and
 the PCLK sequencers, the rate selects and the pool sizes reset. The PCLKs
 are stopped low while all three are asserted. They start at Gen 2x2, with
 their first rising edge at the third ``clk_sw`` edge after the first of the
-three is released. Each reset alone may be asserted at any time. What it
-does to traffic in flight is given in the u3a Interface.
+three is released. ``clk_sw`` must run through every reset, because each
+reset is released through a two-stage synchronizer clocked by it.
+
+Each reset alone may be asserted at any time, and its release needs no
+order against the others.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - resets
+     - keeps
+   * - ``rst_sw_n``
+     - Both ports' clk_sw logic: both queues, payloads in flight and both
+       credit counters. Both PCLK domains too, so ``lkN_rx_ready`` and
+       ``lkN_tx_valid`` fall at once.
+     - Rate selects and pool sizes, so both PCLKs keep their rates. After
+       release the block grants its configured pool again on
+       ``swN_rx_credit`` and holds no transmit credit.
+   * - ``lkN_rst_n``
+     - Port N's PCLK domain. ``lkN_rx_ready`` and ``lkN_tx_valid`` fall at
+       once and stay low through the first ``lkN_pclk`` edge after release.
+     - Queues, credits, rate select and pool size. The other port and the
+       switch ports carry on, and ``lkN_pclk`` keeps its rate.
+
+``swN_rx_ready`` and the first ``swN_rx_credit`` pulse rise at the third
+``clk_sw`` edge after ``rst_sw_n`` is released, and ``lkN_rx_ready`` can
+rise at the third ``lkN_pclk`` edge after the PCLK domain's synchronizer
+lets go. The outcome for packets in flight is given in the u3a Interface,
+section Resets and traffic in flight.
 
 Test
 ====
@@ -239,3 +302,29 @@ runs at up to 200 MHz. ``rst_sw_n`` then resets the whole block directly. The
 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan
 flip-flop has only an inverted output, so the data inverts at each stage of
 a chain, and the pattern source must allow for it.
+
+Estimates
+=========
+
+The SRAM macros have a typical Liberty view only. Sign-off derates them by
+10% at every corner, and every figure that rests on them is an estimate:
+the slack of each path into or out of a macro, the SRAM clock arrivals and
+the hold buffers in front of the macro pins, the block's Liberty views (the
+macro paths reach the pins only through registers, so the port arcs do not
+rest on them), the power figure and the IR drop, for which the macros are
+taken at 4 mW for each 256x64 and 1 mW for each 64x28.
+
+Known weaknesses
+================
+
+* The time from a reset pin to the fall of the west ready and valid outputs
+  is not timed (Views and constraints). It is one synchronizer's set or
+  clear arc and the gate behind it, well under a ``clk_sw`` cycle, but no
+  sign-off figure covers it.
+* After a long ``swN_tx_ready`` hold, the first payload takes longer than
+  the steady 9 cycles, because the packing-queue read pipeline restarts.
+  The u3a Interface gives the figure.
+* Antennas are not judged, because the kit's LEF has no antenna rules.
+* The east inputs carry up to 320 ps of hold delay cells at the slow corner,
+  and they hold the block's worst setup slack. A chip that delivers them
+  later than the 400 ps budget will miss setup there first.
