@@ -232,7 +232,9 @@ are both high. The rules below hold on both directions of both ports.
 * The adapter's valid may be low between the words of a packet and between
   the beats of a payload. On ``swN_tx`` this happens after a stall and when
   a write takes the packing banks, because the next beat is then read
-  again.
+  again. On ``lkN_tx`` it happens whenever the inbound aligner waits for
+  data, for example for a bank read or for a record from the boundary store
+  (see Order and conflicts).
 * While ``lkN_tx_valid`` is low, ``lkN_tx_data``, ``lkN_tx_sop``,
   ``lkN_tx_eop``, ``lkN_tx_bytes``, ``lkN_tx_kind`` and ``lkN_tx_bad`` keep
   the values of the last word offered. A reset of port N's PCLK domain
@@ -582,13 +584,24 @@ the same cycle, or states that the order is free.
      - A beat is taken from the bank write register as it is written only
        while the unpacking queue holds no unread beat. Otherwise it is read
        back after every older beat. Bytes are delivered in arrival order in
-       both cases.
+       both cases. The bank write register serves only the beat written
+       last, and the banks are not read for the beat that it holds. A beat
+       that the aligner has not finished when the next beat is written is
+       read back in the first cycle with no write in which the aligner needs
+       it. While data beats arrive back to back, the next header beat gives
+       the first such cycle.
    * - Boundary store, write of a record against a read of another
      - The write goes first and the read waits one cycle. A record is read
        from the store only after both of its words are written. On the
        inbound side the record of the payload received last is also held in
        a register, and the aligner takes it from there while it waits on
-       that slot, so that the first data beat can be cut through.
+       that slot, so that the first data beat can be cut through. If the
+       aligner is still reading the payload before it when that record
+       arrives, the record is copied for the aligner, so the headers that
+       follow do not hold it up. A record further back is read from the
+       store in cycles with no write. Payloads of one data beat sent back to
+       back write the store in every cycle and delay such a record until
+       the switch pauses.
    * - Configuration packet against traffic
      - A configuration packet can arrive only between payloads, and is
        applied without waiting for queued payloads. It takes no slot and
@@ -651,7 +664,11 @@ Resets and traffic in flight
    * - ``test_mode`` high
      - The reset synchronizers are bypassed, and every reset of the block
        follows ``rst_sw_n`` directly. ``lk0_rst_n`` and ``lk1_rst_n`` have
-       no effect. ``lkN_pclk`` follows ``scan_clk``.
+       no effect. ``lkN_pclk`` follows ``scan_clk``. The registers take the
+       reset at ``scan_clk`` edges, so ``rst_sw_n`` must stay low across at
+       least one of them. Functional operation after test mode starts with
+       power-on, because the clock dividers, the rate switch sequencers and
+       every other register keep the state that test mode left.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer. After ``rst_sw_n`` is released, the clk_sw domain leaves

@@ -350,7 +350,10 @@ module u3a_tb;
         taken_tx = lk_tx_valid[p] === 1'b1 && lk_tx_ready[p] === 1'b1;
         if (taken_tx) begin
           item.words_received++;
-          item.inbound.take_word(lk_tx_data[p], lk_tx_sop[p], lk_tx_eop[p], lk_tx_bytes[p], lk_tx_kind[p], lk_tx_bad[p]);
+          if (item.keep_words)
+            item.keep_word(lk_tx_data[p], lk_tx_sop[p], lk_tx_eop[p], lk_tx_bytes[p], lk_tx_kind[p], lk_tx_bad[p], now_cycle());
+          if (!item.model_off)
+            item.inbound.take_word(lk_tx_data[p], lk_tx_sop[p], lk_tx_eop[p], lk_tx_bytes[p], lk_tx_kind[p], lk_tx_bad[p]);
         end
         check_tx_hold(item, p);
         collect(item);
@@ -637,7 +640,9 @@ module u3a_tb;
         end
       end else begin
         item.credit.spend();
-        item.inbound.take_payload(item.receiving.item, cycle);
+        item.receiving.header_cycle = cycle;
+        if (!item.model_off)
+          item.inbound.take_payload(item.receiving.item, cycle);
         item.payloads_injected++;
         if (item.receiving.measure) begin
           if (lk_tx_valid[p] !== 1'b0)

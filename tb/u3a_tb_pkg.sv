@@ -9,6 +9,17 @@ package u3a_tb_pkg;
     int pause;
   endclass
 
+  // a word as the link layer takes it on lkN_tx
+  class link_word;
+    bit [31:0] data;
+    bit sop;
+    bit eop;
+    bit [1:0] bytes;
+    bit [1:0] kind;
+    bit bad;
+    longint cycle;
+  endclass
+
   // beats that the switch offers on swN_rx
   class transfer;
     bit [255:0] beats[$];
@@ -16,6 +27,7 @@ package u3a_tb_pkg;
     bit needs_credit;
     bit is_config;
     bit measure;
+    longint header_cycle;
   endclass
 
   class port_bench;
@@ -54,6 +66,11 @@ package u3a_tb_pkg;
     int tx_long_max;
     int tx_stall_left;
     bit tx_hold;
+
+    // words kept for a directed check, and whether the inbound model sees them
+    bit keep_words;
+    bit model_off;
+    link_word captured[$];
 
     // switch state
     bit loopback;
@@ -249,6 +266,19 @@ package u3a_tb_pkg;
 
     function bit link_idle();
       return send_queue.size() == 0 && sending == null;
+    endfunction
+
+    function void keep_word(bit [31:0] data, bit sop, bit eop, bit [1:0] bytes, bit [1:0] kind, bit bad,
+                            longint cycle);
+      link_word word = new();
+      word.data = data;
+      word.sop = sop;
+      word.eop = eop;
+      word.bytes = bytes;
+      word.kind = kind;
+      word.bad = bad;
+      word.cycle = cycle;
+      captured.push_back(word);
     endfunction
 
     function bit switch_idle();

@@ -855,6 +855,227 @@ task automatic wait_inbound_idle_switch(int p);
   cycles(8);
 endtask
 
+// as wait_inbound_idle, but a port that does not settle fails the case
+task automatic settle_inbound(int p, output bit settled);
+  longint deadline = now_cycle() + 4000;
+  while ((bench[p].inject_queue.size() > 0 || bench[p].receiving != null || !bench[p].inbound.idle()
+          || lk_tx_valid[p] === 1'b1) && now_cycle() < deadline)
+    @(posedge clk_sw);
+  settled = now_cycle() < deadline;
+  if (settled)
+    cycles(24);
+  else
+    fail($sformatf("port %0d: inbound payloads still undelivered after 4000 cycles", p));
+endtask
+
+// a payload with seg0_start while a packet is open ends that packet bad
+
+// the first bytes of a packet, after the whole of an optional lead packet
+function automatic payload open_payload(link_packet lead, link_packet packet, int first, int count);
+  payload item = new();
+  int starts = 0;
+  item.ptype = TYPE_DATA;
+  item.seg0_start = lead != null || first == 0;
+  if (lead != null) begin
+    item.data = lead.data;
+    item.kinds[starts++] = lead.kind;
+    item.end_offset[0] = lead.length() - 1;
+    item.end_count = 1;
+  end
+  if (first == 0)
+    item.kinds[starts] = packet.kind;
+  for (int i = first; i < first + count; i++)
+    item.data.push_back(packet.data[i]);
+  item.byte_count = item.data.size();
+  return item;
+endfunction
+
+// a cut packet ends on an eop word with the bytes still held, or, when its bytes
+// filled whole chunks, on an extra word of one byte
+task automatic check_delivered(int p, ref int at, input link_packet packet, input bit cut, input string name);
+  int count = packet.length();
+  int words = (count + 3) / 4;
+  bit spare = cut && count % BEAT_BYTES == 0;
+  bit [1:0] bytes = spare ? 2'd1 : 2'(count % 4);
+  for (int w = 0; w < words + spare; w++) begin
+    link_word word;
+    bit last = w == words + spare - 1;
+    int valid = w == words ? 0 : (count - 4 * w < 4 ? count - 4 * w : 4);
+    if (at >= bench[p].captured.size()) begin
+      fail($sformatf("port %0d: %s, %s: only %0d of %0d words delivered", p, name, packet.describe(), w, words + spare));
+      return;
+    end
+    word = bench[p].captured[at++];
+    if (word.sop != (w == 0) || word.eop != last || word.bad != (cut && last) || word.kind != packet.kind)
+      fail($sformatf("port %0d: %s, %s: word %0d has sop %0d eop %0d bad %0d kind %0d, expected %0d %0d %0d %0d",
+                     p, name, packet.describe(), w, word.sop, word.eop, word.bad, word.kind, w == 0, last, cut && last, packet.kind));
+    if (last && word.bytes != bytes)
+      fail($sformatf("port %0d: %s, %s: bytes %0d on the eop word, expected %0d", p, name, packet.describe(), word.bytes, bytes));
+    for (int i = 0; i < valid; i++)
+      if (word.data[8 * i +: 8] != packet.data[4 * w + i]) begin
+        fail($sformatf("port %0d: %s, %s: byte %0d is %02h, expected %02h", p, name, packet.describe(), 4 * w + i,
+                       word.data[8 * i +: 8], packet.data[4 * w + i]));
+        break;
+      end
+  end
+endtask
+
+// bytes held (37, 6, 300 over two payloads, 20 after a lead packet) and none held (64)
+task automatic case_start_while_open(int p);
+  random_source rng = bench[p].traffic_rng;
+  int lengths[5] = '{37, 64, 6, 300, 20};
+  int next_lengths[5] = '{10, 45, 1, 33, 64};
+  link_packet packets[$];
+  bit cut[$];
+  int at = 0;
+  bit settled;
+  settle_inbound(p, settled);
+  if (!settled)
+    return;
+  bench[p].keep_words = 1;
+  bench[p].model_off = 1;
+  bench[p].captured.delete();
+  foreach (lengths[i]) begin
+    link_packet lead = null;
+    link_packet packet = packet_builder::other(bench[p].next_id++, rng, 2'(2 + i % 2), lengths[i]);
+    link_packet following[$];
+    following.push_back(packet_builder::data_packet(bench[p].next_id++, rng, next_lengths[i], 1'b0));
+    if (i == 4) begin
+      lead = packet_builder::other(bench[p].next_id++, rng, 2'd3, 10);
+      packets.push_back(lead);
+      cut.push_back(0);
+    end
+
+    // the open packet in payloads of up to 256 bytes, then the next packet from byte 0
+    for (int first = 0; first < packet.length(); first += PAYLOAD_BYTES) begin
+      int count = packet.length() - first < PAYLOAD_BYTES ? packet.length() - first : PAYLOAD_BYTES;
+      bench[p].inject_queue.push_back(bench[p].data_transfer(open_payload(first == 0 ? lead : null, packet, first, count), 0));
+    end
+    inject(p, following, following[0].length(), following[0].length(), 0, 0);
+    packets.push_back(packet);
+    cut.push_back(1);
+    packets.push_back(following[0]);
+    cut.push_back(0);
+  end
+  settle_inbound(p, settled);
+  bench[p].keep_words = 0;
+  bench[p].model_off = 0;
+  if (!settled)
+    return;
+
+  foreach (packets[i])
+    check_delivered(p, at, packets[i], cut[i], cut[i] ? "packet ended by a start" : "packet after a start");
+  if (at < bench[p].captured.size())
+    fail($sformatf("port %0d: %0d words after the packets ended by a start", p, bench[p].captured.size() - at));
+  bench[p].credit.check_settled("after the packets ended by a start");
+endtask
+
+// inbound timing that the order rules fix
+
+// payloads of one size, returning the transfer of the last
+function automatic transfer inject_sized(int p, link_packet packets[$], int size);
+  payload items[$];
+  transfer last;
+  payload_cutter::cut(packets, bench[p].switch_rng, size, size, 0, items);
+  foreach (items[i]) begin
+    last = bench[p].data_transfer(items[i], 0);
+    bench[p].inject_queue.push_back(last);
+  end
+  return last;
+endfunction
+
+function automatic void add_filler(int p, int length, ref link_packet packets[$]);
+  packets.push_back(packet_builder::other(bench[p].next_id++, bench[p].traffic_rng, 2'd2, length));
+endfunction
+
+// cycles from a header beat on swN_rx to a word taken on lkN_tx
+task automatic word_delay(int p, int word, transfer reference, string name, output int delay);
+  delay = 0;
+  if (bench[p].captured.size() <= word || reference.header_cycle == 0)
+    fail($sformatf("port %0d: %s: only %0d words delivered", p, name, bench[p].captured.size()));
+  else
+    delay = int'(bench[p].captured[word].cycle - reference.header_cycle);
+endtask
+
+// a beat with four ends takes four aligner steps, so the first beat of the next
+// payload displaces it before its third packet, which then waits for the cycle with
+// no write that the following header gives, however long the payload in between
+task automatic case_displaced_beat(int p);
+  int between[2] = '{PAYLOAD_BYTES, BEAT_BYTES};
+  int delay[2];
+  // at Gen 2x1 the link holds the third packet back anyway
+  if (bench[p].rate != 1'b0) begin
+    fail($sformatf("port %0d: the displaced beat case needs Gen 2x2", p));
+    return;
+  end
+  for (int trial = 0; trial < 2; trial++) begin
+    link_packet packets[$];
+    transfer closing;
+    bit settled;
+    settle_inbound(p, settled);
+    if (!settled)
+      return;
+    bench[p].keep_words = 1;
+    bench[p].captured.delete();
+    for (int i = 0; i < 4; i++)
+      add_filler(p, i < 3 ? 1 : BEAT_BYTES - 3, packets);
+    void'(inject_sized(p, packets, BEAT_BYTES));
+    packets.delete();
+    add_filler(p, between[trial], packets);
+    void'(inject_sized(p, packets, between[trial]));
+    packets.delete();
+    add_filler(p, 8, packets);
+    closing = inject_sized(p, packets, 8);
+    settle_inbound(p, settled);
+    bench[p].keep_words = 0;
+    if (!settled)
+      return;
+    word_delay(p, 2, closing, "displaced beat", delay[trial]);
+  end
+  if (delay[0] - delay[1] > 1 || delay[1] - delay[0] > 1)
+    fail($sformatf("port %0d: the rest of a displaced beat came %0d cycles after the next header with 8 data beats in between and %0d with one, so it was not read back in a cycle with no write",
+                   p, delay[0], delay[1]));
+endtask
+
+// the record of the payload after the one being read is copied while the aligner
+// waits on it, so one-beat payloads behind it, which write the boundary store in
+// every cycle, must not delay it
+task automatic case_record_kept(int p);
+  int stream[2] = '{4, 14};
+  int delay[2];
+  for (int trial = 0; trial < 2; trial++) begin
+    link_packet packets[$];
+    transfer first;
+    bit settled;
+    settle_inbound(p, settled);
+    if (!settled)
+      return;
+    bench[p].keep_words = 1;
+    bench[p].captured.delete();
+    for (int i = 0; i < 4; i++)
+      add_filler(p, 1, packets);
+    first = inject_sized(p, packets, 4);
+    packets.delete();
+    for (int i = 0; i < 4; i++)
+      add_filler(p, 1, packets);
+    void'(inject_sized(p, packets, 4));
+    repeat (stream[trial]) begin
+      packets.delete();
+      add_filler(p, 2, packets);
+      void'(inject_sized(p, packets, 2));
+    end
+    settle_inbound(p, settled);
+    bench[p].keep_words = 0;
+    if (!settled)
+      return;
+    word_delay(p, 4, first, "kept record", delay[trial]);
+  end
+  // their data beats can still hold a bank read back by a cycle
+  if (delay[0] - delay[1] > 2 || delay[1] - delay[0] > 2)
+    fail($sformatf("port %0d: the second payload started %0d cycles after the first with 4 one-beat payloads behind it and %0d with 14, so its record was not kept",
+                   p, delay[0], delay[1]));
+endtask
+
 task automatic test_cases();
   for (int p = 0; p < 2; p++)
     bench[p].loopback = 0;
@@ -867,6 +1088,11 @@ task automatic test_cases();
     case_reset_pulse_in_flight(0, delay);
   case_reset_release_order(0);
   case_switch_keeps_count(0);
+  for (int p = 0; p < 2; p++) begin
+    case_start_while_open(p);
+    case_displaced_beat(p);
+    case_record_kept(p);
+  end
   drain(4000);
   check_credits("after the directed cases");
 endtask
