@@ -62,10 +62,9 @@ endef
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stage depends on
 # a stamp that holds the hashes of its inputs, and the stamp is rewritten only when one differs.
+# Its recipe also runs under make -n, so that a dry run lists only the stages that would run.
 %/inputs.sha1: FORCE
-	@mkdir -p $(@D)
-	@sha1sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@sha1sum $(filter-out FORCE,$^) | cmp -s - $@ || { mkdir -p $(@D) && sha1sum $(filter-out FORCE,$^) > $@; }
 
 .PHONY: FORCE
 FORCE:
@@ -131,25 +130,144 @@ $(FLOW_DIR)/%/$(TOP).gds: $(FLOW_DIR)/%/$(TOP).odb flow/gds.py
 .PHONY: gds
 gds: $(FLOW_DIR)/final/$(TOP).gds
 
-# hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF, constraints and pin order
+# hand-off views of the signed-off layout: database, GDS, DEF, LEF, Liberty of each mode and
+# corner, netlist, SPEF, stand-alone constraints of each mode and corner, pin order and manifest
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_SDC_DIR := $(HANDOFF_DIR)/constraints_for_views
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/$(1).spef
+HANDOFF_MODES := func_gen2x2 func_gen2x1 scan_shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+case_mode = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
+case_corner = $(lastword $(subst _, ,$(1)))
+corner_spef_of = $(call SIGNOFF_SPEF,$(if $(filter slow,$(1)),SS,FF))
 
-.PHONY: handoff
-handoff: $(FLOW_DIR)/final/$(TOP).gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SDC_DIR)
-	for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(HANDOFF_SDC_DIR)/$$(basename $$sdc); done
-	first=1; for mode in $(MODES); do for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(LIBS_SLOW)"; else libs="$(LIBS_FAST)"; fi; \
-	  FLOW_IN=$(FLOW_DIR)/final/$(TOP).odb FLOW_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" \
-	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$$mode.sdc HANDOFF_FIRST=$$first \
-	  $(OPENROAD_EXE) $(OPENROAD_ARGS) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log 2>&1 \
-	    || { tail -30 $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log; exit 1; }; \
-	  first=0; \
-	done; done
-	cp $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).def $(HANDOFF_DIR)/
-	mkdir -p $(HANDOFF_DIR)/constraints && cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+# OpenSTA passes no clock edge through an ICG whose fall arc keeps the kit's condition on ENA and
+# SE once SE is held at 1, as in scan_shift, and sign-off times the gate without that condition.
+# The hand-off sessions read copies of the sequential libraries without it.
+HANDOFF_LIB_DIR ?= $(patsubst %/,%,$(dir $(HANDOFF_DIR)))/handoff_libs
+corner_libs_of = $(foreach lib,$(if $(filter slow,$(1)),$(LIBS_SLOW),$(LIBS_FAST)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIB_DIR)/$(notdir $(lib)),$(lib)))
+HANDOFF_SEQ_LIBS := $(filter $(HANDOFF_LIB_DIR)/%,$(call corner_libs_of,slow) $(call corner_libs_of,fast))
+
+$(HANDOFF_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@.tmp
+	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@.tmp) -lt $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $<) \
+	  || { echo "$<: no ICG condition found"; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: handoff-libs
+handoff-libs: $(HANDOFF_SEQ_LIBS)
+
+# the open timer that sign-off runs, for the figures that must equal sign-off's, and plain OpenSTA
+TIMER_EXE ?= openroad
+TIMER_ARGS ?= -no_splash -exit -threads $(THREADS)
+STA_EXE ?= sta
+STA_ARGS ?= -no_splash -exit
+
+# The hand-off takes the layout as it was signed off and rebuilds nothing: it needs the final
+# stage up to date, its GDS and sign-off's parasitics.
+.PHONY: handoff handoff-views
+handoff: $(FLOW_DIR)/final/$(TOP).odb
+	@test -s $(FLOW_DIR)/final/$(TOP).gds -a ! $(FLOW_DIR)/final/$(TOP).gds -ot $< \
+	  || { echo "handoff: $(FLOW_DIR)/final/$(TOP).gds is missing or older than the database; make gds first"; exit 1; }
+	@for corner in SS TT FF; do test -s $(call SIGNOFF_SPEF,$$corner) \
+	  || { echo "handoff: $(call SIGNOFF_SPEF,$$corner) is missing; make signoff first"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/constraints
+	$(MAKE) --no-print-directory handoff-libs
+	$(MAKE) --no-print-directory -j2 handoff-views
+	cp $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).def $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	@# ASAP7 has one set of extraction rules, so sign-off's corners carry the same parasitics
+	@if cmp -s $(call SIGNOFF_SPEF,SS) $(call SIGNOFF_SPEF,TT) && cmp -s $(call SIGNOFF_SPEF,SS) $(call SIGNOFF_SPEF,FF); then \
+	  echo "handoff: SS, TT and FF parasitics are identical, one SPEF serves every corner"; \
+	  cp $(call SIGNOFF_SPEF,SS) $(HANDOFF_DIR)/$(TOP).spef; \
+	else \
+	  echo "handoff: the parasitics differ by corner, one SPEF each"; \
+	  for corner in SS TT FF; do cp $(call SIGNOFF_SPEF,$$corner) $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done; \
+	fi
+	$(PYTHON_EXE) flow/handoff_manifest.py --dir $(HANDOFF_DIR) --flow $(FLOW_DIR) --top $(TOP) \
+	  --report $(SIGNOFF_DIR)/report.json
 	ls -l $(HANDOFF_DIR)
+
+handoff-views: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(TOP)_$(case).lib)
+.PRECIOUS: $(HANDOFF_LOGS)/arrivals_%.tsv $(HANDOFF_DIR)/$(TOP)_%.sdc
+
+# east port delays against the mean clock arrival, as sign-off places them on the DEF
+$(HANDOFF_LOGS)/arrivals_%.tsv:
+	@mkdir -p $(@D)
+	FLOW_OUT=$(HANDOFF_LOGS) HANDOFF_DEF=$(FLOW_DIR)/final/$(TOP).def HANDOFF_CORNER=$(call case_corner,$*) \
+	HANDOFF_LIBS="$(call corner_libs_of,$(call case_corner,$*))" HANDOFF_SPEF=$(call corner_spef_of,$(call case_corner,$*)) \
+	SDC=constraints/$(call case_mode,$*).sdc HANDOFF_ARRIVALS=$@.tmp \
+	$(TIMER_EXE) $(TIMER_ARGS) flow/handoff_arrivals.tcl > $(HANDOFF_LOGS)/arrivals_$*.log 2>&1 \
+	  || { tail -30 $(HANDOFF_LOGS)/arrivals_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# stand-alone constraints, with those arrivals written as numbers
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_LOGS)/arrivals_%.tsv flow/handoff_sdc.tcl
+	tclsh flow/handoff_sdc.tcl constraints/$(call case_mode,$*).sdc $< $@.tmp $(call case_corner,$*)
+	mv $@.tmp $@
+
+# one view a mode and corner, each in a session of its own
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.sdc flow/handoff.tcl
+	grep -v '^set_driving_cell' $< > $(HANDOFF_LOGS)/views_$*.sdc
+	FLOW_IN=$(FLOW_DIR)/final/$(TOP).odb FLOW_OUT=$(HANDOFF_DIR) HANDOFF_MODE=$(call case_mode,$*) \
+	HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_LIBS="$(call corner_libs_of,$(call case_corner,$*))" \
+	HANDOFF_SPEF=$(call corner_spef_of,$(call case_corner,$*)) HANDOFF_SDC=$(HANDOFF_LOGS)/views_$*.sdc \
+	HANDOFF_FIRST=$(if $(filter $*,$(firstword $(HANDOFF_CASES))),1,0) \
+	$(OPENROAD_EXE) $(OPENROAD_ARGS) flow/handoff.tcl > $(HANDOFF_LOGS)/views_$*.log 2>&1 \
+	  || { tail -30 $(HANDOFF_LOGS)/views_$*.log; exit 1; }
+
+# The hand-off constraints are timed against the project's in sessions of their own, at every
+# mode and corner: the project's as sign-off reads them, the hand-off files in plain OpenSTA
+# from the hand-off netlist and SPEF. Each view is then timed as one instance under the block's
+# ports and compared with those flat figures. The checks read the hand-off folder as it is and
+# never rebuild it, and every run starts from an empty check folder.
+HANDOFF_CHECK_DIR ?= $(patsubst %/,%,$(dir $(HANDOFF_DIR)))/handoff_checks
+HANDOFF_SPEF_FILE = $(firstword $(wildcard $(HANDOFF_DIR)/$(TOP).spef) $(HANDOFF_DIR)/$(TOP)_$(if $(filter slow,$(1)),SS,FF).spef)
+
+.PHONY: check-handoff-sdc check-views handoff-check-files handoff-view-files
+check-handoff-sdc:
+	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	$(MAKE) --no-print-directory handoff-libs
+	$(MAKE) --no-print-directory -j2 handoff-check-files
+	$(PYTHON_EXE) scripts/compare_handoff.py constraints $(HANDOFF_CHECK_DIR) $(HANDOFF_CASES)
+
+check-views: check-handoff-sdc
+	$(MAKE) --no-print-directory -j2 handoff-view-files
+	$(PYTHON_EXE) scripts/compare_handoff.py views $(HANDOFF_CHECK_DIR) $(HANDOFF_CASES) --handoff $(HANDOFF_DIR)
+
+handoff-check-files: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK_DIR)/project_$(case).tsv $(HANDOFF_CHECK_DIR)/handoff_$(case).tsv)
+handoff-view-files: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK_DIR)/view_$(case).tsv)
+.PRECIOUS: $(HANDOFF_CHECK_DIR)/handoff_%.tsv
+
+check_env = CHECK_MODE=$(call case_mode,$(1)) CHECK_CORNER=$(call case_corner,$(1)) \
+  CHECK_LIBS="$(call corner_libs_of,$(call case_corner,$(1)))" CHECK_TOP=$(TOP) CHECK_WORK=$(HANDOFF_CHECK_DIR)
+
+$(HANDOFF_CHECK_DIR)/project_%.tsv:
+	$(call check_env,$*) CHECK_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(FLOW_DIR)/final/$(TOP).def \
+	CHECK_SPEF=$(call corner_spef_of,$(call case_corner,$*)) CHECK_SDC=constraints/$(call case_mode,$*).sdc \
+	CHECK_OUT=$@.tmp CHECK_ENDPOINTS=$(@D)/project_$*.endpoints \
+	$(TIMER_EXE) $(TIMER_ARGS) scripts/handoff_timing.tcl > $(@D)/project_$*.log 2>&1 \
+	  || { tail -20 $(@D)/project_$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_CHECK_DIR)/handoff_%.tsv:
+	$(call check_env,$*) CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	CHECK_SPEF=$(call HANDOFF_SPEF_FILE,$(call case_corner,$*)) CHECK_SDC=$(HANDOFF_DIR)/$(TOP)_$*.sdc \
+	CHECK_OUT=$@.tmp CHECK_ENDPOINTS=$(@D)/handoff_$*.endpoints CHECK_PORTS=$(@D)/handoff_$*.ports \
+	CHECK_VIEW_SDC=$(@D)/view_$*.sdc \
+	$(STA_EXE) $(STA_ARGS) scripts/handoff_timing.tcl > $(@D)/handoff_$*.log 2>&1 \
+	  || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_CHECK_DIR)/view_%.tsv: $(HANDOFF_CHECK_DIR)/handoff_%.tsv
+	$(call check_env,$*) CHECK_VIEW=$(HANDOFF_DIR)/$(TOP)_$*.lib CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SDC=$(@D)/view_$*.sdc \
+	CHECK_OUT=$@.tmp CHECK_ENDPOINTS=$(@D)/view_$*.endpoints CHECK_PORTS=$(@D)/view_$*.ports \
+	$(STA_EXE) $(STA_ARGS) scripts/handoff_timing.tcl > $(@D)/view_$*.log 2>&1 \
+	  || { tail -20 $(@D)/view_$*.log; exit 1; }
+	mv $@.tmp $@
 
 # the abstract against the pin order file and the integration notes
 .PHONY: check-abstract

@@ -154,9 +154,11 @@ The block is timed in three modes, each with its own SDC: ``func_gen2x2``
 ``scan_shift``. A chip mode with one port at each rate is covered by the two
 functional modes, because the ports share no path. Setup is timed at the
 slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with
-5% derate and 10% on the SRAMs, whose views are typical only. ``make
-handoff`` writes the views below into ``build/handoff`` from the final
-layout.
+5% derate and 10% on the SRAMs, whose views are typical only, so every
+figure that rests on them is an estimate. ``make handoff`` writes the views
+below into ``build/handoff`` from the signed-off layout. It rebuilds
+nothing: it stops unless the final stage is up to date, its GDS is newer
+than its database and sign-off's parasitics are present.
 
 .. list-table::
    :header-rows: 1
@@ -164,25 +166,35 @@ layout.
 
    * - view
      - content
-   * - GDS and LEF
-     - Routed block, with pins and obstructions on M1 to M7 and supply
-       pins on M8 and M9.
+   * - database, DEF and GDS
+     - ``u3a.odb``, ``u3a.def`` and ``u3a.gds``: the routed block as it was
+       signed off.
+   * - LEF
+     - Abstract with pins and obstructions on M1 to M7 and supply pins on M8
+       and M9.
    * - Liberty
-     - One view for each functional mode and corner
-       (``u3a_func_gen2x2_slow.lib`` and so on), each written in a session
-       with that corner alone, from copies of the constraints without
-       driving cells. The writer leaves out path exceptions with
-       ``-through`` or ``-to``, so a view can be tighter than the block.
+     - One view for each mode and corner (``u3a_func_gen2x2_slow.lib`` to
+       ``u3a_scan_shift_fast.lib``). Each is written in a session with that
+       corner alone and sign-off's parasitics, from the stand-alone
+       constraints without their driving cells. Early arcs stand in the
+       timing groups with ``sdf_cond : "1'b1"``.
    * - netlist and SPEF
-     - Final netlist and its extracted parasitics. ASAP7 has one set of
-       extraction rules, so one SPEF serves both corners.
-   * - DEF
-     - The routed block, as sign-off reads it.
+     - ``u3a.v`` and ``u3a.spef``, sign-off's extracted parasitics. ASAP7 has
+       one set of extraction rules with one process corner, and sign-off's
+       SS, TT and FF files are identical, so one SPEF serves every corner.
+       The hand-off compares the three and writes one file a corner if they
+       ever differ.
    * - SDC
-     - The three mode constraints as the block was signed off.
+     - ``u3a_MODE_CORNER.sdc``, stand-alone constraints of each mode and
+       corner, read by any SDC reader. ``constraints/`` holds the mode files
+       as sign-off read them, which need sign-off's helper.
    * - pin order
      - ``u3a_pins.tsv``: every pin with its direction, edge, layer and
        place. The supply pins are straps over the whole block.
+   * - manifest
+     - ``manifest.tsv``: every file with its size, SHA-256, what made it,
+       the commit and whether the tree was clean, the build folder and time
+       of the final stage, and sign-off's verdict.
 
 In each functional mode ``test_mode`` and ``scan_en`` are held low by case
 analysis. ``pclk0`` and ``pclk1`` are generated clocks at the output of each
@@ -200,6 +212,137 @@ hold check. A pin reaches the gated west ready and valid outputs only
 through the set and clear arcs of its synchronizer, which static timing
 does not take as paths, so the time from a reset pin to the fall of those
 outputs is not timed.
+
+Stand-alone constraints
+-----------------------
+
+The stand-alone files hold the clocks, generated clocks, case values,
+exceptions with their reasons, west port delays, drivers, loads and derates
+of the mode files, written out command by command. The mode files give the
+east port delays against the mean ``clk_sw`` arrival at the block's
+registers, which sign-off's helper finds on the routed tree as a reference
+register. The stand-alone files give them as numbers against the ``clk_sw``
+edge instead: the register's late arrival is added to each ``-max`` delay and
+its early arrival to each ``-min`` delay, and both are taken off for output
+delays, as the timer applies a reference pin. The arrivals differ by corner,
+so there is one file for each mode and corner. They end with
+``set_propagated_clock``, because the numbers assume the routed tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 42 12 12
+
+   * - modes
+     - corner
+     - reference register (clock pin)
+     - early (ps)
+     - late (ps)
+   * - functional
+     - slow
+     - ``u_port0.u_ib_aligner.carry[10]$_DFF_P_``
+     - 258.511
+     - 306.443
+   * - functional
+     - fast
+     - ``u_port0.u_ib_gearbox.word_bad$_DFFE_PP_``
+     - 168.102
+     - 196.937
+   * - ``scan_shift``
+     - slow
+     - ``u_port0.u_ib_aligner.carry[224]$_DFF_P_``
+     - 385.687
+     - 447.862
+   * - ``scan_shift``
+     - fast
+     - ``u_port1.u_ob_aligner.ends[11]$_SDFFE_PP0P_``
+     - 224.659
+     - 260.734
+
+The registers are those that sign-off chose. ``make check-handoff-sdc``
+times each stand-alone file in plain OpenSTA against the mode file as
+sign-off reads it, at every mode and corner, and passes only when the file
+reads without a message, the timed endpoints are equal and the worst setup
+and hold slacks agree within 1 ps.
+
+Timing with the views
+---------------------
+
+Every arc of a view is related to the block's clock pin, ``clk_sw`` in the
+functional modes and ``scan_clk`` in ``scan_shift``, and already holds the
+block's derates, so the top must not derate the view again. Each forwarded
+PCLK has an arc from that pin to ``lkN_pclk``, measured on the routed block
+over input slew and pin load: a ``rising_edge`` arc of ``clk_sw`` in the
+functional modes and a positive-unate arc of ``scan_clk`` in ``scan_shift``.
+The top defines ``pclkN_fwd`` on the ``lkN_pclk`` pin of the instance with
+``-source`` on its ``clk_sw`` pin and ``-divide_by`` R, where R is 2 at
+Gen 2x2 and 4 at Gen 2x1. Because a PCLK edge comes only with every R-th
+``clk_sw`` edge, the west pins then need multicycle paths of that ratio at
+the top:
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup R -end -from [get_clocks pclkN_fwd] -to [get_clocks clk_sw]
+   set_multicycle_path -hold R-1 -end -from [get_clocks pclkN_fwd] -to [get_clocks clk_sw]
+   set_multicycle_path -setup R -start -from [get_clocks clk_sw] -to [get_clocks pclkN_fwd]
+   set_multicycle_path -hold R-1 -start -from [get_clocks clk_sw] -to [get_clocks pclkN_fwd]
+
+In ``scan_shift`` each ``pclkN_fwd`` follows ``scan_clk`` itself and needs
+no multicycle path.
+
+The view writer takes the clock tree to the launching registers at its mean
+on clock-to-output arcs, and leaves the derates off the arcs from an input
+to an output (``rst_sw_n`` to ten outputs in ``scan_shift``). Its early arcs
+at ``lkN_rx_ready`` and ``lkN_tx_valid`` were also up to 73 ps later than
+the block's earliest arrival there. ``make handoff`` therefore moves every
+delay table of an output arc to the block's own delay of that arc at one
+slew and load of the table (0 ps at the input pin and 5 fF at the output),
+wherever the writer's table was faster (late) or slower (early). The tables
+moved by 4 to 73 ps. The writer also leaves out path exceptions with
+``-through`` or ``-to``, so at those four outputs a view can be tighter
+than the block.
+
+Accuracy of the views
+---------------------
+
+``make check-views`` times each view as one instance under a top with the
+block's ports and the port constraints of its stand-alone file (with the
+multicycle paths above), and compares the setup and hold slack at every
+east and west port and the ``lkN_pclk`` latencies with the flat timing of
+the routed block in the same mode and corner. A view agrees with flat timing
+within the bounds below. The margin is 3 ps plus the delay of the net at
+that port. The view is written by the router's timer and read from tables
+while the flat figures come from OpenSTA, and the two differ by up to
+1.9 ps on the 170 to 520 ps of clock tree to ``lkN_pclk``. The view also
+takes the net at its pin as a load where flat timing drives its wire,
+which can cost up to that net's own delay. Four in five ports have a net delay under 5 ps, and the longest
+(``lk0_tx_ready`` and ``sw1_rx_data[23]``) have 34.4 and 33.3 ps at SS. S is
+half the early to late spread of the clock at the port registers: 24.0 ps
+at SS and 14.4 ps at FF in the functional modes, 31.1 and 18.0 ps in
+``scan_shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - pins
+     - view slack minus flat slack
+     - because
+   * - east inputs and outputs, ``lkN_pclk`` latency
+     - within the margin
+     - both time the same paths from the same clock pin
+   * - west inputs and outputs
+     - from -(2 S + margin) to +margin
+     - flat timing takes back the pessimism of the clock path that the
+       forwarded PCLK shares with the block's registers, which the view
+       cannot see
+   * - ``lkN_rx_ready``, ``lkN_tx_valid``
+     - up to +margin, any amount below
+     - the view keeps the paths that the exception to these pins removes
+
+At the top, a path through a view is therefore never more optimistic than
+flat timing by more than the margin of its port, under 8 ps at four in five
+pins. Where a west pin is near its limit, flat timing of the block recovers
+up to 2 S.
 
 Requirements on the neighbours
 ==============================

@@ -34,11 +34,24 @@ model:
 
 # the whole sign-off of the routed layout, then the project's own checks on it
 # with sign-off's extracted parasitics; both run to their end, outside CI
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(CI_JOBS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) -j $(CI_JOBS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final \
 	  CHECK_SPEF_SLOW=$(BUILD)/signoff/$(TOP)/parasitics/SS.spef \
 	  CHECK_SPEF_FAST=$(BUILD)/signoff/$(TOP)/parasitics/FF.spef || status=1; \
+	exit $$status
+
+# the release: sign-off with the release bars, the project's checks, then the hand-off
+# views and their checks
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-abstract || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
