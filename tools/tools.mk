@@ -6,7 +6,8 @@
 OPENROAD_EXE ?= laypnr
 OPENROAD_ARGS ?= -no_splash -exit -threads $(THREADS)
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
-FLOW_TOOL_FILES := $(wildcard tools/hooks/*.tcl)
+# the hand-off hook is read only after the flow, so no stage depends on it
+FLOW_TOOL_FILES := $(filter-out tools/hooks/handoff.tcl,$(wildcard tools/hooks/*.tcl))
 PICTURE_EXE ?= openroad
 SYNTH_EXE ?= gatesyn
 EQUIV_EXE ?= eqcheck
