@@ -2,6 +2,7 @@ name,figure,value
 u3a,bench_inbound_latency_gen2x1,10
 u3a,bench_inbound_latency_gen2x2,8
 u3a,bench_payload_cycles,9
+u3a,bench_payload_cycles_after_hold,11
 u3a,cell_area_um2,8412.02
 u3a,core_area_um2,33399.7
 u3a,die_area_um2,35029.2
