@@ -142,7 +142,43 @@ Timing at the pins
      - 40% of the ``scan_clk`` period for inputs and outputs.
 
 Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
-5 fF load on every output. ``swN_tx_ready`` reaches the clock gates of the
+5 fF load on every output.
+
+.. list-table:: Worst slack at the pins as signed off (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - pins
+     - ``func_gen2x2`` setup, SS
+     - ``func_gen2x1`` setup, SS
+     - functional hold, FF
+     - ``scan_shift`` hold, FF
+   * - ``swN_*`` inputs
+     - +45.4 (``sw0_rx_data[26]``)
+     - +45.4
+     - +25.1 (``sw0_rx_valid``)
+     - +18.3
+   * - ``swN_*`` outputs
+     - +145.1 (``sw1_tx_data[239]``)
+     - +145.1
+     - +49.2 (``sw0_tx_data[250]``)
+     - +50.0
+   * - ``lkN_*`` inputs, ``lkN_rst_n`` included
+     - +378.6 (``lk0_tx_ready``)
+     - +630.7
+     - +59.4 (``lk0_rx_data[26]``)
+     - +25.5
+   * - ``lkN_*`` outputs
+     - +356.5 (``lk0_tx_valid``)
+     - +1,236.5
+     - +66.1 (``lk1_rx_ready``)
+     - +138.8
+
+The figures are flat timing of the routed block with sign-off's parasitics,
+as ``make check-handoff-sdc`` reports them per pin. Setup in ``scan_shift``
+has more than 450 ps at every pin. ``lkN_pclk`` leaves the block 285 to
+346 ps after ``clk_sw`` at SS and 172 to 206 ps at FF in the functional
+modes. ``swN_tx_ready`` reaches the clock gates of the
 transmit registers within the cycle, so the switch must drive it from a
 register.
 
@@ -170,8 +206,9 @@ than its database and sign-off's parasitics are present.
      - ``u3a.odb``, ``u3a.def`` and ``u3a.gds``: the routed block as it was
        signed off.
    * - LEF
-     - Abstract with pins and obstructions on M1 to M7 and supply pins on M8
-       and M9.
+     - Abstract with signal pins on M4 to M7 at the edges and the supply
+       straps on M8 and M9 as pins. Every layer from M1 to M9 is obstructed
+       over the whole block, so the chip routes no signal across it.
    * - Liberty
      - One view for each mode and corner (``u3a_func_gen2x2_slow.lib`` to
        ``u3a_scan_shift_fast.lib``). Each is written in a session with that
@@ -190,20 +227,16 @@ than its database and sign-off's parasitics are present.
        as sign-off read them, which need sign-off's helper.
    * - pin order
      - ``u3a_pins.tsv``: every pin with its direction, edge, layer and
-       place. The supply pins are straps over the whole block.
+       place. The supply pins are straps across the core.
    * - manifest
      - ``manifest.tsv``: every file with its size, SHA-256, what made it,
        the commit and whether the tree was clean, the build folder and time
        of the final stage, and sign-off's verdict.
 
-In each functional mode ``test_mode`` and ``scan_en`` are held low by case
-analysis. ``pclk0`` and ``pclk1`` are generated clocks at the output of each
-PCLK mux, from ``clk_div2`` in ``func_gen2x2`` and from ``clk_div4`` in
-``func_gen2x1``, and ``pclk0_fwd`` and ``pclk1_fwd`` are generated on the
-``lkN_pclk`` pins. The leg that a mode does not use is stopped behind its
-gate rather than by case analysis on its enable, so that the clock gating
-checks of both legs stay timed in every mode. In ``scan_shift``,
-``test_mode`` and ``scan_en`` are held high and every port is timed against
+The clocks and case values of each mode are given under Clocks. The leg
+that a functional mode does not use is stopped behind its gate rather than
+by case analysis on its enable, so that the clock gating checks of both
+legs stay timed in every mode. In ``scan_shift`` every port is timed against
 ``scan_clk``.
 
 The reset pins are asynchronous inputs. In the functional modes their paths
@@ -314,8 +347,8 @@ that port. The view is written by the router's timer and read from tables
 while the flat figures come from OpenSTA, and the two differ by up to
 1.9 ps on the 170 to 520 ps of clock tree to ``lkN_pclk``. The view also
 takes the net at its pin as a load where flat timing drives its wire,
-which can cost up to that net's own delay. Four in five ports have a net delay under 5 ps, and the longest
-(``lk0_tx_ready`` and ``sw1_rx_data[23]``) have 34.4 and 33.3 ps at SS. S is
+which can cost up to that net's own delay. Four in five ports have a net
+delay under 5 ps, and the longest (``lk0_tx_ready`` and ``sw1_rx_data[23]``) have 34.4 and 33.3 ps at SS. S is
 half the early to late spread of the clock at the port registers: 24.0 ps
 at SS and 14.4 ps at FF in the functional modes, 31.1 and 18.0 ps in
 ``scan_shift``.

@@ -108,3 +108,6 @@ those of the second run. The mutant check caught 29 of 30 mutants of the whole d
      - Applied by hand to the RTL it fails every run, so the survivor is the check's own form
        of the change in the netlist. Not resolved.
 
+
+Two of these were later caught by new cases of the ``cases`` run, and the other two were given
+their reasons from the specification (see closure).
