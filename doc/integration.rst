@@ -211,7 +211,9 @@ than its database and sign-off's parasitics are present.
        over the whole block, so the chip routes no signal across it.
    * - Liberty
      - One view for each mode and corner (``u3a_func_gen2x2_slow.lib`` to
-       ``u3a_scan_shift_fast.lib``). Each is written in a session with that
+       ``u3a_scan_shift_fast.lib``). ``slow`` stands for the kit's SS corner
+       (0.63 V, 100 C), at which setup and hold are timed, and ``fast`` for
+       its FF corner (0.77 V, 0 C), at which hold is timed. Each is written in a session with that
        corner alone and sign-off's parasitics, from the stand-alone
        constraints without their driving cells. Early arcs stand in the
        timing groups with ``sdf_cond : "1'b1"``.
@@ -501,6 +503,14 @@ Known weaknesses
   the steady 9 cycles, because the packing-queue read pipeline restarts.
   The u3a Interface gives the figure.
 * Antennas are not judged, because the kit's LEF has no antenna rules.
+* Two mutants of the design survive the testbench. The test-mode select of
+  the power-on reset bypass shows only for inputs that the u3a Interface
+  excludes (a ``rst_sw_n`` pulse with no ``scan_clk`` edge, and functional
+  operation after test mode without power-on). The other changes only the
+  unpacking banks' address while the banks are idle.
+* The views are calibrated at one slew and load of each output table, for
+  the ``BUFx4_ASAP7_75t_L`` driver and 5 fF load of the budgets, and the
+  reset and test pins are not compared with flat timing.
 * The east inputs carry up to 320 ps of hold delay cells at the slow corner,
   and they hold the block's worst setup slack. A chip that delivers them
   later than the 400 ps budget will miss setup there first.
