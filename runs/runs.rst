@@ -147,3 +147,11 @@ end of detailed routing.
      -
      - 0
      - 19,999
+   * - release 1.0, clean checkout, fixed outline, SIGNOFF PASS with the release bars (see release)
+     - sign-off
+     - +45.4
+     - 0
+     - +9.6
+     -
+     - 0
+     - 19,999

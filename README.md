@@ -4,44 +4,77 @@ Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a
 
 ![routed layout](doc/figures/u3a_routed.png)
 
-The design is **signed off**: `make signoff` at commit c51af28 gave `SIGNOFF PASS u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` on the fifth layout, in all three modes at the slow, typical and fast corners, and the project's own checks of that layout passed (`runs/whole_signoff.rst`). The pending list is empty.
+**Release 1.0** is commit faf0345. From a clean checkout of it with an empty `build/`, `make release` rebuilt the layout from the RTL, and sign-off with the release bars gave `SIGNOFF PASS u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in all three modes at the slow, typical and fast corners, with the die-area goal of the fixed outline. The project's own checks of the routed layout passed, and `make handoff` wrote the views for chip integration, which `make check-abstract` and `make check-views` passed (`runs/release.rst`). The pending list is empty. Later commits change only records and documents.
 
-## RTL freeze
+## RTL freeze and outline
 
-The RTL is frozen at commit 581b757. The outline that 54% starting utilization gives from its synthesized area is a die of 227.610 x 153.900 um (core 223.290 x 149.580 um, 1.5 to 1), derived in the specification's Floorplan section. From here an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL is frozen at commit 581b757. The outline that 54% starting utilization gives from its synthesized area, a die of 227.610 x 153.900 um (core 223.290 x 149.580 um, 1.5 to 1), is derived in the specification's Floorplan section and is now fixed in the flow's settings. Its die area is a goal of the specification's limits, and the floorplan check fails when a netlist moves the starting utilization out of 54% plus or minus half a point. From here an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
+## Planned size
+
+The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout has 48,821 cells and 6,703 taps. The cells that layout adds are not counted toward the planned size.
+
+| routed instances, by kind | count |
+|---|---|
+| synthesized logic | 23,108 |
+| synthesized registers (13,376 as scan flip-flops, 14 in the reset generator and dividers) | 13,390 |
+| scan lockup latches | 7 |
+| clock tree buffers, SRAM clock feeds and clock inverters | 690 |
+| hold and delay cells | 6,733 |
+| port buffers | 1,226 |
+| repair buffers and tie cells | 3,667 |
+| taps | 6,703 |
+| SRAM macros | 20 |
+
+Repair removed or merged 332 of the synthesized cells. The split comes from `make check-cells` on the routed layout.
 
 ## Status
 
-Layout figures are of the fifth layout (`runs/runs.rst`), built from the frozen RTL by the flow of commit 765154b, and rebuilt at that commit with an identical DEF. Sign-off figures come from `make signoff` at commit c51af28 (`runs/signoff.csv` holds the recorded figures), the project's own figures from `make checks CHECK_STAGE=final` with sign-off's extracted parasitics and 5% late derate.
+Every figure below comes from the release run, `make release` at commit faf0345 (`runs/release.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks CHECK_STAGE=final` with sign-off's extracted parasitics and 5% late derate. The layout is the fifth layout of `runs/runs.rst`, rebuilt with an identical DEF.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| payload cycles, full payload and header | at most 9 | 9 | sign-off bench, commit c51af28 | yes |
+| payload cycles, full payload and header | at most 9 | 9 | sign-off bench | yes |
+| first payload after a long `swN_tx_ready` hold | not a limit | 11 in the workload, 9 to 13 in other runs (u3a Interface, Handshakes) | same | shown |
 | inbound latency, Gen 2x2 | at most 11 cycles | 8 | same | yes |
 | inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | yes |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 17 (4 survivors listed in `runs/whole_signoff.rst`) | sign-off mutants, commit c51af28 | yes |
-| coverage, lines and branches | 90% | passes | sign-off coverage, commit c51af28 | yes |
-| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +45.4 ps (SS, east input sw0_rx_data[26]) | sign-off slack, fifth layout | yes |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (2 survivors with their reasons in `runs/closure.rst`) | sign-off mutants | yes |
+| coverage, lines and branches | 90% | 99.76% of lines, 99.43% of branches | sign-off coverage | yes |
+| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +45.4 ps (SS, east input sw0_rx_data[26]) | sign-off slack | yes |
 | hold, every mode and corner | 0 ps | met, worst +9.6 ps (FF) | same | yes |
-| hold-buffer area | under 10% of cell area | 5.80% | `make check-cells`, fifth layout | yes |
-| clk_sw insertion delay | at most 350 ps | 334.8 ps at SS, 221.0 ps at FF | `make check-clocks`, fifth layout | yes |
+| hold-buffer area | under 10% of cell area | 5.80% | `make check-cells` | yes |
+| clk_sw insertion delay | at most 350 ps | 334.8 ps at SS, 221.0 ps at FF | `make check-clocks` | yes |
 | skew within clk_sw | at most 80 ps | 55.2 ps at SS, 42.4 ps at FF | same | yes |
 | PCLK insertion delay | at most 420 ps | 305.4 to 307.6 ps at SS | same | yes |
 | skew, clk_sw to PCLK at transfer registers | at most 80 ps | 39.4 to 42.9 ps, both modes, both corners | same | yes |
 | skew within scan_clk in scan_shift | at most 80 ps | 59.2 ps at SS, 51.1 ps at FF | same | yes |
-| shortest PCLK phase | at least 700 ps | 788.3 ps (low phase at the pclk1 registers, SS, func_gen2x2) | same | yes |
-| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back, port 0 switching 3 times and port 1 4 times | `make check-rate-switch`, routed netlist of the fifth layout | yes |
-| SLVT share | at most 25% of cells | 12.11% | `make check-cells`, fifth layout | yes |
-| starting utilization | 54% | 53.99% (core 223.290 x 149.580 um) | same | yes |
-| static IR drop per rail | at most 2% | 1.63% VDD, 1.54% VSS | sign-off ir, fifth layout | yes |
-| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing, fifth layout | yes |
-| reset and clock crossings | every crossing by its scheme | passes | sign-off crossings, fifth layout | yes |
-| scan chains | 16, balanced, every bit through | 16 of 836, shift passes on the routed netlist | `make check-scan`, fifth layout | yes |
-| four-state control outputs after reset | none unknown | none in 8,001 cycles on the routed netlist | `make check-x-netlist`, fifth layout | yes |
-| planned size | about 50,000 instances | 36,814 synthesized cells and 20 macros at the largest sizing depth (`MERGE_ENTRIES` = 6); the layout adds 12,007 cells and 6,703 taps (by kind in the specification, Hierarchy) | synthesis of the frozen RTL, `make check-cells` on the fifth layout | no, corrected to 36,814 synthesized cells |
-| equivalence of the netlist with the RTL | proved | proved | sign-off equiv and rtl, fifth layout | yes |
+| shortest PCLK phase | at least 700 ps | 788.3 ps (low phase at the pclk1 registers and lk1_pclk, SS, func_gen2x2) | same | yes |
+| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back, port 0 switching 3 times and port 1 4 times | `make check-rate-switch`, routed netlist | yes |
+| SLVT share | at most 25% of cells | 12.11% | `make check-cells` | yes |
+| starting utilization | 54% +- 0.5 | 53.99% in the fixed outline | same | yes |
+| die area | 35,029 to 35,030 um2 | 35,029.2 um2 (227.610 x 153.900 um) | sign-off goals | yes |
+| static IR drop per rail | at most 2% | 1.63% VDD, 1.54% VSS | sign-off ir | yes |
+| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing | yes |
+| reset and clock crossings | every crossing by its scheme | passes | sign-off crossings | yes |
+| scan chains | 16, balanced, every bit through | 16 of 836, shift passes on the routed netlist | `make check-scan` | yes |
+| four-state control outputs after reset | none unknown | none in 8,001 cycles on the routed netlist | `make check-x-netlist` | yes |
+| equivalence of the netlist with the RTL | proved | proved | sign-off equiv and rtl | yes |
+| planned size | about 50,000 instances | 36,814 synthesized cells and 20 macros; 48,821 cells routed | synthesis, `make check-cells` | no, corrected to 36,814 cells |
+| hand-off constraints against the project's | equal endpoints, worst slack within 1 ps | equal in all six modes and corners, worst slacks equal to 0.001 ps | `make check-handoff-sdc` | yes |
+| Liberty views against flat timing | within the integration notes' bounds | within the bounds in all six (east pins -5.7 to +8.1 ps of flat timing, lkN_pclk within 1.8 ps) | `make check-views` | yes |
+| LEF against the pin order and the notes | equal | 8,913 items equal | `make check-abstract` | yes |
 
-Antennas are not judged, because the kit's LEF has no antenna rules. The time from a reset pin to the fall of the west ready and valid outputs is not timed, since the pin reaches them only through its synchronizer's set and clear arcs (integration notes, Views and constraints). `make handoff` writes the views for chip integration into `build/handoff`.
+## Closed and open
+
+Closed: sign-off in every mode and corner with the release bars, the project's checks, the hand-off and its checks, the outline fixed and checked, the bench checking every output in every cycle that the interface defines.
+
+Open, and written down where they stand:
+- Two mutants survive: the test-mode select of the power-on reset bypass shows only for inputs that the u3a Interface excludes, and the check's netlist form of an inbound aligner change alters only the unpacking banks' address while they are idle (`runs/closure.rst`).
+- Antennas are not judged, because the kit's LEF has no antenna rules.
+- The time from a reset pin to the fall of the west ready and valid outputs is not timed, since the pin reaches them only through its synchronizer's set and clear arcs (integration notes, Views and constraints).
+- The SRAMs have typical-only views, so every figure that rests on them, the Liberty views included, is an estimate.
+- The first payload after a long `swN_tx_ready` hold takes up to 13 cycles in the bench, against the steady 9.
+- The east inputs carry up to 320 ps of hold delay cells at SS and hold the worst setup slack.
 
 ## Using it
 
