@@ -226,7 +226,7 @@ than its database and sign-off's parasitics are present.
    * - SDC
      - ``u3a_MODE_CORNER.sdc``, stand-alone constraints of each mode and
        corner, read by any SDC reader. ``constraints/`` holds the mode files
-       as sign-off read them, which need sign-off's helper.
+       as sign-off read them, which need sign-off's SDC procedure.
    * - pin order
      - ``u3a_pins.tsv``: every pin with its direction, edge, layer and
        place. The supply pins are straps across the core.
@@ -255,7 +255,7 @@ The stand-alone files hold the clocks, generated clocks, case values,
 exceptions with their reasons, west port delays, drivers, loads and derates
 of the mode files, written out command by command. The mode files give the
 east port delays against the mean ``clk_sw`` arrival at the block's
-registers, which sign-off's helper finds on the routed tree as a reference
+registers, which sign-off's SDC procedure finds on the routed tree as a reference
 register. The stand-alone files give them as numbers against the ``clk_sw``
 edge instead: the register's late arrival is added to each ``-max`` delay and
 its early arrival to each ``-min`` delay, and both are taken off for output

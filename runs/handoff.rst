@@ -71,7 +71,7 @@ wire at SS (``lk0_tx_ready``, ``sw1_rx_data[23]``), and that net's delay is part
 port's margin (integration notes, Accuracy of the views).
 
 The first hand-off also read its constraints and extracted twice. The first read ran before
-any parasitics, so the helper picked its reference register on bare wires
+any parasitics, so the procedure picked its reference register on bare wires
 (``u_port0.u_ib_aligner.merge_last[0]``), and the second picked
 ``u_port1.u_ob_aligner.g_partial[0].partial_slice[51]``. The views of the two orders and of one
 pass were byte for byte the same, because the view writer does not read port delays. The views
@@ -114,7 +114,7 @@ east input delay 2 ps later, the check failed:
 
 Endpoints were first 6 apart (28818 against 28812). The bypass inputs ``B1`` of the reset
 muxes are ends of the ``set_max_delay`` from the reset pins behind case analysis, and the first
-search after a fresh read leaves them without a required time, while the helper's search in the
+search after a fresh read leaves them without a required time, while the procedure's search in the
 middle of the project's constraints does not. The check searches twice before it counts.
 
 Views
