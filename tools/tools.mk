@@ -6,8 +6,10 @@
 OPENROAD_EXE ?= laypnr
 OPENROAD_ARGS ?= -no_splash -exit -threads $(THREADS)
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
-# the hand-off hook is read only after the flow, so no stage depends on it
-FLOW_TOOL_FILES := $(filter-out tools/hooks/handoff.tcl,$(wildcard tools/hooks/*.tcl))
+# the hand-off hook is read only after the flow and the ECO hooks only by the ECO's stages,
+# so no stage of the release depends on them
+FLOW_TOOL_FILES := $(filter-out tools/hooks/handoff.tcl tools/hooks/eco_%.tcl,$(wildcard tools/hooks/*.tcl))
+ECO_TOOL_FILES := $(wildcard tools/hooks/eco_*.tcl)
 PICTURE_EXE ?= openroad
 SYNTH_EXE ?= gatesyn
 EQUIV_EXE ?= eqcheck
