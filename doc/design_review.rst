@@ -8,6 +8,13 @@ budgets. Findings R1 to R10 come from that review. The fixed plan was then
 reviewed again in the same way, which gave S1 to S6. Every finding held for
 the plan in which it was found, and each fix is part of the specification.
 
+The plan of ECO 1 (the specification's ECO 1 section) was reviewed in the
+same way before its RTL patch, against the requirements, the specification
+of release 1.0 and the plan, by working stalls, late records, missing
+credits, resets and the layout figures of release 1.0 through a cycle model
+of the plan's rules. That review gave E1 to E8, listed after the first
+table.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -162,3 +169,86 @@ the plan in which it was found, and each fix is part of the specification.
        unless the aligner has no room for another chunk.
      - ``FIGURE payload_cycles`` from ``+test=workload`` and
        ``+test=queue``, with a backlog of closed payloads.
+
+.. list-table:: Review of ECO 1
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Spare clock gates hung on leaf nets of the ``clk_sw`` tree without
+       buffers below them clock their 64 flip-flops at 355 to 475 ps at SS,
+       over the 350 ps insertion limit and the 80 ps skew limit.
+     - high
+     - Each spare gate copies the transmit gate of its slice on the same
+       leaf, with a copy of every clock buffer below it, and each spare bit
+       hangs on the copy of its transmit bit's leaf buffer.
+     - ``make check-clocks`` on the ECO layout; sign-off clocks, electrical
+       and slack.
+   * - E2
+     - The flat netlist names its logic cells by number, so the change
+       cannot be found by name alone.
+     - high
+     - The layout takes on the patched netlist in its released scan form,
+       and the stage lists every register whose logic changes with its
+       reason, stopping on one without. The result is proved against the
+       resynthesized patched RTL.
+     - ECO netlist stage log; sign-off ``equiv`` and ``rtl`` of the ECO
+       configuration.
+   * - E3
+     - A header sent in the cycle that issues its payload's first read (a
+       record one cycle late, a payload into an idle port, a full payload
+       after a one-beat payload) is followed by a cycle with valid low, so
+       the payload takes 10 cycles.
+     - medium
+     - A header beat is taken only once the read of its first data beat has
+       been issued. The rule then holds for every payload.
+     - The bench's valid check in every cycle of every run; the released
+       bench's ``payload_cycles`` in the workload run, which failed on the
+       plan as first written.
+   * - E4
+     - The plan's order of choice for the transmit registers ignores the
+       payload being sent: with no credit, the next payload's data could go
+       out without its header.
+     - medium
+     - Three rules in the specification: a header only between payloads,
+       a data beat only while its payload is sent, reads of the next
+       payload without a credit.
+     - The bench's order and count of every beat in every run; the
+       credit runs.
+   * - E5
+     - The new flip-flops would start the floorplan at about 55%
+       utilization, outside 54% plus or minus half a point.
+     - medium
+     - The outline is frozen and not derived again; the specification
+       gives the figure as one of release 1.0.
+     - Specification, ECO 1.
+   * - E6
+     - Stitching the new flip-flops into the nearest chains gives chains
+       of about 1,350 against 836.
+     - medium
+     - The new flip-flops of a port are cut into eight groups in serpentine
+       order and added at the ends of the port's chains, in sizes that give
+       equal lengths.
+     - ECO placement log (chain lengths); ``make check-scan`` on the ECO
+       netlist.
+   * - E7
+     - Released statements that the plan makes false were not listed, and
+       no goal held the new figure.
+     - low
+     - The Interface, the specification and the integration notes give the
+       behaviour of release 1.1 with one sentence on release 1.0; the ECO
+       configuration has the goals.
+     - Sign-off goals of the ECO configuration.
+   * - E8
+     - The plan put ``read_request`` beside the east pins; it sits 108 um
+       west of ``swN_tx_ready``, which reaches it with 64.6 ps to spare at
+       SS.
+     - low
+     - The timing argument is given on the real placement.
+     - Sign-off setup and hold of every ``swN_tx_ready`` endpoint on the
+       ECO layout.

@@ -499,9 +499,12 @@ Known weaknesses
   is not timed (Views and constraints). It is one synchronizer's set or
   clear arc and the gate behind it, well under a ``clk_sw`` cycle, but no
   sign-off figure covers it.
-* After a long ``swN_tx_ready`` hold, the first payload takes longer than
-  the steady 9 cycles, because the packing-queue read pipeline restarts.
-  The u3a Interface gives the figure.
+* ECO 1 (release 1.1) added two spare registers of 256 bits to each port's
+  ``sw_tx`` in the space around the released cells, so a stall of
+  ``swN_tx_ready`` no longer costs a cycle. The spare registers and their
+  logic stand among the released cells of the band, and their scan
+  flip-flops are stitched into hops of the released chains, which are now
+  902 or 903 long.
 * Antennas are not judged, because the kit's LEF has no antenna rules.
 * Two mutants of the design survive the testbench. The test-mode select of
   the power-on reset bypass shows only for inputs that the u3a Interface

@@ -229,12 +229,12 @@ are both high. The rules below hold on both directions of both ports.
 * Once the adapter raises ``lkN_tx_valid`` or ``swN_tx_valid``, the word or
   beat stays on the pins until it is taken. Only a reset of the logic behind
   the port withdraws it.
-* The adapter's valid may be low between the words of a packet and between
-  the beats of a payload. On ``swN_tx`` this happens after a stall and when
-  a write takes the packing banks, because the next beat is then read
-  again. On ``lkN_tx`` it happens whenever the inbound aligner waits for
-  data, for example for a bank read or for a record from the boundary store
-  (see Order and conflicts).
+* On ``swN_tx`` valid stays high from the edge that takes a header beat
+  through the edge that takes the payload's last beat, and may be low only
+  between payloads. On ``lkN_tx`` valid may be low between the words of a
+  packet, whenever the inbound aligner waits for data, for example for a
+  bank read or for a record from the boundary store (see Order and
+  conflicts).
 * While ``lkN_tx_valid`` is low, ``lkN_tx_data``, ``lkN_tx_sop``,
   ``lkN_tx_eop``, ``lkN_tx_bytes``, ``lkN_tx_kind`` and ``lkN_tx_bad`` keep
   the values of the last word offered. A reset of port N's PCLK domain
@@ -259,14 +259,17 @@ are both high. The rules below hold on both directions of both ports.
 
 With a backlog of full payloads and ``swN_tx_ready`` held high, a payload
 and its header leave ``swN_tx`` every 9 cycles (``FIGURE payload_cycles``).
-The first full payload whose header beat has waited 16 cycles or more with
-``swN_tx_ready`` low can take longer. The read pipeline of the packing
-queue may restart after the stall, and a write of the outbound aligner that
-waited through the stall may take the banks, after which the lost beat is
-read again. Counted from the edge that takes the header beat through the
-edge that takes the last beat, such a payload takes 11 cycles at most in
-the workload run (``FIGURE payload_cycles_after_hold``) and 9 to 13 cycles
-in the other runs of the testbench.
+A stall of ``swN_tx_ready`` costs the port no cycle beyond the stall itself.
+Counted from the edge that takes the header beat through the edge that
+takes the last beat, a full payload takes exactly 9 cycles plus the number
+of cycles inside it in which ``swN_tx_ready`` is low, whether or not its
+header beat waited for ready. The testbench checks this in every cycle of
+every run. The first full payload whose header beat has waited 16 cycles or
+more with ``swN_tx_ready`` low takes 9 cycles in the workload run (``FIGURE
+payload_cycles_after_hold``), and every such payload of every run takes 9
+(``FIGURE max_payload_cycles_after_hold``). In release 1.0 such a payload
+took up to 13 cycles, because the read of the packing banks restarted after
+the stall and a write that had waited through it took the banks first.
 
 Packets on the link ports
 =========================
@@ -570,12 +573,15 @@ the same cycle, or states that the order is free.
      - outcome
    * - Packing banks, read for ``swN_tx`` against a write from the
        outbound aligner
-     - The read goes first. The beat waits in the bank write register and
-       the aligner's merge buffer. When the aligner has no room left for
-       another chunk, the write goes first, and ``swN_tx`` reads the lost
-       beat again. A read and a write never address the same slot, because
-       the aligner writes only the open payload and ``swN_tx`` reads only
-       closed ones.
+     - The read goes first, and the beat waits in the bank write register
+       and the aligner's merge buffer until a cycle without a read. A read
+       is never displaced. ``sw_tx`` reads only for a beat that has a place
+       in its two spare registers, so reads leave a cycle free at every
+       header beat of a backlog and stop two cycles into a stall of
+       ``swN_tx_ready``. While the merge buffer is full the aligner takes no
+       chunk. A read and a write never address the same slot, because the
+       aligner writes only the open payload and ``swN_tx`` reads only closed
+       ones.
    * - Unpacking banks, write from ``swN_rx`` against a read for the
        inbound aligner
      - The write goes first. The read waits for a cycle with no write,

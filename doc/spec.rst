@@ -241,12 +241,14 @@ data, and the queue moves to the next slot without a bank access.
 
 When the payload closes, its record goes into ``ob_boundary`` as word 0 in
 the close cycle and word 1 in the next. ``sw_tx`` fetches the record of
-the next payload one word every other cycle, sends the header beat while
-it holds a credit, and reads the data beats one beat ahead of the transmit
-registers. A beat that the registers could not take, because the switch
-stalled or a write took the banks, is read again, and the read behind it is
-dropped. ``swN_tx_ready`` holds the 256 data registers through four clock
-gates and the control registers directly.
+the next payload one word every other cycle and reads the data beats up to
+two beats ahead of the transmit registers, into two spare registers of 256
+bits. A bank read is issued only for a beat that is sure of a place, so no
+read is lost or repeated. The header beat is sent while ``sw_tx`` holds a
+credit and once the read of the payload's first data beat has been issued.
+``swN_tx_ready`` holds the 256 data registers through four clock gates and
+the control registers directly. Release 1.0 read one beat ahead and read a
+beat again after a stall (see ECO 1).
 
 Inbound
 -------
@@ -389,16 +391,18 @@ Queue arbitration
 The banks of a queue are single-ported and every beat uses all four, so a
 queue makes one access a cycle.
 
-* Packing queue. Reads for ``sw_tx`` go first. A beat waiting to be written
-  stays in the bank write registers and the merge buffer of ``ob_aligner``.
-  When the aligner has no room for another chunk, the waiting write goes
-  first, so that the aligner never overflows. With a backlog of closed full
-  payloads and ``swN_tx_ready`` held high, payloads leave back to back at 9
-  cycles each (``FIGURE payload_cycles``). The first payload after a long
-  stall of ``swN_tx_ready`` takes longer, as the u3a Interface gives under
-  Handshakes, and is not counted in the figure. Payloads of one data beat
-  leave about 5 cycles apart, because ``sw_tx`` fetches a record one word
-  every other cycle.
+* Packing queue. Reads for ``sw_tx`` go first, and a beat waiting to be
+  written stays in the bank write registers and the merge buffer of
+  ``ob_aligner`` until a cycle without a read. A read is never displaced.
+  ``sw_tx`` reads only while the beat has a place in the spare registers, so
+  with a backlog of full payloads reads leave one cycle free at every header
+  beat, and in a stall they stop after two cycles. When the merge buffer
+  fills, the aligner takes no further chunk until a write has gone. With a
+  backlog of closed full payloads, payloads leave back to back at 9 cycles
+  each (``FIGURE payload_cycles``), and a stall of ``swN_tx_ready`` costs
+  no cycle beyond itself, as the u3a Interface gives under Handshakes.
+  Payloads of one data beat leave about 5 cycles apart, because ``sw_tx``
+  fetches a record one word every other cycle.
 * Unpacking queue. Writes from ``sw_rx`` always go first. While the queue
   holds no unread beat, ``ib_aligner`` takes each beat from the bank write
   register as it is written (cut-through). Otherwise it reads the banks in
@@ -406,10 +410,9 @@ queue makes one access a cycle.
   so reads keep pace with writes.
 * Boundary stores. Writes go first.
 
-On a stall of ``swN_tx_ready`` the read address of the packing queue is
-rewound to the first beat that the transmit registers do not hold, because
-the read pipeline has already moved past it and the macros return no data
-after a cycle without a read.
+In release 1.0 a write went first when the aligner had no room for another
+chunk, and on a stall of ``swN_tx_ready`` the read address was rewound and
+the held beat read again in every cycle of the stall. ECO 1 replaced both.
 
 Credit flow
 ===========
@@ -1195,6 +1198,136 @@ lockup latches are placed again where a chain changes tree.
 ASAP7's scan flip-flop has only an inverted output, so the data inverts at
 each stage of a chain. The flow writes the order of every chain with its
 lockup latches. The scan shift simulation runs through every chain.
+
+ECO 1
+=====
+
+Release 1.0 lost cycles on ``swN_tx`` after every stall of ``swN_tx_ready``.
+Its ``sw_tx`` read the packing banks one beat ahead of the transmit
+registers, rewound the read on a stall and read the held beat again in every
+cycle of the stall. The outbound aligner's writes waited through the stall,
+took the banks once it ended and pushed the reads back, so the first full
+payload after a hold took up to 13 cycles against the steady 9. Release 1.1
+changes ``sw_tx`` and the arbitration of the packing banks, as an ECO on the
+routed database of release 1.0.
+
+Transmit side
+-------------
+
+``sw_tx`` keeps its transmit registers and gains two spare registers of 256
+bits, which hold beats in send order behind them. The read side walks the
+beats of closed payloads in order, starting the payload in the record
+register as soon as its own reads of the payload before are done, and
+issues a bank read only when
+
+    spare beats + beat arriving now + read issued last cycle
+    - data beat taken into the transmit registers now  <  2
+
+so the beat that a read returns two edges later always has a place. With a
+backlog the sum stays at 2, so a beat is ready whenever the transmit
+registers take data. A stall fills the spare registers within two cycles and
+then stops the reads, and when ``swN_tx_ready`` returns the two spare beats
+cover the two cycles until the first new read arrives. The transmit
+registers follow three rules:
+
+* A header beat is taken only while no payload is being sent, with a
+  credit, and only once the read of the payload's first data beat has been
+  issued, so that the data beat can follow in the next cycle.
+* A data beat is taken only while its own payload is being sent, from the
+  oldest spare register or, when none waits, straight from the banks.
+* Reads of the next payload need no credit, so its first beats may wait in
+  the spare registers for a credit.
+
+Every arriving beat is written into the free spare register, so that the
+enables of the spare registers' eight clock gates come from registers
+alone (the arrival flag and the write pointer), and it is counted only when
+the transmit registers do not take it at once. Which beat the transmit
+registers take as data (the older spare, the newer spare or the arriving
+beat) is decided a cycle ahead and held in three registers, copied for each
+64-bit slice, so that no select of the 256 inputs is worked out in the
+cycle that uses it. ``swN_tx_ready`` still only selects between two plans
+worked out from registers, for the reads, the spare pointers and these
+selects, and holds the transmit registers through their clock gates and the
+control registers directly.
+
+The packing banks take a write only in a cycle without a read, so a read is
+never displaced and never repeated, and the aligner's urgent flag is
+removed. With a backlog of full payloads the reads leave one cycle free at
+every header beat and stop two cycles into a stall, so a waiting write gets
+the banks within a few cycles.
+
+The rule that follows: from the edge that takes a payload's header beat
+through the edge that takes its last beat, ``swN_tx_valid`` stays high, so
+a full payload takes exactly 9 cycles plus the cycles inside it in which
+``swN_tx_ready`` is low, whether or not its header waited. The testbench
+checks this in every cycle of every run, and ``FIGURE
+payload_cycles_after_hold`` from the workload run must be 9.
+
+Timing of the ready pin
+-----------------------
+
+``swN_tx_ready`` arrives 400 ps into the cycle at the east pins. The enable
+that reaches the packing banks at the west end of each macro row comes from
+the ``read_request`` and ``read_address`` registers of ``sw_tx``, so the pin
+ends at registers and clock gate enables as in release 1.0 and no path from
+it crosses to the banks in the same cycle. In the release 1.0 layout these
+registers sit in the band about 108 um west of the pins, and at SS in
+``func_gen2x2`` the pin reached the enable of a transmit clock gate with
+63.6 ps to spare and the read address registers with 64.6 ps. The read
+address reached the banks with 185.7 ps to spare, and the bank read data
+reached the transmit registers with 296.7 ps, so the added load of the
+spare registers and the second level of selection in front of the transmit
+registers have room. The figures of the ECO layout are in its run record.
+
+The change as an ECO
+--------------------
+
+The RTL, testbench, constraints and flow of release 1.0 stay as they are and
+still rebuild its database. The RTL, bench and reference model change is one
+patch in ``eco/``, which make applies to a copy under ``build/``. The copy is
+synthesized as release 1.0 is, and the ECO stages change the routed database
+of release 1.0, saving a database after each:
+
+#. The patched netlist is brought to the released scan form: every
+   flip-flop becomes the scan cell that the released layout has, and the
+   released chains are stitched through it again, so that the difference is
+   functional logic alone.
+#. The routed database takes on that netlist. Cells and wires that still
+   serve stay; the stage lists every register whose logic changes, with its
+   reason, and stops on a change that has none.
+#. The new cells are placed around the released ones, which are locked.
+   Each spare flip-flop starts at the gate of the transmit registers' input
+   logic that it feeds, which stands where the released logic of that bit
+   stood, so the read data keeps its released span from the banks and only
+   the buffered path to the transmit registers crosses the band. Each spare
+   clock gate copies the gate of the transmit slice beside it, on the same
+   leaf of the ``clk_sw`` tree, with a copy of every clock buffer below it,
+   each copy at the middle of what it drives, and each spare bit is clocked
+   by the copy of the leaf buffer that clocks the transmit register of its
+   bit. The other new flip-flops take the leaf of the nearest released
+   flip-flop of ``sw_tx`` that no clock gate drives. The new flip-flops of a
+   port are cut from west to east into eight groups, in sizes that bring the
+   port's chains to equal length, ordered by clock leaf within a group, and
+   each group is inserted into the hop of one chain between two flip-flops
+   of its own clock root that it lengthens least. No chain changes tree for
+   them, so no lockup latch is added, and the chain ends at the scan pins
+   stay.
+#. The limits of the new nets are repaired on placement estimates: the
+   netlist change brings select nets of up to 250 loads unbuffered.
+#. The nets that the change made or touched are routed again; every other
+   wire stays.
+#. Setup and hold are repaired on the routed layout with extracted
+   parasitics, and hold in scan shift in a session of its own. The
+   repairs can size only new cells and buffer only the nets that new cells
+   drive or that gained four or more new loads; every released cell keeps
+   its cell and place.
+#. Fill, the final checks and the GDS, by the release's own final stage.
+
+The outline, pins and pin order stay, and no released cell that stays in
+the design moves. The change adds about 300 um2 of flip-flops and 100 um2 of
+logic to the 6,446 um2 of the frozen netlist, which would start the
+floorplan at about 55% utilization. The outline is not derived again, so
+the 54% starting utilization remains a figure of release 1.0.
 
 Flat implementation
 ===================
