@@ -167,17 +167,20 @@ STA_EXE ?= sta
 STA_ARGS ?= -no_splash -exit
 
 # The hand-off takes the layout as it was signed off and rebuilds nothing: it needs the final
-# stage up to date, its GDS and sign-off's parasitics.
+# stage up to date, its GDS and sign-off's parasitics. HANDOFF_STAGE names the stage, the
+# release's own final stage or the ECO's.
+HANDOFF_STAGE ?= $(FLOW_DIR)/final
+HANDOFF_CHANGE ?= none
 .PHONY: handoff handoff-views
-handoff: $(FLOW_DIR)/final/$(TOP).odb
-	@test -s $(FLOW_DIR)/final/$(TOP).gds -a ! $(FLOW_DIR)/final/$(TOP).gds -ot $< \
-	  || { echo "handoff: $(FLOW_DIR)/final/$(TOP).gds is missing or older than the database; make gds first"; exit 1; }
+handoff: $(HANDOFF_STAGE)/$(TOP).odb
+	@test -s $(HANDOFF_STAGE)/$(TOP).gds -a ! $(HANDOFF_STAGE)/$(TOP).gds -ot $< \
+	  || { echo "handoff: $(HANDOFF_STAGE)/$(TOP).gds is missing or older than the database; make gds first"; exit 1; }
 	@for corner in SS TT FF; do test -s $(call SIGNOFF_SPEF,$$corner) \
 	  || { echo "handoff: $(call SIGNOFF_SPEF,$$corner) is missing; make signoff first"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/constraints
 	$(MAKE) --no-print-directory handoff-libs
 	$(MAKE) --no-print-directory -j2 handoff-views
-	cp $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).def $(HANDOFF_DIR)/
+	cp $(HANDOFF_STAGE)/$(TOP).odb $(HANDOFF_STAGE)/$(TOP).gds $(HANDOFF_STAGE)/$(TOP).v $(HANDOFF_STAGE)/$(TOP).def $(HANDOFF_DIR)/
 	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
 	@# ASAP7 has one set of extraction rules, so sign-off's corners carry the same parasitics
 	@if cmp -s $(call SIGNOFF_SPEF,SS) $(call SIGNOFF_SPEF,TT) && cmp -s $(call SIGNOFF_SPEF,SS) $(call SIGNOFF_SPEF,FF); then \
@@ -187,8 +190,8 @@ handoff: $(FLOW_DIR)/final/$(TOP).odb
 	  echo "handoff: the parasitics differ by corner, one SPEF each"; \
 	  for corner in SS TT FF; do cp $(call SIGNOFF_SPEF,$$corner) $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done; \
 	fi
-	$(PYTHON_EXE) flow/handoff_manifest.py --dir $(HANDOFF_DIR) --flow $(FLOW_DIR) --top $(TOP) \
-	  --report $(SIGNOFF_DIR)/report.json
+	$(PYTHON_EXE) flow/handoff_manifest.py --dir $(HANDOFF_DIR) --flow $(dir $(HANDOFF_STAGE)) \
+	  --stage $(notdir $(HANDOFF_STAGE)) --top $(TOP) --report $(SIGNOFF_DIR)/report.json --change "$(HANDOFF_CHANGE)"
 	ls -l $(HANDOFF_DIR)
 
 handoff-views: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(TOP)_$(case).lib)
@@ -197,7 +200,7 @@ handoff-views: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(TOP)_$(case).lib
 # east port delays against the mean clock arrival, as sign-off places them on the DEF
 $(HANDOFF_LOGS)/arrivals_%.tsv:
 	@mkdir -p $(@D)
-	FLOW_OUT=$(HANDOFF_LOGS) HANDOFF_DEF=$(FLOW_DIR)/final/$(TOP).def HANDOFF_CORNER=$(call case_corner,$*) \
+	FLOW_OUT=$(HANDOFF_LOGS) HANDOFF_DEF=$(HANDOFF_STAGE)/$(TOP).def HANDOFF_CORNER=$(call case_corner,$*) \
 	HANDOFF_LIBS="$(call corner_libs_of,$(call case_corner,$*))" HANDOFF_SPEF=$(call corner_spef_of,$(call case_corner,$*)) \
 	SDC=constraints/$(call case_mode,$*).sdc HANDOFF_ARRIVALS=$@.tmp \
 	$(TIMER_EXE) $(TIMER_ARGS) flow/handoff_arrivals.tcl > $(HANDOFF_LOGS)/arrivals_$*.log 2>&1 \
@@ -212,7 +215,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_LOGS)/arrivals_%.tsv flow/handoff_sdc.tcl
 # one view a mode and corner, each in a session of its own
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.sdc flow/handoff.tcl
 	grep -v '^set_driving_cell' $< > $(HANDOFF_LOGS)/views_$*.sdc
-	FLOW_IN=$(FLOW_DIR)/final/$(TOP).odb FLOW_OUT=$(HANDOFF_DIR) HANDOFF_MODE=$(call case_mode,$*) \
+	FLOW_IN=$(HANDOFF_STAGE)/$(TOP).odb FLOW_OUT=$(HANDOFF_DIR) HANDOFF_MODE=$(call case_mode,$*) \
 	HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_LIBS="$(call corner_libs_of,$(call case_corner,$*))" \
 	HANDOFF_SPEF=$(call corner_spef_of,$(call case_corner,$*)) HANDOFF_SDC=$(HANDOFF_LOGS)/views_$*.sdc \
 	HANDOFF_FIRST=$(if $(filter $*,$(firstword $(HANDOFF_CASES))),1,0) \
@@ -246,7 +249,7 @@ check_env = CHECK_MODE=$(call case_mode,$(1)) CHECK_CORNER=$(call case_corner,$(
   CHECK_LIBS="$(call corner_libs_of,$(call case_corner,$(1)))" CHECK_TOP=$(TOP) CHECK_WORK=$(HANDOFF_CHECK_DIR)
 
 $(HANDOFF_CHECK_DIR)/project_%.tsv:
-	$(call check_env,$*) CHECK_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(FLOW_DIR)/final/$(TOP).def \
+	$(call check_env,$*) CHECK_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(HANDOFF_STAGE)/$(TOP).def \
 	CHECK_SPEF=$(call corner_spef_of,$(call case_corner,$*)) CHECK_SDC=constraints/$(call case_mode,$*).sdc \
 	CHECK_OUT=$@.tmp CHECK_ENDPOINTS=$(@D)/project_$*.endpoints \
 	$(TIMER_EXE) $(TIMER_ARGS) scripts/handoff_timing.tcl > $(@D)/project_$*.log 2>&1 \
@@ -319,3 +322,4 @@ print-%:
 	@echo $($*)
 include mk/project.mk
 include mk/checks.mk
+include mk/eco.mk

@@ -65,6 +65,7 @@ def main():
     parser.add_argument('--stage', default='final')
     parser.add_argument('--top', default='u3a')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--change', default='none')
     arguments = parser.parse_args()
 
     commit = git('rev-parse', 'HEAD')
@@ -86,18 +87,19 @@ def main():
     signoff = 'no sign-off report'
     if os.path.exists(arguments.report):
         signoff, inputs = verdict_line(arguments.report)
-        listed = {os.path.basename(path): digest for path, digest in inputs.items() if path.startswith('build/flow/')}
+        stage = os.path.normpath(os.path.join(os.path.relpath(arguments.flow), arguments.stage))
         for name in (arguments.top + ".def", arguments.top + ".gds"):
-            if name in listed and name in files and listed[name] != sha256(os.path.join(arguments.dir, name)):
+            listed = inputs.get(os.path.join(stage, name))
+            if listed and name in files and listed != sha256(os.path.join(arguments.dir, name)):
                 signoff += f'; {name} differs from the one signed off'
 
     with open(os.path.join(arguments.dir, 'manifest.tsv'), 'w') as out:
-        out.write('file\tbytes\tsha256\tmade_by\tcommit\ttree\trun\tsignoff\n')
+        out.write('file\tbytes\tsha256\tmade_by\tcommit\ttree\trun\tchange\tsignoff\n')
         for name in files:
             path = os.path.join(arguments.dir, name)
             out.write('\t'.join([name, str(os.path.getsize(path)), sha256(path), made_by(name),
-                                 commit, clean, run, signoff]) + '\n')
-    print(f'manifest: {len(files)} files, commit {commit[:12]} ({clean}), {run}')
+                                 commit, clean, run, arguments.change, signoff]) + '\n')
+    print(f'manifest: {len(files)} files, commit {commit[:12]} ({clean}), {run}, change: {arguments.change}')
     print(f'manifest: {signoff}')
     return 0
 

@@ -13,6 +13,8 @@ CHECK_CHAINS ?= $(FLOW_DIR)/$(if $(filter place,$(CHECK_STAGE)),scan_stitch,cts)
 CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan/$(TOP).def
 CHECK_MODES ?= func_gen2x2 func_gen2x1 scan_shift
 CHECK_CORNERS ?= slow fast
+# the bench and models: the checkout's own, or the patched copy of an ECO
+CHECK_SOURCE ?= .
 
 # Left empty, parasitics are estimated from placement. After routing, give the extracted SPEF of
 # each corner, such as the ones that sign-off writes.
@@ -29,7 +31,7 @@ CHECK_HOLD_LIST ?= $(wildcard $(FLOW_DIR)/$(CHECK_STAGE)/hold_buffers.tsv)
 
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
-MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv
+MACRO_MODELS := $(CHECK_SOURCE)/tb/models/fakeram_256x64.sv $(CHECK_SOURCE)/tb/models/fakeram7_64x28.sv
 STAGE_DIR := $(CHECK_DIR)/$(CHECK_STAGE)
 
 .PHONY: checks check-clocks check-cells check-scan check-x-rtl check-x-netlist check-rate-switch
@@ -90,7 +92,7 @@ endef
 # scan shift through every chain of the netlist
 check-scan: $(CHECK_DIR)/vt_aliases.v
 	@mkdir -p $(STAGE_DIR)/scan
-	@printf '%s\n' $(netlist_files) $(abspath tb/scan/u3a_scan_tb.sv) > $(STAGE_DIR)/scan/files.f
+	@printf '%s\n' $(netlist_files) $(abspath $(CHECK_SOURCE)/tb/scan/u3a_scan_tb.sv) > $(STAGE_DIR)/scan/files.f
 	@status=0; timeout 120 $(call SIMULATE_NETLIST,$(STAGE_DIR)/scan/files.f,u3a_scan_tb) \
 	  +chains=$(abspath $(CHECK_CHAINS)) > $(STAGE_DIR)/scan/sim.log 2>&1 || status=$$?; \
 	$(call sim_verdict,$(STAGE_DIR)/scan/sim.log,SCAN PASS)
@@ -98,22 +100,22 @@ check-scan: $(CHECK_DIR)/vt_aliases.v
 # control outputs known after reset, on the RTL and on the netlist, at both rates
 check-x-rtl:
 	@mkdir -p $(CHECK_DIR)/x_rtl
-	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard tb/models/*.sv) tb/netlist/u3a_xcheck_tb.sv) > $(CHECK_DIR)/x_rtl/files.f
+	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard $(CHECK_SOURCE)/tb/models/*.sv) $(CHECK_SOURCE)/tb/netlist/u3a_xcheck_tb.sv) > $(CHECK_DIR)/x_rtl/files.f
 	@status=0; timeout 300 $(call SIMULATE,$(CHECK_DIR)/x_rtl/files.f,u3a_xcheck_tb) > $(CHECK_DIR)/x_rtl/sim.log 2>&1 || status=$$?; \
 	$(call sim_verdict,$(CHECK_DIR)/x_rtl/sim.log,XCHECK PASS)
 
 check-x-netlist: $(CHECK_DIR)/vt_aliases.v
 	@mkdir -p $(STAGE_DIR)/x_netlist
-	@printf '%s\n' $(netlist_files) $(abspath tb/netlist/u3a_xcheck_tb.sv) > $(STAGE_DIR)/x_netlist/files.f
+	@printf '%s\n' $(netlist_files) $(abspath $(CHECK_SOURCE)/tb/netlist/u3a_xcheck_tb.sv) > $(STAGE_DIR)/x_netlist/files.f
 	@status=0; timeout 600 $(call SIMULATE_NETLIST,$(STAGE_DIR)/x_netlist/files.f,u3a_xcheck_tb) > $(STAGE_DIR)/x_netlist/sim.log 2>&1 || status=$$?; \
 	$(call sim_verdict,$(STAGE_DIR)/x_netlist/sim.log,XCHECK PASS)
 
 # the testbench's rate-switch run on the netlist, with zero-delay cells and the project's macro models
-BENCH_PACKAGES := model/u3a_model_pkg.sv tb/u3a_tb_pkg.sv
+BENCH_PACKAGES := $(CHECK_SOURCE)/model/u3a_model_pkg.sv $(CHECK_SOURCE)/tb/u3a_tb_pkg.sv
 
 check-rate-switch: $(CHECK_DIR)/vt_aliases.v
 	@mkdir -p $(STAGE_DIR)/rate_switch
-	@printf '%s\n' +incdir+$(abspath tb) $(abspath $(BENCH_PACKAGES)) $(netlist_files) $(abspath tb/u3a_tb.sv) \
+	@printf '%s\n' +incdir+$(abspath $(CHECK_SOURCE)/tb) $(abspath $(BENCH_PACKAGES)) $(netlist_files) $(abspath $(CHECK_SOURCE)/tb/u3a_tb.sv) \
 	  > $(STAGE_DIR)/rate_switch/files.f
 	@status=0; timeout 1200 $(call SIMULATE_NETLIST,$(STAGE_DIR)/rate_switch/files.f,u3a_tb) \
 	  +test=rate_switch +seed=1 +period_ns=0.8 > $(STAGE_DIR)/rate_switch/sim.log 2>&1 || status=$$?; \

@@ -1,0 +1,1 @@
+275e19f1b2342dec82e04231b8da6fdde18a8e3169466e20439fd13e19e577c7

@@ -1,0 +1,9 @@
+# ECO 1
+# the scan enable tree's leaf size, as the placement step builds it
+set scan_enable_leaf 45
+# a released net with this many new loads may be buffered by the repair
+set repair_new_loads 4
+# the buffer at each end of a group of new flip-flops in a scan chain
+set scan_buffer_cell BUFx2_ASAP7_75t_R
+# released registers of sw_tx that swN_tx_ready reaches, whose clock leaves the new ones share
+set ready_registers {read_request* read_address* tx_valid* tx_last* sending* load_beat* send_last_beat*}
