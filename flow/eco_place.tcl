@@ -280,89 +280,56 @@ dict for {leaf flops} $leaf_groups {
 puts "new flip-flops of sw_tx on copies of the leaves of released flip-flops: $moved_clocks, leaf copies: $leaf_copies"
 
 # scan enable
-# A leaf of the scan enable tree that the new flip-flops would take past its limit, and the pin
-# itself, give them up to a copy of that leaf's driver on the same input net.
-set enable_groups [dict create]
+# The new flip-flops and clock gates take scan_en from a tree of their own: a root buffer on the
+# pin's net and leaves of at most scan_enable_leaf pins, cut by place. Hung on the released tree
+# or on the pin, they took its leaves and the pin's net past the slew limit.
+set enable_pins {}
 foreach inst $added {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict lappend enable_groups [[[$inst findITerm SE] getNet] getName] $inst
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] || [string match ICG* $master]} {
+    set iterm [$inst findITerm SE]
+    lassign [$inst getLocation] x y
+    lappend enable_pins [list [expr {int(floor([um $x] / $scan_enable_column))}] [um $y] $iterm]
   }
 }
-set enable_copies 0
-dict for {net_name flops} $enable_groups {
-  set net [$block findNet $net_name]
-  set load_count [llength [lmap iterm [$net getITerms] {expr {[string match SE [[$iterm getMTerm] getName]] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]]
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+set enable_net [[$block findBTerm scan_en] getNet]
+set root [odb::dbInst_create $block [$db findMaster $scan_enable_root_cell] eco1_scan_enable_root]
+set root_net [odb::dbNet_create $block eco1_scan_enable_root_net]
+[$root findITerm A] connect $enable_net
+[$root findITerm Y] connect $root_net
+set ordered [lsort -real -index 1 [lsort -integer -index 0 $enable_pins]]
+set enable_leaves 0
+set leaf_places {}
+for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_leaf} {
+  set name "eco1_scan_enable_$enable_leaves"
+  set leaf [odb::dbInst_create $block [$db findMaster $scan_enable_leaf_cell] $name]
+  set leaf_net [odb::dbNet_create $block "${name}_net"]
+  [$leaf findITerm A] connect $root_net
+  [$leaf findITerm Y] connect $leaf_net
+  set xs {}
+  set ys {}
+  foreach entry [lrange $ordered $first [expr {$first + $scan_enable_leaf - 1}]] {
+    set iterm [lindex $entry 2]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
-  if {$driver ne "NULL" && $load_count <= $scan_enable_fanout} {
-    continue
-  }
-  if {$driver eq "NULL"} {
-    # on the pin: copy the driver of the nearest leaf
-    lassign [[lindex $flops 0] getLocation] fx fy
-    set best ""
-    foreach candidate [$block getNets] {
-      set candidate_driver ""
-      foreach iterm [$candidate getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set candidate_driver [$iterm getInst]
-        }
-      }
-      if {$candidate_driver eq "" || [dict exists $added_names [$candidate_driver getName]]} {
-        continue
-      }
-      set serves 0
-      foreach iterm [$candidate getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          set serves 1
-          break
-        }
-      }
-      if {!$serves} {
-        continue
-      }
-      lassign [$candidate_driver getLocation] cx cy
-      set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $candidate_driver]
-      }
-    }
-    set driver [lindex $best 1]
-  }
-  set input_net ""
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input_net [$iterm getNet]
-    }
-  }
-  for {set first 0} {$first < [llength $flops]} {incr first $scan_enable_leaf} {
-    set copy_name "eco1_scan_enable_$enable_copies"
-    set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
-    set leaf [odb::dbNet_create $block "${copy_name}_net"]
-    foreach iterm [$copy getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $input_net
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $leaf
-      }
-    }
-    set group [lrange $flops $first [expr {$first + $scan_enable_leaf - 1}]]
-    foreach flop $group {
-      [$flop findITerm SE] disconnect
-      [$flop findITerm SE] connect $leaf
-    }
-    lassign [[lindex $group 0] getLocation] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    lappend added $copy
-    incr enable_copies
-  }
+  set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+  set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  lappend leaf_places [list $x $y]
+  lappend added $leaf
+  incr enable_leaves
 }
-puts "scan enable leaves added: $enable_copies"
+set x [expr {round([tcl::mathfunc::double [expr [join [lmap place $leaf_places {lindex $place 0}] +]]] / [llength $leaf_places])}]
+set y [expr {round([tcl::mathfunc::double [expr [join [lmap place $leaf_places {lindex $place 1}] +]]] / [llength $leaf_places])}]
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+lappend added $root
+puts "scan enable of the new cells: [llength $enable_pins] pins on $enable_leaves leaves under one root"
 
 # scan chains
 # The new flip-flops of a port are cut by place from west to east into as many groups as its half

@@ -7,3 +7,7 @@ set repair_new_loads 4
 set scan_buffer_cell BUFx2_ASAP7_75t_R
 # released registers of sw_tx that swN_tx_ready reaches, whose clock leaves the new ones share
 set ready_registers {read_request* read_address* tx_valid* tx_last* sending* load_beat* send_last_beat*}
+# the new cells' scan enable tree: a root on the pin's net and leaves cut by columns of this width
+set scan_enable_root_cell BUFx12f_ASAP7_75t_R
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+set scan_enable_column 20.0

@@ -139,10 +139,12 @@ checks-eco:
 	$(MAKE) --no-print-directory checks $(eco_check_vars)
 
 # release 1.1: the ECO signed off with the release bars, its checks, then the hand-off from the
-# ECO database with the manifest naming the ECO
+# ECO database with the manifest naming the ECO. While items are open the release bars cannot
+# pass, and RELEASE_SIGNOFF_ARGS=--record runs sign-off without them and records its figures.
+RELEASE_SIGNOFF_ARGS ?= --release
 release-eco:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-eco SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_ARGS="$(RELEASE_SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_STAGE=$(ECO_FLOW_DIR)/final SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
 	  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_CHANGE="ECO 1 ($(ECO_PATCH)) on release 1.0" || status=1; \
 	$(MAKE) --no-print-directory check-abstract HANDOFF_DIR=$(ECO_DIR)/handoff || status=1; \

@@ -75,9 +75,12 @@ reason = "lockup latches hold the scan bit where a chain passes from one clock t
 [frozen]
 start = "build/flow/final/u3a.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_port?.u_sw_tx.g_spare*", "eco1_*", "u_port?.u_sw_tx.spare_*", "u_port?.u_sw_tx.take_*",
-  "u_port?.u_sw_tx.read_*", "u_port?.u_sw_tx.next_started*", "u_port?.u_sw_tx.send_slot*",
-  "u_port?.u_sw_tx.flight_*", "u_port?.u_ob_aligner.beat_urgent*"]
+except = ["u_port0.u_sw_tx.g_spare*", "u_port1.u_sw_tx.g_spare*", "u_port0.u_sw_tx.spare_*",
+  "u_port1.u_sw_tx.spare_*", "u_port0.u_sw_tx.take_*", "u_port1.u_sw_tx.take_*",
+  "u_port0.u_sw_tx.read_*", "u_port1.u_sw_tx.read_*", "u_port0.u_sw_tx.next_started*",
+  "u_port1.u_sw_tx.next_started*", "u_port0.u_sw_tx.send_slot*", "u_port1.u_sw_tx.send_slot*",
+  "u_port0.u_sw_tx.flight_*", "u_port1.u_sw_tx.flight_*", "u_port0.u_ob_aligner.beat_urgent*",
+  "u_port1.u_ob_aligner.beat_urgent*", "eco1_*"]
 reason = "ECO 1 adds the spare registers of sw_tx with their clock gates and copies of the transmit gates' clock buffers, adds and renames the registers of the read side and removes the rewind registers and the aligner's urgent flag; every other cell, place and sink of the clock tree stays"
 
 # ECO 1's own targets: no cycle lost after a stall, and the size of the change
