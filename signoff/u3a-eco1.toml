@@ -91,3 +91,26 @@ max = 9
 [[goal]]
 figure = "bench_max_payload_cycles_after_hold"
 max = 9
+
+# the size of the change, bounded as the ECO record derives: the netlist change's cells, the
+# clock, scan enable and scan chain cells of placement, and at most 550 cells of repair; only
+# the four released cells that the netlist update gives another function may change cell or place
+[[goal]]
+figure = "cells_added"
+max = 3600
+
+[[goal]]
+figure = "cells_removed"
+max = 250
+
+[[goal]]
+figure = "cells_resized"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 4
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
