@@ -45,13 +45,17 @@ $(SYNTH_UNIT_DIR)/cells_by_unit.txt: $(SYNTH_UNIT_DIR)_inputs/inputs.sha1
 # folder, so it runs in the real folder with its inputs one level down.
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_BUDGET_S ?= 900
+# the netlist and the synthesis whose stages guide the checker: the placed layout's by default
+EQUIV_NETLIST ?= $(FLOW_DIR)/place/$(TOP).v
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIV_NEEDS ?= $(FLOW_DIR)/place/$(TOP).odb $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: equiv
-equiv: $(FLOW_DIR)/place/$(TOP).odb $(SYNTH_DIR)/$(TOP).v
+equiv: $(EQUIV_NEEDS)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	perl -0pe 's/\bscan_out,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput\s+(\[15:0\]\s+)?scan_out\s*;/wire $$1scan_out;/' \
-	  $(FLOW_DIR)/place/$(TOP).v > $(EQUIV_DIR)/in/net.v
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
