@@ -156,3 +156,10 @@ release-eco:
 .PHONY: ci-eco
 ci-eco: $(ECO_DIR)/design.json
 	signoff run signoff/$(TOP)-$(ECO).toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/ci-$(ECO)
+
+# the routed ECO netlist proved equal to the patched RTL in functional operation, as CI proves
+# the released flow's placed netlist
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FLOW_DIR)/final/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory equiv EQUIV_NEEDS= EQUIV_NETLIST=$(ECO_FLOW_DIR)/final/$(TOP).v \
+	  EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv RTL_FILES="$(ECO_RTL_FILES)"
