@@ -155,3 +155,47 @@ end of detailed routing.
      -
      - 0
      - 19,999
+   * - ECO 1, spare registers started at their transmit registers, changed nets routed alone
+       (see eco1)
+     - route
+     - -909
+     -
+     - -83
+     - 0
+     - about 4,400
+     -
+   * - ECO 1, the same with every signal net routed again (see eco1)
+     - route
+     - -374
+     - -110,551
+     - -6.2
+     - 0
+     - 0
+     -
+   * - ECO 1 layout, spare registers at the input logic, registered selects, repair on the
+       routed layout (see eco1)
+     - final
+     - -40.6
+     -
+     - -6.1
+     - 0
+     - 0
+     - 20,581
+   * - ECO 1 layout, sign-off of every check but the logic proofs, simulation and decks,
+       recorded (see eco1)
+     - sign-off
+     - +38.5
+     - 0
+     - +7.7
+     -
+     - 0
+     - 20,581
+   * - release 1.1, clean clone, ECO 1 on the release 1.0 database, SIGNOFF OPEN on clocks (see
+       release11)
+     - sign-off
+     - +38.5
+     - 0
+     - +7.7
+     -
+     - 0
+     - 20,581

@@ -1,0 +1,125 @@
+ECO 1
+=====
+
+ECO 1 removes the cycles that ``swN_tx`` lost after a stall of ``swN_tx_ready``. In release 1.0 the
+first full payload after a hold took up to 13 cycles against the steady 9 (11 in the workload
+run), because ``sw_tx`` rewound its read of the packing banks and read the held beat again in
+every cycle of the stall, so the aligner's writes waited through it and then pushed the reads
+back. The change and its reasons are in the specification's ECO 1 section and the review table
+(E1 to E8); this record covers how the change was made on the release 1.0 layout and what
+failed on the way.
+
+Change
+------
+
+The patch ``eco/eco1.patch`` changes ``u3a_sw_tx`` (two spare registers of 256 bits, reads
+issued only for a beat that has a place, a header taken only once its first data read is out,
+registered selects of the transmit input copied per 64-bit slice), ``u3a_pack_queue`` (a write
+takes only a cycle without a read) and ``u3a_ob_aligner`` and ``u3a_port`` (the urgent flag
+removed), and the bench: a check in every cycle that ``swN_tx_valid`` stays high from a header
+beat through the last beat, a count of 9 plus the stall cycles for every payload, the bound of 9
+on every payload after a hold, and a backlog phase in ``+test=stalls`` that places stalls of 1
+and 16 or more cycles on the header, first, middle and last beat. The unit bench of the
+outbound path loses its ``beat_urgent`` connection.
+
+How the layout took it on
+-------------------------
+
+The ECO stages start from the release 1.0 database that make rebuilds, after checking that its
+final DEF is the one of release 1.0 (sha256 ``275e19f1...``). The patched copy is synthesized as
+the release is; the router's netlist update then takes on that netlist, brought first to the
+released scan form. The netlist stage lists every register whose logic changes, by group and
+reason, and stopped twice on changes that had none until their reasons were written (the merge
+buffer's pop, which follows the new write arbitration, and the record fetch, which the header
+rule touches).
+
+What failed on the way, in the order it was met:
+
+* The netlist update given the synthesized netlist as it is took 13,355 scan cells back to plain
+  flip-flops and tied the scan outputs low. ``flow/eco_target.tcl`` now gives it the netlist in
+  the released scan form, after which it kept every released scan connection.
+* The released bench failed the first plan on the workload run with ``full payloads left every
+  10 cycles from a backlog``: a header sent in the cycle that issued its first read was followed
+  by a cycle with valid low. The review found the same case (E3), and the header now waits for
+  its first read.
+* With the spare registers started at their transmit registers, the read data nets ran from the
+  banks across the band to the east, and the incremental route stopped near 4,400 violations in
+  one column of the band. Started at the input logic of their bit, where the released logic of
+  that bit stood, the spare registers left the read data its released span, the placed wire
+  length fell from 621 to 518 mm, and the route closed.
+* Repairs on placement estimates chased paths of release 1.0 that the estimates put 100 to
+  300 ps short of their routed timing, and added 1,600 cells. The repairs now hold every released
+  cell and net, and setup and hold are repaired on the routed layout with extracted parasitics.
+* A group of new flip-flops appended at a chain's end moved the end away from its ``scan_out``
+  pin and broke the pin's functional budget; a group inserted into a hop put a long wire on the
+  hop's first flip-flop, whose output also drives its functional logic (``u_ib_aligner.rotated``
+  lost 95 ps). Groups now go into hops of their own clock root with a buffer at each end.
+* The synthesized choice of the transmit input put the late header select through two gates
+  before the transmit registers, and its selects of 256 loads were worked out in the cycle that
+  used them. The RTL now registers the selects, copied per slice, and keeps the header choice as
+  the last gate, as in release 1.0; the ready pin's plans are kept so that the pin's choice stays
+  the last step.
+* New registers that the ready pin reaches were hung on late leaves of the tree, and hold repair
+  then put up to 260 ps of delay cells on paths that had to meet the pin's 400 ps setup budget.
+  They now take the leaves of the released registers that the pin reaches.
+
+What the script did
+-------------------
+
+Figures of the ECO run on the release 1.0 database (``make eco1``), at four threads. The same
+run from a clean checkout gave a byte-identical final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - stage
+     - result
+   * - target
+     - 14,444 registers as the released scan cells; 1,076 new flip-flops; 28 released chain
+       members removed by the patch and bridged
+   * - netlist
+     - 2,888 cells added, 226 removed, 4 released cells given another function and place, 546
+       rewired; every changed register with its reason
+   * - place
+     - 98 copies of the transmit gates' clock buffers, 4 copies of leaf buffers for 52 new
+       registers of the ready pin's window, 25 scan enable leaves under one root, 1,076 new
+       flip-flops into 16 chains (902 or 903 long) with a buffer at each end of a group;
+       3,052 new cells moved 2.0 um on average and 16.5 um at most to legal places
+   * - repair
+     - limits and setup of the new logic on placement estimates: 126 cells inserted, 806 resized
+   * - route
+     - 3,941 nets routed again, none left without a wire, no violation
+   * - repair_routed
+     - 281 cells inserted and 41 resized on extracted parasitics; the router's own estimate
+       ended at -35.3 ps setup and -6.6 ps hold
+   * - repair_scan
+     - nothing to repair
+   * - final
+     - fill, no violation left by the router's check
+
+The router's timer read the final layout at -40.6 ps setup and -6.1 ps hold in
+``func_gen2x2``, while sign-off's timing of the same layout passes every mode and corner (below):
+the router's estimate of the pin paths is the more pessimistic.
+
+Sign-off
+--------
+
+The release 1.1 run (``runs/release11.rst``) gave ``SIGNOFF OPEN u3a-eco1: 29 passed; open:
+clocks``. Frozen passed with no change to ports, pins, pin order or outline, and none to the clock
+tree but the listed additions and removals; the goals passed with 3,454 cells added, 226 removed,
+4 resized and 4 moved (the four cells that the netlist update gave another function), and 5,859
+nets routed again. Equivalence (``equiv``) proves the routed netlist against the resynthesized
+patched netlist in functional operation; ``rtl`` compares it with the patched RTL and proves all
+but 48 of 45,294 compare points, bits of ``u_portN.u_crc_check.crc16``, which rest on 20,000
+random cycles, as in release 1.0 (45 of 42,132 there).
+
+Open: the clock check's slew at the spare registers (69.1 ps against 60 at TT, 144 pins) and the
+port skew of three new registers (41.4 ps against 40), and the project's clock figures (``clk_sw``
+insertion 361.8 ps against 350 and skew 98.2 ps against 80 at SS). All come from the copies of
+the clock buffers: a copy drives spare registers that stand at the transmit input logic,
+farther apart than the transmit registers of its original, and the registers of the ready pin's
+window sat 13 to a copy.
+
+Not checked: the equivalence checker of CI was not run on the ECO netlist; release 1.0's whole
+sign-off was not repeated (its inputs are unchanged and its final DEF is rebuilt identically).

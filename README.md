@@ -4,6 +4,8 @@ Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a
 
 ![routed layout](doc/figures/u3a_routed.png)
 
+**Release 1.1** is release 1.0 with ECO 1, which removes the cycles that `swN_tx` lost after a stall of `swN_tx_ready`: a full payload now takes exactly 9 cycles plus its own stall cycles, and the first payload after a long hold 9 instead of up to 13. The change is a patch in `eco/` that make applies to a copy of the RTL and bench, and a script in `flow/` that changes the release 1.0 routed database: ports, pins, pin order, outline and every released cell's place and clock tree stay, as sign-off's frozen check confirms. Release 1.1 is commit 0a7b0ca. From a clean clone, `make eco1` rebuilt release 1.0's database with its final DEF unchanged and applied ECO 1, and `make release-eco` gave `SIGNOFF OPEN u3a-eco1: 29 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults` (`runs/release11.rst`): slack, frozen, equivalence, DRC, LVS and the ECO's goals pass, and the clock check has two open items, clock slew at the spare registers and the skew of three new registers at the east port. The release bars were not applied, because items are open, so **release 1.1 is not signed off**. The project's checks passed but for the clock figures, and the hand-off was written from the ECO database with its manifest naming ECO 1.
+
 **Release 1.0** is commit faf0345. From a clean checkout of it with an empty `build/`, `make release` rebuilt the layout from the RTL, and sign-off with the release bars gave `SIGNOFF PASS u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in all three modes at the slow, typical and fast corners, with the die-area goal of the fixed outline. The project's own checks of the routed layout passed, and `make handoff` wrote the views for chip integration, which `make check-abstract` and `make check-views` passed (`runs/release.rst`). The pending list is empty. Later commits change only records and documents.
 
 ## RTL freeze and outline
@@ -12,7 +14,7 @@ The RTL is frozen at commit 581b757. The outline that 54% starting utilization g
 
 ## Planned size
 
-The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout has 48,821 cells and 6,703 taps. The cells that layout adds are not counted toward the planned size.
+The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout of release 1.0 has 48,821 cells and 6,703 taps; ECO 1 adds 3,454 and removes 226. The cells that layout adds are not counted toward the planned size.
 
 | routed instances, by kind | count |
 |---|---|
@@ -30,57 +32,60 @@ Repair removed or merged 332 of the synthesized cells. The split comes from `mak
 
 ## Status
 
-Every figure below comes from the release run, `make release` at commit faf0345 (`runs/release.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks CHECK_STAGE=final` with sign-off's extracted parasitics and 5% late derate. The layout is the fifth layout of `runs/runs.rst`, rebuilt with an identical DEF.
+Every figure below comes from the release 1.1 run, `make release-eco` in a clean clone at commit 0a7b0ca (`runs/release11.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks-eco` on the ECO layout with sign-off's extracted parasitics. The figures of release 1.0 are in `runs/release.rst`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
 | payload cycles, full payload and header | at most 9 | 9 | sign-off bench | yes |
-| first payload after a long `swN_tx_ready` hold | not a limit | 11 in the workload, 9 to 13 in other runs (u3a Interface, Handshakes) | same | shown |
+| full payload after a long `swN_tx_ready` hold (ECO 1) | at most 9 | 9 in the workload and in every run (release 1.0: 11, up to 13) | same, goals | yes |
+| every payload: 9 cycles plus its own stall cycles | in every cycle of every run | held in all 12 runs | same | yes |
 | inbound latency, Gen 2x2 | at most 11 cycles | 8 | same | yes |
 | inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | yes |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (2 survivors with their reasons in `runs/closure.rst`) | sign-off mutants | yes |
-| coverage, lines and branches | 90% | 99.76% of lines, 99.43% of branches | sign-off coverage | yes |
-| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +45.4 ps (SS, east input sw0_rx_data[26]) | sign-off slack | yes |
-| hold, every mode and corner | 0 ps | met, worst +9.6 ps (FF) | same | yes |
-| hold-buffer area | under 10% of cell area | 5.80% | `make check-cells` | yes |
-| clk_sw insertion delay | at most 350 ps | 334.8 ps at SS, 221.0 ps at FF | `make check-clocks` | yes |
-| skew within clk_sw | at most 80 ps | 55.2 ps at SS, 42.4 ps at FF | same | yes |
-| PCLK insertion delay | at most 420 ps | 305.4 to 307.6 ps at SS | same | yes |
-| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 39.4 to 42.9 ps, both modes, both corners | same | yes |
-| skew within scan_clk in scan_shift | at most 80 ps | 59.2 ps at SS, 51.1 ps at FF | same | yes |
-| shortest PCLK phase | at least 700 ps | 788.3 ps (low phase at the pclk1 registers and lk1_pclk, SS, func_gen2x2) | same | yes |
-| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back, port 0 switching 3 times and port 1 4 times | `make check-rate-switch`, routed netlist | yes |
-| SLVT share | at most 25% of cells | 12.11% | `make check-cells` | yes |
-| starting utilization | 54% +- 0.5 | 53.99% in the fixed outline | same | yes |
-| die area | 35,029 to 35,030 um2 | 35,029.2 um2 (227.610 x 153.900 um) | sign-off goals | yes |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (the 2 survivors of release 1.0, reasons in `runs/closure.rst`) | sign-off mutants | yes |
+| coverage, lines and branches | 90% | 100% of lines, 99.72% of branches | sign-off coverage | yes |
+| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +38.5 ps (SS, east input sw0_rx_data[26]) | sign-off slack | yes |
+| hold, every mode and corner | 0 ps | met, worst +7.7 ps (FF) | same | yes |
+| clock slew at the registers | at most 60 ps | 69.1 ps at TT on 144 clock pins of spare registers | sign-off clocks | no, open |
+| clk_sw at the port registers | within 40 ps of the mean | 41.4 ps at 3 of 1,175 (new registers of the ready pin) | same | no, open |
+| clk_sw insertion delay | at most 350 ps | 361.8 ps at SS, 232.0 ps at FF | `make check-clocks` | no, open |
+| skew within clk_sw | at most 80 ps | 98.2 ps at SS, 58.2 ps at FF | same | no, open |
+| PCLK insertion delay | at most 420 ps | 306.9 to 309.5 ps at SS | same | yes |
+| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 40.7 to 58.4 ps, both modes, both corners | same | yes |
+| skew within scan_clk in scan_shift | at most 80 ps | 98.2 ps at SS, 61.9 ps at FF | same | no, open |
+| shortest PCLK phase | at least 700 ps | 788.2 ps (low phase, SS, func_gen2x2) | same | yes |
+| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back, port 0 switching 3 times and port 1 4 times, with the patched bench | `make check-rate-switch`, routed netlist | yes |
+| SLVT share | at most 25% of cells | 12.21% | `make check-cells` | yes |
+| hold-buffer area | under 10% of cell area | 5.59% | same | yes |
+| die area | 35,029 to 35,030 um2 | 35,029.2 um2, outline, pins and pin order as release 1.0 | sign-off goals, frozen | yes |
 | static IR drop per rail | at most 2% | 1.63% VDD, 1.54% VSS | sign-off ir | yes |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing | yes |
 | reset and clock crossings | every crossing by its scheme | passes | sign-off crossings | yes |
-| scan chains | 16, balanced, every bit through | 16 of 836, shift passes on the routed netlist | `make check-scan` | yes |
+| scan chains | 16, balanced, every bit through | 16 of 902 or 903, shift passes on the routed netlist | `make check-scan` | yes |
 | four-state control outputs after reset | none unknown | none in 8,001 cycles on the routed netlist | `make check-x-netlist` | yes |
-| equivalence of the netlist with the RTL | proved | proved | sign-off equiv and rtl | yes |
-| planned size | about 50,000 instances | 36,814 synthesized cells and 20 macros; 48,821 cells routed | synthesis, `make check-cells` | no, corrected to 36,814 cells |
-| hand-off constraints against the project's | equal endpoints, worst slack within 1 ps | equal in all six modes and corners, worst slacks equal to 0.001 ps | `make check-handoff-sdc` | yes |
-| Liberty views against flat timing | within the integration notes' bounds | within the bounds in all six (east pins -5.7 to +8.1 ps of flat timing, lkN_pclk within 1.8 ps) | `make check-views` | yes |
+| routed netlist against the synthesized one | proved | proved in functional operation (scan_en and test_mode at 0) | sign-off equiv | yes |
+| routed netlist against the RTL | proved | proved but for 48 of 45,294 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles | sign-off rtl | in part |
+| placed netlist against the RTL | proved | proved (the released flow's placed netlist, in CI) | CI equivalence | yes |
+| size of the change | cells added at most 3,600, removed 250, resized and moved 4, nets routed again 6,000 | 3,454, 226, 4, 4; 5,859 | sign-off goals | yes |
+| hand-off constraints against the project's | equal endpoints, worst slack within 1 ps | equal in all six modes and corners (30,942 setup and 30,930 hold endpoints in the functional modes), worst slacks within 0.001 ps | `make check-handoff-sdc` | yes |
+| Liberty views against flat timing | within the integration notes' bounds | within the bounds in all six | `make check-views` | yes |
 | LEF against the pin order and the notes | equal | 8,913 items equal | `make check-abstract` | yes |
 
 ## Closed and open
 
-Closed: sign-off in every mode and corner with the release bars, the project's checks, the hand-off and its checks, the outline fixed and checked, the bench checking every output in every cycle that the interface defines.
+Closed: ECO 1 as specified and reviewed (the u3a Interface, the specification's ECO 1 section, E1 to E8 of the design review); the bench checking the new rule in every cycle of every run, which fails on the RTL of release 1.0 and passes on the patched RTL with every payload after a hold at 9 cycles; the released bench passing on the patched RTL; the ECO as a script on the release 1.0 database with ports, pins, pin order, outline, clock tree and every released cell's place kept; sign-off of the ECO layout but for the clock items below; the hand-off from the ECO database.
 
-Open, and written down where they stand:
-- Two mutants survive: the test-mode select of the power-on reset bypass shows only for inputs that the u3a Interface excludes, and the check's netlist form of an inbound aligner change alters only the unpacking banks' address while they are idle (`runs/closure.rst`).
-- Antennas are not judged, because the kit's LEF has no antenna rules.
-- The time from a reset pin to the fall of the west ready and valid outputs is not timed, since the pin reaches them only through its synchronizer's set and clear arcs (integration notes, Views and constraints).
-- The SRAMs have typical-only views, so every figure that rests on them, the Liberty views included, is an estimate.
-- The first payload after a long `swN_tx_ready` hold takes up to 13 cycles in the bench, against the steady 9.
-- The east inputs carry up to 320 ps of hold delay cells at SS and hold the worst setup slack.
+Open, and written down where they stand (`tb/pending`, `runs/eco1.rst`):
+- Clock slew of 69.1 ps at TT against 60 on 144 clock pins of the spare registers, and 41.4 ps against 40 from the mean at three new registers of the ready pin's window. The copies of the clock buffers drive spare registers that stand farther apart than the transmit registers that the originals drive.
+- The project's clock check: `clk_sw` insertion 361.8 ps against 350 and skew 98.2 ps against 80 at SS, and skew within `scan_clk` 98.2 ps, from the same copies.
+- Release 1.0 is not judged again in this run: its configuration, RTL, bench and constraints are unchanged and its final DEF is rebuilt byte for byte, but its whole sign-off was not repeated.
+- The routed ECO netlist is proved against the resynthesized patched netlist, and against the patched RTL but for 48 compare points that rest on random cycles; the equivalence checker of CI has not been run on the ECO netlist (`make eco-equiv` is written for it).
+- From release 1.0: two mutant survivors with their reasons, antennas not judged (no rules in the kit), the reset pin to the west ready and valid fall not timed, SRAM figures as estimates, and the east inputs' hold delay cells.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench, the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
 | `make synth`, `make place`, `make final gds` | synthesis, the layout through placement, and through routing to GDS |
 | `make handoff` | the views for chip integration from the signed-off layout: database, GDS, DEF, LEF, Liberty of each mode and corner, netlist, SPEF, stand-alone constraints of each mode and corner, pin order and manifest |
 | `make check-handoff-sdc`, `make check-views` | the stand-alone constraints timed against the project's, and the Liberty views against flat timing, in every mode and corner (integration notes, Views and constraints) |
@@ -88,6 +93,8 @@ Open, and written down where they stand:
 | `make checks` | the project's own checks of clocks, cell mix, scan chains, unknown outputs and the netlist rate switch |
 | `make signoff` | the layout to GDS, the whole sign-off (`signoff run signoff/u3a.toml`) and then the project's own checks on the routed layout, outside CI |
 | `make release` | `make signoff` with the release bars (`signoff run signoff/u3a.toml --release`), then `make handoff`, `make check-abstract` and `make check-views` |
+| `make eco1` | ECO 1: the patched copy of the RTL and bench under `build/eco1`, its synthesis, and the ECO stages on the rebuilt release 1.0 database, to GDS |
+| `make signoff-eco`, `make release-eco` | the ECO layout's sign-off (`signoff run signoff/u3a-eco1.toml`) and the project's checks on it, and the release of it with the hand-off from the ECO database (`RELEASE_SIGNOFF_ARGS` gives sign-off's arguments, `--release` by default) |
 | `make model` | the Murphi models of the credit flow (outside CI) |
 | `tb/run.sh verilator` | the top-level testbench, every run |
 
@@ -98,10 +105,11 @@ The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, Verilator, 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/` | testbench, reference model, unit benches, Murphi models |
+| `tb/`, `model/` | testbench, reference model, unit benches, Murphi models; `tb/pending` is the list of open items |
+| `eco/` | ECO 1: the patch of the RTL, bench and unit bench, and the sha256 of release 1.0's final DEF |
 | `constraints/` | one SDC per mode: `func_gen2x2`, `func_gen2x1`, `scan_shift` |
 | `flow/`, `tools/`, `Makefile` | the layout scripts by stage, the tool layer |
-| `signoff/` | sign-off configuration, the specification's locked limits, the pending list |
+| `signoff/` | sign-off configurations of release 1.0 (`u3a.toml`) and of ECO 1 (`u3a-eco1.toml`), the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
 | `tests/cases/` | directed cases written by the project |
