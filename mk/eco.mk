@@ -163,3 +163,12 @@ ci-eco: $(ECO_DIR)/design.json
 eco-equiv: $(ECO_FLOW_DIR)/final/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory equiv EQUIV_NEEDS= EQUIV_NETLIST=$(ECO_FLOW_DIR)/final/$(TOP).v \
 	  EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv RTL_FILES="$(ECO_RTL_FILES)"
+
+# layout picture of the ECO layout, drawn as the release's
+doc/figures/$(TOP)_$(ECO)_routed.png: $(call eco_stage_db,final) flow/picture.tcl
+	mkdir -p doc/figures
+	PICTURE_DEF=$(ECO_FLOW_DIR)/final/$(TOP).def PICTURE_PNG=$(ECO_FLOW_DIR)/final/picture.png \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_EXE) -no_splash -exit flow/picture.tcl > $(ECO_FLOW_DIR)/final/picture.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW_DIR)/final/picture.log; exit 1; }
+	convert $(ECO_FLOW_DIR)/final/picture.png -colors 16 PNG8:$@

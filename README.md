@@ -2,7 +2,7 @@
 
 Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a USB4 v2 host router. Each port checks the packets of its USB3 link layer and packs them back to back into transport payloads of up to 256 bytes for the router's transport switch, and splits the payloads it receives back into packets for the link. The block runs at 1.25 GHz on the ASAP7 PDK, with two forwarded PCLKs of 625 or 312.5 MHz. It was planned at about 50,000 instances and 20 SRAM macros. At the largest depth that its sizing parameter allows it synthesizes to 36,814 cells and the 20 macros, so the planned size is corrected to that figure. It is implemented flat as one level.
 
-![routed layout](doc/figures/u3a_routed.png)
+![routed layout of release 1.1](doc/figures/u3a_eco1_routed.png)
 
 **Release 1.1** is release 1.0 with ECO 1, which removes the cycles that `swN_tx` lost after a stall of `swN_tx_ready`: a full payload now takes exactly 9 cycles plus its own stall cycles, and the first payload after a long hold 9 instead of up to 13. The change is a patch in `eco/` that make applies to a copy of the RTL and bench, and a script in `flow/` that changes the release 1.0 routed database: ports, pins, pin order, outline and every released cell's place and clock tree stay, as sign-off's frozen check confirms. Release 1.1 is commit 0a7b0ca. From a clean clone, `make eco1` rebuilt release 1.0's database with its final DEF unchanged and applied ECO 1, and `make release-eco` gave `SIGNOFF OPEN u3a-eco1: 29 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults` (`runs/release11.rst`): slack, frozen, equivalence, DRC, LVS and the ECO's goals pass, and the clock check has two open items, clock slew at the spare registers and the skew of three new registers at the east port. The release bars were not applied, because items are open, so **release 1.1 is not signed off**. The project's checks passed but for the clock figures, and the hand-off was written from the ECO database with its manifest naming ECO 1.
 
