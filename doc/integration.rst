@@ -144,7 +144,7 @@ Timing at the pins
 Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
 5 fF load on every output.
 
-.. list-table:: Worst slack at the pins as signed off (ps)
+.. list-table:: Worst slack at the pins of release 1.1 (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -154,28 +154,29 @@ Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
      - functional hold, FF
      - ``scan_shift`` hold, FF
    * - ``swN_*`` inputs
-     - +45.4 (``sw0_rx_data[26]``)
-     - +45.4
-     - +25.1 (``sw0_rx_valid``)
-     - +18.3
+     - +38.5 (``sw0_rx_data[26]``)
+     - +38.5
+     - +23.5 (``sw1_tx_credit``)
+     - +16.4
    * - ``swN_*`` outputs
-     - +145.1 (``sw1_tx_data[239]``)
-     - +145.1
-     - +49.2 (``sw0_tx_data[250]``)
-     - +50.0
+     - +125.9 (``sw1_tx_data[239]``)
+     - +125.9
+     - +50.9 (``sw0_tx_data[250]``)
+     - +52.0
    * - ``lkN_*`` inputs, ``lkN_rst_n`` included
-     - +378.6 (``lk0_tx_ready``)
+     - +366.7 (``lk0_tx_ready``)
      - +630.7
-     - +59.4 (``lk0_rx_data[26]``)
-     - +25.5
+     - +59.1 (``lk0_rx_data[26]``)
+     - +28.3
    * - ``lkN_*`` outputs
-     - +356.5 (``lk0_tx_valid``)
-     - +1,236.5
-     - +66.1 (``lk1_rx_ready``)
-     - +138.8
+     - +348.5 (``lk0_tx_data[27]``)
+     - +1,228.5
+     - +66.3 (``lk1_rx_ready``)
+     - +136.0
 
-The figures are flat timing of the routed block with sign-off's parasitics,
-as ``make check-handoff-sdc`` reports them per pin. Setup in ``scan_shift``
+The figures are flat timing of the routed ECO layout with sign-off's
+parasitics, as ``make check-handoff-sdc`` reported them per pin in the
+release 1.1 run. In release 1.0 the worst east input had +45.4 ps. Setup in ``scan_shift``
 has more than 450 ps at every pin. ``lkN_pclk`` leaves the block 285 to
 346 ps after ``clk_sw`` at SS and 172 to 206 ps at FF in the functional
 modes. ``swN_tx_ready`` reaches the clock gates of the
@@ -192,7 +193,9 @@ functional modes, because the ports share no path. Setup is timed at the
 slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with
 5% derate and 10% on the SRAMs, whose views are typical only, so every
 figure that rests on them is an estimate. ``make handoff`` writes the views
-below into ``build/handoff`` from the signed-off layout. It rebuilds
+below into ``build/handoff`` from the signed-off layout; for release 1.1,
+``make release-eco`` writes them into ``build/eco1/handoff`` from the ECO
+layout, with the manifest naming ECO 1. It rebuilds
 nothing: it stops unless the final stage is up to date, its GDS is newer
 than its database and sign-off's parasitics are present.
 
