@@ -96,6 +96,23 @@ proc buffers_below {net} {
   return $found
 }
 
+# A copy of a released leaf that drives the registers of the ready pin's window is one size up
+# from its original, which left those registers 41 ps late against the port registers' mean.
+proc copy_master {buffer} {
+  set master [$buffer getMaster]
+  set drives_flops 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set drives_flops 1
+    }
+  }
+  set index [lsearch $::clock_buffers [$master getName]]
+  if {$drives_flops && $index >= 0 && $index < [llength $::clock_buffers] - 1} {
+    return [[ord::get_db] findMaster [lindex $::clock_buffers $index+1]]
+  }
+  return $master
+}
+
 set clock_cells {}
 set spare_clock_nets [dict create]
 foreach gate [lsort [lmap inst $added {expr {[string match {*g_spare*u_icg} [$inst getName]] ? [$inst getName] : [continue]}}]] {
@@ -147,23 +164,86 @@ foreach gate [lsort [lmap inst $added {expr {[string match {*g_spare*u_icg} [$in
 }
 puts "clock buffers copied for the spare gates: [llength $clock_cells]"
 
-# each spare bit onto the copy of its transmit bit's leaf
-set spare_clocked 0
+# The spare bits of a gate are shared out over the copies of its leaf buffers by place, as many
+# to each copy as its original clocks: the spare registers stand at the transmit input logic of
+# their bits, and a copy that took the bits of its original's registers spanned twice the
+# released leaves and gave 69 ps of clock slew at TT against 60.
+set spare_groups [dict create]
 foreach inst $added {
   set name [$inst getName]
   if {[regexp {^(u_port[01])\.u_sw_tx\.g_spare\\\[([01])\\\]\.g_slice\\\[([0-3])\\\]\.spare_slice\\\[([0-9]+)\\\](.*)$} $name -> port entry slice bit tail]} {
-    set model [find_inst "$port.u_sw_tx.g_tx\\\[$slice\\\].tx_slice\\\[$bit\\\]$tail"]
-    set copy_of [dict get $spare_clock_nets "$port $entry $slice"]
-    set model_clock [[[$model findITerm CLK] getNet] getName]
-    if {![dict exists $copy_of $model_clock]} {
-      error "the clock of [$model getName] is not below its gate"
-    }
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect [dict get $copy_of $model_clock]
-    incr spare_clocked
+    dict lappend spare_groups "$port $entry $slice" $inst
   }
 }
-puts "spare flip-flops clocked as their transmit bit: $spare_clocked"
+set spare_clocked 0
+dict for {key flops} $spare_groups {
+  lassign $key port entry slice
+  set copy_of [dict get $spare_clock_nets $key]
+  # the leaves of the original tree and what each clocks
+  set leaves {}
+  dict for {model_net copy_net} $copy_of {
+    set flops_on 0
+    foreach iterm [[$block findNet $model_net] getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        incr flops_on
+      }
+    }
+    if {$flops_on} {
+      lappend leaves [list $copy_net $flops_on]
+    }
+  }
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set column [expr {int(floor([um $x] / $spare_leaf_column))}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+  set first 0
+  foreach leaf $leaves {
+    lassign $leaf copy_net count
+    foreach inst [lrange $ordered $first [expr {$first + $count - 1}]] {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $copy_net
+      incr spare_clocked
+    }
+    incr first $count
+  }
+  if {$first != [llength $ordered]} {
+    error "the leaves of $key clock $first flip-flops, not [llength $ordered]"
+  }
+}
+puts "spare flip-flops shared out over the leaf copies by place: $spare_clocked"
+
+# a leaf copy whose registers still span more than spare_leaf_span goes one size up
+set upsized 0
+foreach name $clock_cells {
+  set copy [$block findInst $name]
+  set xs {}
+  set ys {}
+  set flops_on 0
+  foreach iterm [[[$copy findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr flops_on
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  if {!$flops_on} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [lsearch $clock_buffers [[$copy getMaster] getName]]
+  if {$span > $spare_leaf_span && $index >= 0 && $index < [llength $clock_buffers] - 1} {
+    $copy swapMaster [$db findMaster [lindex $clock_buffers $index+1]]
+    incr upsized
+  }
+}
+puts "leaf copies one size up for a span over $spare_leaf_span um: $upsized"
 
 # The copies stand at the middle of what they drive, leaves first, and each spare gate at the
 # middle of its buffers, since the spare registers are not where the transmit registers are.
@@ -250,7 +330,9 @@ foreach inst $added {
 # Each such leaf gets a copy of its buffer, on the same parent net, for the new flip-flops alone,
 # so that the released leaves keep their load and their registers their clock.
 set leaf_copies 0
-dict for {leaf flops} $leaf_groups {
+dict for {leaf all_flops} $leaf_groups {
+ for {set first 0} {$first < [llength $all_flops]} {incr first $ready_leaf_size} {
+  set flops [lrange $all_flops $first [expr {$first + $ready_leaf_size - 1}]]
   set driver ""
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -261,7 +343,7 @@ dict for {leaf flops} $leaf_groups {
     error "leaf [$leaf getName] is not driven by a clock buffer"
   }
   set name "eco1_clkbuf_leaf_$leaf_copies"
-  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy [odb::dbInst_create $block [copy_master $driver] $name]
   set out [odb::dbNet_create $block "${name}_net"]
   $out setSigType CLOCK
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
@@ -276,6 +358,7 @@ dict for {leaf flops} $leaf_groups {
   lappend added $copy
   lappend clock_cells $name
   incr leaf_copies
+ }
 }
 puts "new flip-flops of sw_tx on copies of the leaves of released flip-flops: $moved_clocks, leaf copies: $leaf_copies"
 

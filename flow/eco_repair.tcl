@@ -79,7 +79,17 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {!$new_driver && $new_loads < $repair_new_loads} {
+  # in scan shift a released scan hop may take hold buffers in front of its scan input, whose
+  # clock the new clock buffers' load can shift by a picosecond or two
+  set scan_hop 0
+  if {$::env(ECO_REPAIR) eq "scan"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set scan_hop 1
+      }
+    }
+  }
+  if {!$new_driver && !$scan_hop && $new_loads < $repair_new_loads} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }

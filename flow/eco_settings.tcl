@@ -11,3 +11,9 @@ set ready_registers {read_request* read_address* tx_valid* tx_last* sending* loa
 set scan_enable_root_cell BUFx12f_ASAP7_75t_R
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
 set scan_enable_column 20.0
+# the new registers of the ready pin's window on each copy of a released leaf buffer
+set ready_leaf_size 8
+# the column width by which the spare bits of a gate are shared out over its leaf copies
+set spare_leaf_column 10.0
+# a spare leaf copy whose registers span more than this takes the next buffer size
+set spare_leaf_span 40.0
