@@ -185,10 +185,11 @@ table.
        over the 350 ps insertion limit and the 80 ps skew limit.
      - high
      - Each spare gate copies the transmit gate of its slice on the same
-       leaf, with a copy of every clock buffer below it, and each spare bit
-       hangs on the copy of its transmit bit's leaf buffer.
-     - ``make check-clocks`` on the ECO layout; sign-off clocks, electrical
-       and slack.
+       leaf, with a copy of every clock buffer below it; the spare bits are
+       shared out over the leaf copies by place.
+     - Sign-off clocks, electrical and slack, which pass; ``make
+       check-clocks`` on the ECO layout, which misses at SS (insertion
+       354.1 ps, skew 87.9 ps) and stands open.
    * - E2
      - The flat netlist names its logic cells by number, so the change
        cannot be found by name alone.

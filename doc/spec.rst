@@ -1302,16 +1302,20 @@ of release 1.0, saving a database after each:
    the buffered path to the transmit registers crosses the band. Each spare
    clock gate copies the gate of the transmit slice beside it, on the same
    leaf of the ``clk_sw`` tree, with a copy of every clock buffer below it,
-   each copy at the middle of what it drives, and each spare bit is clocked
-   by the copy of the leaf buffer that clocks the transmit register of its
-   bit. The other new flip-flops take the leaf of the nearest released
-   flip-flop of ``sw_tx`` that no clock gate drives. The new flip-flops of a
-   port are cut from west to east into eight groups, in sizes that bring the
-   port's chains to equal length, ordered by clock leaf within a group, and
-   each group is inserted into the hop of one chain between two flip-flops
-   of its own clock root that it lengthens least. No chain changes tree for
-   them, so no lockup latch is added, and the chain ends at the scan pins
-   stay.
+   each copy at the middle of what it drives. The spare bits of a gate are
+   shared out over its leaf copies by place, as many to each copy as its
+   original clocks, and a copy whose registers still span more than 40 um
+   is one size up. The other new flip-flops that ``swN_tx_ready`` reaches
+   hang, at most eight at a time, on copies one size up of the leaf buffers
+   of the nearest released registers that the pin reaches. The new
+   flip-flops of a port are cut from west to east into eight groups, in
+   sizes that bring the port's chains to equal length, ordered by clock leaf
+   within a group, and each group is inserted into the hop of one chain
+   between two flip-flops of its own clock root that it lengthens least,
+   with a buffer at each end of the group. No chain changes tree for them,
+   so no lockup latch is added, and the chain ends at the scan pins stay.
+   The new flip-flops and clock gates take ``scan_en`` from a tree of their
+   own, 25 leaves under a root buffer on the pin's net.
 #. The limits of the new nets are repaired on placement estimates: the
    netlist change brings select nets of up to 250 loads unbuffered.
 #. The nets that the change made or touched are routed again; every other
@@ -1319,8 +1323,8 @@ of release 1.0, saving a database after each:
 #. Setup and hold are repaired on the routed layout with extracted
    parasitics, and hold in scan shift in a session of its own. The
    repairs can size only new cells and buffer only the nets that new cells
-   drive or that gained four or more new loads; every released cell keeps
-   its cell and place.
+   drive or that gained four or more new loads, and in scan shift the
+   released scan inputs; every released cell keeps its cell and place.
 #. Fill, the final checks and the GDS, by the release's own final stage.
 
 The outline, pins and pin order stay, and no released cell that stays in

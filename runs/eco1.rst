@@ -66,8 +66,8 @@ What failed on the way, in the order it was met:
 What the script did
 -------------------
 
-Figures of the ECO run on the release 1.0 database (``make eco1``), at four threads. The same
-run from a clean checkout gave a byte-identical final DEF.
+Figures of the ECO run of the release (``make eco1`` at commit 315d1e3, four threads); the same
+run in the development build gave a byte-identical final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -82,39 +82,66 @@ run from a clean checkout gave a byte-identical final DEF.
      - 2,888 cells added, 226 removed, 4 released cells given another function and place, 546
        rewired; every changed register with its reason
    * - place
-     - 98 copies of the transmit gates' clock buffers, 4 copies of leaf buffers for 52 new
+     - 98 copies of the transmit gates' clock buffers, the 1,024 spare bits shared out over the
+       leaf copies by place and 14 copies one size up, 9 copies of released leaves for 52 new
        registers of the ready pin's window, 25 scan enable leaves under one root, 1,076 new
-       flip-flops into 16 chains (902 or 903 long) with a buffer at each end of a group;
-       3,052 new cells moved 2.0 um on average and 16.5 um at most to legal places
+       flip-flops into 16 chains (902 or 903 long) with a buffer at each end of a group; 3,057 new
+       cells moved 2.0 um on average and 21.1 um at most to legal places
    * - repair
-     - limits and setup of the new logic on placement estimates: 126 cells inserted, 806 resized
+     - limits and setup of the new logic on placement estimates: 178 cells inserted, 446 resized
    * - route
-     - 3,941 nets routed again, none left without a wire, no violation
+     - 3,972 nets routed again, none left without a wire, no violation
    * - repair_routed
-     - 281 cells inserted and 41 resized on extracted parasitics; the router's own estimate
-       ended at -35.3 ps setup and -6.6 ps hold
+     - 192 cells inserted and 53 resized on extracted parasitics
    * - repair_scan
-     - nothing to repair
+     - 140 hold buffers on scan inputs in scan shift
    * - final
      - fill, no violation left by the router's check
 
-The router's timer read the final layout at -40.6 ps setup and -6.1 ps hold in
-``func_gen2x2``, while sign-off's timing of the same layout passes every mode and corner (below):
-the router's estimate of the pin paths is the more pessimistic.
+The router's timer read the final layout at -40.5 ps setup and -27.7 ps hold in
+``func_gen2x2``, while sign-off's timing of the same layout passes every mode and corner (+36.5 ps
+and +9.3 ps): the router's estimate of these paths is the more pessimistic.
 
 Sign-off
 --------
 
-The release 1.1 run (``runs/release11.rst``) gave ``SIGNOFF OPEN u3a-eco1: 29 passed; open:
-clocks``. Frozen passed with no change to ports, pins, pin order or outline, and none to the clock
-tree but the listed additions and removals; the goals passed with 3,454 cells added, 226 removed,
-4 resized and 4 moved (the four cells that the netlist update gave another function), and 5,859
-nets routed again. Equivalence (``equiv``) proves the routed netlist against the resynthesized
+The release 1.1 run (``runs/release11.rst``) gave ``SIGNOFF PASS u3a-eco1: 30 passed`` with the
+release bars. Frozen passed with no change to ports, pins, pin order or outline, and none to the
+clock tree but the listed additions and removals; the goals passed with 3,536 cells added, 226
+removed, 4 resized and 4 moved (the four cells that the netlist update gave another function),
+and 5,970 nets routed again. The bounds of the goals come from the stage counts: the netlist
+change's 2,888 cells, about 160 cells of placement (clock copies, scan enable tree, scan group
+buffers) and at most 550 of repair; no released cell but those four may change cell or place. Equivalence (``equiv``) proves the routed netlist against the resynthesized
 patched netlist in functional operation; ``rtl`` compares it with the patched RTL and proves all
-but 48 of 45,294 compare points, bits of ``u_portN.u_crc_check.crc16``, which rest on 20,000
+but 51 of 45,294 compare points, bits of ``u_portN.u_crc_check.crc16``, which rest on 20,000
 random cycles, as in release 1.0 (45 of 42,132 there).
 
-Open: the clock check's slew at the spare registers (69.1 ps against 60 at TT, 144 pins) and the
+The clock items, three attempts
+-------------------------------
+
+The first release run left two items of sign-off's clock check open. The copies of the transmit
+gates' leaf buffers took the spare bits of their originals' registers; those spare registers
+stand at the transmit input logic, so a copy's leaf spanned 47 um at the median against 21 um for
+the released leaves, and gave 69.1 ps of clock slew at TT against 60 on 144 pins. The new
+registers of the ready pin's window sat 13 to a copy of a released leaf and came 41.4 ps after the
+mean of the port registers against 40.
+
+* Every copy one size up: the router's estimate of clk_sw skew fell from 91 to 84 ps, but a
+  released scan hop (``u_ib_aligner.merge_mask[25]`` to ``[9]``) missed hold by 1.3 ps at FF in
+  sign-off, from the heavier loads on the parent clock nets. That run was stopped before its
+  clock check ended.
+* Shared out by place: the spare bits of a gate go to its leaf copies by place, as many to each
+  as its original clocks (median span 30 um), a copy that still spans over 40 um is one size up
+  (14 of 83), the ready pin's new registers sit at most eight to a copy one size up, and in scan
+  shift the repair may buffer a released scan input. Sign-off's clock check then passed every
+  item, with setup +36.5 ps and hold +9.3 ps, and the release run below was made from it.
+
+The project's own clock check still misses: ``clk_sw`` insertion 354.1 ps against 350 and skew
+87.9 ps against 80 at SS (361.8 and 98.2 before the change), and skew within ``scan_clk`` 87.9
+ps. The spare registers' copied leaves, which stand nearer their registers than the originals,
+come early, and the ready pin's new registers late. It stands in the pending list.
+
+Open in the first release run: the clock check's slew at the spare registers (69.1 ps against 60 at TT, 144 pins) and the
 port skew of three new registers (41.4 ps against 40), and the project's clock figures (``clk_sw``
 insertion 361.8 ps against 350 and skew 98.2 ps against 80 at SS). All come from the copies of
 the clock buffers: a copy drives spare registers that stand at the transmit input logic,

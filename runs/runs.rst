@@ -199,3 +199,12 @@ end of detailed routing.
      -
      - 0
      - 20,581
+   * - release 1.1, clean clone, ECO 1 with its clock leaves shared out by place, SIGNOFF PASS
+       with the release bars (see release11)
+     - sign-off
+     - +36.5
+     - 0
+     - +9.3
+     -
+     - 0
+     - 20,589

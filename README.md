@@ -4,7 +4,7 @@ Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a
 
 ![routed layout of release 1.1](doc/figures/u3a_eco1_routed.png)
 
-**Release 1.1** is release 1.0 with ECO 1, which removes the cycles that `swN_tx` lost after a stall of `swN_tx_ready`: a full payload now takes exactly 9 cycles plus its own stall cycles, and the first payload after a long hold 9 instead of up to 13. The change is a patch in `eco/` that make applies to a copy of the RTL and bench, and a script in `flow/` that changes the release 1.0 routed database: ports, pins, pin order, outline and every released cell's place and clock tree stay, as sign-off's frozen check confirms. Release 1.1 is commit 0a7b0ca. From a clean clone, `make eco1` rebuilt release 1.0's database with its final DEF unchanged and applied ECO 1, and `make release-eco` gave `SIGNOFF OPEN u3a-eco1: 29 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults` (`runs/release11.rst`): slack, frozen, equivalence, DRC, LVS and the ECO's goals pass, and the clock check has two open items, clock slew at the spare registers and the skew of three new registers at the east port. The release bars were not applied, because items are open, so **release 1.1 is not signed off**. The project's checks passed but for the clock figures, and the hand-off was written from the ECO database with its manifest naming ECO 1.
+**Release 1.1** is release 1.0 with ECO 1, which removes the cycles that `swN_tx` lost after a stall of `swN_tx_ready`: a full payload now takes exactly 9 cycles plus its own stall cycles, and the first payload after a long hold 9 instead of up to 13. The change is a patch in `eco/` that make applies to a copy of the RTL and bench, and a script in `flow/` that changes the release 1.0 routed database: ports, pins, pin order, outline and every released cell's place and clock tree stay, as sign-off's frozen check confirms. Release 1.1 is commit 176ac41. From a clean clone, `make eco1` rebuilt release 1.0's database with its final DEF unchanged and applied ECO 1, and `make release-eco` gave `SIGNOFF PASS u3a-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` with the release bars (`runs/release11.rst`), the frozen check and the ECO's goals included. The project's checks passed but for its clock check, whose `clk_sw` insertion (354.1 ps against 350) and skew (87.9 ps against 80) at the slow corner stay open in `tb/pending`; the hand-off was written from the ECO database with its manifest naming ECO 1. A first release run at commit 0a7b0ca had left two clock items of sign-off open; the ECO's clock leaves were changed and the run made again.
 
 **Release 1.0** is commit faf0345. From a clean checkout of it with an empty `build/`, `make release` rebuilt the layout from the RTL, and sign-off with the release bars gave `SIGNOFF PASS u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in all three modes at the slow, typical and fast corners, with the die-area goal of the fixed outline. The project's own checks of the routed layout passed, and `make handoff` wrote the views for chip integration, which `make check-abstract` and `make check-views` passed (`runs/release.rst`). The pending list is empty. Later commits change only records and documents.
 
@@ -14,7 +14,7 @@ The RTL is frozen at commit 581b757. The outline that 54% starting utilization g
 
 ## Planned size
 
-The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout of release 1.0 has 48,821 cells and 6,703 taps; ECO 1 adds 3,454 and removes 226. The cells that layout adds are not counted toward the planned size.
+The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout of release 1.0 has 48,821 cells and 6,703 taps; ECO 1 adds 3,536 and removes 226. The cells that layout adds are not counted toward the planned size.
 
 | routed instances, by kind | count |
 |---|---|
@@ -32,7 +32,7 @@ Repair removed or merged 332 of the synthesized cells. The split comes from `mak
 
 ## Status
 
-Every figure below comes from the release 1.1 run, `make release-eco` in a clean clone at commit 0a7b0ca (`runs/release11.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks-eco` on the ECO layout with sign-off's extracted parasitics. The figures of release 1.0 are in `runs/release.rst`.
+Every figure below comes from the release 1.1 run, `make release-eco` in a clean clone at commit 176ac41 (`runs/release11.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks-eco` on the ECO layout with sign-off's extracted parasitics. The figures of release 1.0 are in `runs/release.rst`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
@@ -43,19 +43,19 @@ Every figure below comes from the release 1.1 run, `make release-eco` in a clean
 | inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | yes |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (the 2 survivors of release 1.0, reasons in `runs/closure.rst`) | sign-off mutants | yes |
 | coverage, lines and branches | 90% | 100% of lines, 99.72% of branches | sign-off coverage | yes |
-| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +38.5 ps (SS, east input sw0_rx_data[26]) | sign-off slack | yes |
-| hold, every mode and corner | 0 ps | met, worst +7.7 ps (FF) | same | yes |
-| clock slew at the registers | at most 60 ps | 69.1 ps at TT on 144 clock pins of spare registers | sign-off clocks | no, open |
-| clk_sw at the port registers | within 40 ps of the mean | 41.4 ps at 3 of 1,175 (new registers of the ready pin) | same | no, open |
-| clk_sw insertion delay | at most 350 ps | 361.8 ps at SS, 232.0 ps at FF | `make check-clocks` | no, open |
-| skew within clk_sw | at most 80 ps | 98.2 ps at SS, 58.2 ps at FF | same | no, open |
-| PCLK insertion delay | at most 420 ps | 306.9 to 309.5 ps at SS | same | yes |
-| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 40.7 to 58.4 ps, both modes, both corners | same | yes |
-| skew within scan_clk in scan_shift | at most 80 ps | 98.2 ps at SS, 61.9 ps at FF | same | no, open |
+| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +36.5 ps (SS, east input sw0_rx_data[26]) | sign-off slack | yes |
+| hold, every mode and corner | 0 ps | met, worst +9.3 ps (FF) | same | yes |
+| clock slew at the registers | at most 60 ps | 55.1 ps | sign-off clocks | yes |
+| clk_sw at the port registers | within 40 ps of the mean | within, at all 1,175 | same | yes |
+| clk_sw insertion delay | at most 350 ps | 354.1 ps at SS, 228.0 ps at FF | `make check-clocks` | no, open |
+| skew within clk_sw | at most 80 ps | 87.9 ps at SS, 53.9 ps at FF | same | no, open |
+| PCLK insertion delay | at most 420 ps | 307.7 to 309.9 ps at SS | same | yes |
+| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 41.7 to 68.5 ps, both modes, both corners | same | yes |
+| skew within scan_clk in scan_shift | at most 80 ps | 87.9 ps at SS, 57.9 ps at FF | same | no, open |
 | shortest PCLK phase | at least 700 ps | 788.2 ps (low phase, SS, func_gen2x2) | same | yes |
 | PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back, port 0 switching 3 times and port 1 4 times, with the patched bench | `make check-rate-switch`, routed netlist | yes |
-| SLVT share | at most 25% of cells | 12.21% | `make check-cells` | yes |
-| hold-buffer area | under 10% of cell area | 5.59% | same | yes |
+| SLVT share | at most 25% of cells | 12.14% | `make check-cells` | yes |
+| hold-buffer area | under 10% of cell area | 5.62% | same | yes |
 | die area | 35,029 to 35,030 um2 | 35,029.2 um2, outline, pins and pin order as release 1.0 | sign-off goals, frozen | yes |
 | static IR drop per rail | at most 2% | 1.63% VDD, 1.54% VSS | sign-off ir | yes |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing | yes |
@@ -63,22 +63,22 @@ Every figure below comes from the release 1.1 run, `make release-eco` in a clean
 | scan chains | 16, balanced, every bit through | 16 of 902 or 903, shift passes on the routed netlist | `make check-scan` | yes |
 | four-state control outputs after reset | none unknown | none in 8,001 cycles on the routed netlist | `make check-x-netlist` | yes |
 | routed netlist against the synthesized one | proved | proved in functional operation (scan_en and test_mode at 0) | sign-off equiv | yes |
-| routed netlist against the RTL | proved | proved but for 48 of 45,294 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles | sign-off rtl | in part |
+| routed netlist against the RTL | proved | proved but for 51 of 45,294 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles | sign-off rtl | in part |
 | placed netlist against the RTL | proved | proved (the released flow's placed netlist, in CI) | CI equivalence | yes |
-| size of the change | cells added at most 3,600, removed 250, resized and moved 4, nets routed again 6,000 | 3,454, 226, 4, 4; 5,859 | sign-off goals | yes |
+| size of the change | cells added at most 3,600, removed 250, resized and moved 4, nets routed again 6,000 | 3,536, 226, 4, 4; 5,970 | sign-off goals, frozen | yes |
 | hand-off constraints against the project's | equal endpoints, worst slack within 1 ps | equal in all six modes and corners (30,942 setup and 30,930 hold endpoints in the functional modes), worst slacks within 0.001 ps | `make check-handoff-sdc` | yes |
 | Liberty views against flat timing | within the integration notes' bounds | within the bounds in all six | `make check-views` | yes |
 | LEF against the pin order and the notes | equal | 8,913 items equal | `make check-abstract` | yes |
 
 ## Closed and open
 
-Closed: ECO 1 as specified and reviewed (the u3a Interface, the specification's ECO 1 section, E1 to E8 of the design review); the bench checking the new rule in every cycle of every run, which fails on the RTL of release 1.0 and passes on the patched RTL with every payload after a hold at 9 cycles; the released bench passing on the patched RTL; the ECO as a script on the release 1.0 database with ports, pins, pin order, outline, clock tree and every released cell's place kept; sign-off of the ECO layout but for the clock items below; the hand-off from the ECO database.
+Closed: ECO 1 as specified and reviewed (the u3a Interface, the specification's ECO 1 section, E1 to E8 of the design review); the bench checking the new rule in every cycle of every run, which fails on the RTL of release 1.0 and passes on the patched RTL with every payload after a hold at 9 cycles; the released bench passing on the patched RTL; the ECO as a script on the release 1.0 database with ports, pins, pin order, outline, clock tree and every released cell's place kept; sign-off of the ECO layout with the release bars; the hand-off from the ECO database.
 
 Open, and written down where they stand (`tb/pending`, `runs/eco1.rst`):
-- Clock slew of 69.1 ps at TT against 60 on 144 clock pins of the spare registers, and 41.4 ps against 40 from the mean at three new registers of the ready pin's window. The copies of the clock buffers drive spare registers that stand farther apart than the transmit registers that the originals drive.
-- The project's clock check: `clk_sw` insertion 361.8 ps against 350 and skew 98.2 ps against 80 at SS, and skew within `scan_clk` 98.2 ps, from the same copies.
-- Release 1.0 is not judged again in this run: its configuration, RTL, bench and constraints are unchanged and its final DEF is rebuilt byte for byte, but its whole sign-off was not repeated.
-- The routed ECO netlist is proved against the resynthesized patched netlist, and against the patched RTL but for 48 compare points that rest on random cycles; the equivalence checker of CI has not been run on the ECO netlist (`make eco-equiv` is written for it).
+- The project's clock check of the ECO layout at SS: `clk_sw` insertion 354.1 ps against 350, skew within `clk_sw` 87.9 ps against 80, skew within `scan_clk` 87.9 ps in `scan_shift`. The spare registers' copied clock leaves come early and the ready pin's new registers late; sign-off's own clock check (port skew, slew) passes.
+- Release 1.0's whole sign-off was not run again: its configuration, RTL, bench and constraints are unchanged, and its final DEF is rebuilt byte for byte before the ECO.
+- The routed ECO netlist is proved against the resynthesized patched netlist, and against the patched RTL but for 51 compare points that rest on random cycles; the equivalence checker that CI runs on the released flow has not been run on the ECO netlist (`make eco-equiv` is written for it).
+- The cell split of `make check-cells` on the ECO layout classifies by the released synthesized netlist, so the new registers count among other added cells.
 - From release 1.0: two mutant survivors with their reasons, antennas not judged (no rules in the kit), the reset pin to the west ready and valid fall not timed, SRAM figures as estimates, and the east inputs' hold delay cells.
 
 ## Using it
