@@ -154,25 +154,25 @@ Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
      - functional hold, FF
      - ``scan_shift`` hold, FF
    * - ``swN_*`` inputs
-     - +38.5 (``sw0_rx_data[26]``)
-     - +38.5
-     - +23.5 (``sw1_tx_credit``)
-     - +16.4
+     - +36.5 (``sw0_rx_data[26]``)
+     - +36.5
+     - +15.6 (``sw0_tx_ready``)
+     - +9.3
    * - ``swN_*`` outputs
-     - +125.9 (``sw1_tx_data[239]``)
-     - +125.9
-     - +50.9 (``sw0_tx_data[250]``)
-     - +52.0
+     - +123.5 (``sw0_tx_data[187]``)
+     - +123.5
+     - +50.2 (``sw1_tx_data[156]``)
+     - +50.5
    * - ``lkN_*`` inputs, ``lkN_rst_n`` included
-     - +366.7 (``lk0_tx_ready``)
-     - +630.7
+     - +365.8 (``lk0_tx_ready``)
+     - +630.6
      - +59.1 (``lk0_rx_data[26]``)
-     - +28.3
+     - +29.4
    * - ``lkN_*`` outputs
-     - +348.5 (``lk0_tx_data[27]``)
-     - +1,228.5
-     - +66.3 (``lk1_rx_ready``)
-     - +136.0
+     - +347.3 (``lk0_tx_data[0]``)
+     - +1,227.3
+     - +66.4 (``lk1_rx_ready``)
+     - +135.0
 
 The figures are flat timing of the routed ECO layout with sign-off's
 parasitics, as ``make check-handoff-sdc`` reported them per pin in the

@@ -117,7 +117,23 @@ at the transfer registers 41.7 to 68.5 ps. The item stands in the pending list. 
 of ``check-cells`` counts the new registers among "other added cells", because it classifies by
 the released synthesized netlist.
 
-HANDOFF2_PLACEHOLDER
+Hand-off
+--------
+
+``make handoff`` with the ECO's final stage and sign-off folder wrote 47 files into
+``build/eco1/handoff``; sign-off's SS, TT and FF parasitics were identical, so one SPEF serves
+every corner. The manifest names the change and the verdict:
+
+.. code-block:: text
+
+   manifest: 47 files, commit 176ac412fae2 (clean), .../build/eco1/flow, stage final,
+   change: ECO 1 (eco/eco1.patch) on release 1.0
+   manifest: SIGNOFF PASS u3a-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make check-abstract`` passed 8,913 items, ``make check-handoff-sdc`` 6 of 6 (30,942 setup and
+30,930 hold endpoints in the functional modes, equal worst slacks) and ``make check-views`` 6 of
+6. The whole run took 58 minutes (sign-off 35 at eight jobs); ``make release-eco`` ended with an
+error status because the clock check of ``make checks-eco`` failed, after running every step.
 
 The first release run
 =====================
