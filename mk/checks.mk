@@ -68,10 +68,53 @@ check-clocks:
 	done; done; \
 	test $$failed -eq 0
 
+# Clock arrivals by leaf net, with the driver, its load and span, and for an ECO copy its
+# original's mean arrival. A report for finding the ends of the skew, not a check.
+LEAVES_CLOCKS ?= func_gen2x2:clk_sw scan_shift:scan_clk
+.PHONY: clock-leaves
+clock-leaves:
+	@mkdir -p $(STAGE_DIR)/leaves
+	@failed=0; \
+	for entry in $(LEAVES_CLOCKS); do mode=$${entry%%:*}; clock=$${entry#*:}; for corner in $(CHECK_CORNERS); do \
+	  log=$(STAGE_DIR)/leaves/$$clock.$$corner.log; \
+	  if [ $$corner = slow ]; then libs="$(LIBS_SLOW)"; spef="$(CHECK_SPEF_SLOW)"; \
+	  else libs="$(LIBS_FAST)"; spef="$(CHECK_SPEF_FAST)"; fi; \
+	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_MODE=$$mode CHECK_CORNER=$$corner LEAVES_CLOCK=$$clock \
+	  CHECK_SDC=constraints/$$mode.sdc CHECK_LIBS="$$libs" LEAVES_OUT=$(STAGE_DIR)/leaves/$$clock.$$corner.tsv \
+	  $(OPENROAD_EXE) $(OPENROAD_ARGS) scripts/clock_leaves.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(leaves of|  |ERROR|Error)' $$log || { echo "$$log: no figures"; failed=1; }; \
+	done; done; \
+	test $$failed -eq 0
+
+# Worst setup and hold from the named inputs in one functional mode, by the open timer that
+# sign-off runs, with the extracted parasitics of each corner. A report, not a check.
+SLACK_PORTS ?= sw0_tx_ready sw1_tx_ready
+SLACK_MODE ?= func_gen2x2
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(STAGE_DIR)/port_slack
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(STAGE_DIR)/port_slack/$(SLACK_MODE).$$corner.log; \
+	  if [ $$corner = slow ]; then libs="$(LIBS_SLOW)"; spef="$(CHECK_SPEF_SLOW)"; \
+	  else libs="$(LIBS_FAST)"; spef="$(CHECK_SPEF_FAST)"; fi; \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef CHECK_MODE=$(SLACK_MODE) CHECK_CORNER=$$corner SLACK_PORTS="$(SLACK_PORTS)" \
+	  CHECK_SDC=constraints/$(SLACK_MODE).sdc CHECK_LIBS="$$libs" \
+	  $(TIMER_EXE) $(TIMER_ARGS) scripts/port_slack.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^$(SLACK_MODE) |^Error' $$log || { echo "$$log: no figures"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# the synthesized netlists by which the cells are split into kinds, and for an ECO its list of
+# netlist changes, whose added cells are the patched netlist's
+CHECK_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+CHECK_NETLIST_CHANGES ?=
+
 check-cells:
 	python3 scripts/cell_mix.py --stage $(CHECK_STAGE) --def $(CHECK_DEF) --floorplan $(CHECK_FLOORPLAN) \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --hold-pattern '$(CHECK_HOLD_PATTERN)' \
-	  $(if $(CHECK_HOLD_LIST),--hold-list $(CHECK_HOLD_LIST)) --netlist $(SYNTH_DIR)/$(TOP).v
+	  $(if $(CHECK_HOLD_LIST),--hold-list $(CHECK_HOLD_LIST)) --netlist $(CHECK_SYNTH_NETLIST) \
+	  $(if $(CHECK_NETLIST_CHANGES),--netlist-changes $(CHECK_NETLIST_CHANGES))
 
 # The kit models only the RVT cells, so the LVT and SLVT cells of a netlist get modules that
 # stand for them, written into the build folder.

@@ -126,6 +126,7 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)-$(ECO)
 eco_check_vars = FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=final CHECK_DIR=$(ECO_DIR)/checks \
   CHECK_CHAINS=$(ECO_FLOW_DIR)/place/scan_chains.tsv CHECK_FLOORPLAN=$(FLOW_DIR)/floorplan/$(TOP).def \
   CHECK_SOURCE=$(ECO_SRC) RTL_FILES="$(ECO_RTL_FILES)" \
+  CHECK_SYNTH_NETLIST="$(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v" CHECK_NETLIST_CHANGES=$(ECO_FLOW_DIR)/netlist/eco_changes.tsv \
   CHECK_SPEF_SLOW=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FAST=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef
 
 .PHONY: signoff-eco release-eco checks-eco
@@ -172,3 +173,12 @@ doc/figures/$(TOP)_$(ECO)_routed.png: $(call eco_stage_db,final) flow/picture.tc
 	$(PICTURE_EXE) -no_splash -exit flow/picture.tcl > $(ECO_FLOW_DIR)/final/picture.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW_DIR)/final/picture.log; exit 1; }
 	convert $(ECO_FLOW_DIR)/final/picture.png -colors 16 PNG8:$@
+
+# clock arrivals by leaf on the ECO layout, with sign-off's parasitics, or estimates from a stage
+.PHONY: clock-leaves-eco port-slack-eco
+clock-leaves-eco:
+	$(MAKE) --no-print-directory clock-leaves $(eco_check_vars)
+
+# the ready pins' worst setup and hold on the ECO layout
+port-slack-eco:
+	$(MAKE) --no-print-directory port-slack $(eco_check_vars)

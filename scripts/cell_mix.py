@@ -103,7 +103,8 @@ def placed_area(components, masters):
 ADDED_KINDS = [
     ("scan lockup latches", ["scan_lockup_*"]),
     ("clock tree buffers", ["clkbuf_*", "pclk*_tree_*", "*.u_macro_clock_feed", "*.u_macro_clock_buffer",
-                            "*_clock_inverter"]),
+                            "*_clock_inverter", "eco1_u_port*_spare*", "eco1_feed_*", "eco1_delay_*"]),
+    ("scan enable and chain buffers", ["eco1_scan_*"]),
     ("port buffers", ["input*", "output*"]),
     ("repair buffers and ties", ["rebuffer*", "load_slew*", "remap*", "split*", "wire*", "max_length*",
                                  "*$_DFF_*_[0-9]*", "*$_SDFF*_[0-9]*"]),
@@ -119,6 +120,24 @@ def read_netlist_instances(path):
     if not names:
         raise ValueError(f"{path} has no instances")
     return names
+
+
+def read_added_cells(path):
+    """Cells that an ECO's netlist change adds, from its list of changes."""
+    added = set()
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["change", "cell"]:
+            raise ValueError(f"{path}: unexpected header {header}")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 2:
+                raise ValueError(f"{path}: unparsed line {line!r}")
+            if fields[0] == "added":
+                added.add(fields[1].replace("\\", ""))
+    if not added:
+        raise ValueError(f"{path} lists no added cells")
+    return added
 
 
 def instance_kinds(components, masters, synthesized, hold_names, hold_pattern):
@@ -160,7 +179,12 @@ def main():
                         help="instance names that the hold repair gives its buffers")
     parser.add_argument("--hold-list", help="hold-buffer instance names in the first column, header 'instance'")
     parser.add_argument("--start-utilization", type=float, default=0.54)
-    parser.add_argument("--netlist", help="synthesized netlist, to split the instances by kind")
+    parser.add_argument("--netlist-changes",
+                        help="an ECO's list of netlist changes; the cells that it adds are the patched "
+                             "netlist's, under the names that the netlist update gave them")
+    parser.add_argument("--netlist", nargs="+",
+                        help="synthesized netlists, to split the instances by kind: the released one and, "
+                             "for an ECO, the patched one, whose cells the ECO adds")
     args = parser.parse_args()
     report = Report(args.stage)
 
@@ -197,8 +221,10 @@ def main():
 
         kinds = None
         if args.netlist:
-            kinds = instance_kinds(components, masters, read_netlist_instances(args.netlist),
-                                   hold_names, args.hold_pattern)
+            synthesized = set().union(*(read_netlist_instances(path) for path in args.netlist))
+            if args.netlist_changes:
+                synthesized |= read_added_cells(args.netlist_changes)
+            kinds = instance_kinds(components, masters, synthesized, hold_names, args.hold_pattern)
 
         start = placed_area(start_components, masters) / core_area(start_units, start_rows, sites)
         final = placed_area(components, masters) / core_area(units, rows, sites)
@@ -218,7 +244,8 @@ def main():
     report.line("utilization", 100.0 * final, "%", "no limit", "INFO")
     if kinds is not None:
         order = ["synthesized logic", "synthesized registers, as scan flip-flops", "synthesized registers, not scanned",
-                 "scan lockup latches", "clock tree buffers", "hold and delay cells", "port buffers",
+                 "scan lockup latches", "clock tree buffers", "scan enable and chain buffers",
+                 "hold and delay cells", "port buffers",
                  "repair buffers and ties", "other added cells", "taps", "macros"]
         for label in order:
             print(f"{args.stage:<12} {'instances: ' + label:<56} {kinds.get(label, 0):9d}")
