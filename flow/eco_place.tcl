@@ -96,25 +96,43 @@ proc buffers_below {net} {
   return $found
 }
 
-# A copy of a released leaf that drives the registers of the ready pin's window is one size up
-# from its original, which left those registers 41 ps late against the port registers' mean.
-proc copy_master {buffer} {
-  set master [$buffer getMaster]
-  set drives_flops 0
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      set drives_flops 1
+# The spare gates of one released net hang on a copy of that net's driver, beside it on the same
+# parent net, so that the released net keeps its load. Hung on the released nets themselves, the
+# 16 gates and their wires made the registers below those nets up to 39 ps later.
+set clock_cells {}
+set original_of [dict create]
+set feed_nets [dict create]
+proc feed_net {model_net} {
+  global block clock_cells added feed_nets original_of
+  if {[dict exists $feed_nets [$model_net getName]]} {
+    return [dict get $feed_nets [$model_net getName]]
+  }
+  set driver ""
+  foreach iterm [$model_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-  set index [lsearch $::clock_buffers [$master getName]]
-  if {$drives_flops && $index >= 0 && $index < [llength $::clock_buffers] - 1} {
-    return [[ord::get_db] findMaster [lindex $::clock_buffers $index+1]]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    error "[$model_net getName] is not driven by a clock buffer"
   }
-  return $master
+  set name "eco1_feed_[$driver getName]"
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $out
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  lappend added $copy
+  lappend clock_cells $name
+  dict set original_of $name [$driver getName]
+  dict set feed_nets [$model_net getName] $out
+  return $out
 }
 
-set clock_cells {}
 set spare_clock_nets [dict create]
+set spare_models [dict create]
 foreach gate [lsort [lmap inst $added {expr {[string match {*g_spare*u_icg} [$inst getName]] ? [$inst getName] : [continue]}}]] {
   if {![regexp {^(u_port[01])\.u_sw_tx\.g_spare\\\[([01])\\\]\.g_slice\\\[([0-3])\\\]} $gate -> port entry slice]} {
     error "unexpected spare gate $gate"
@@ -123,7 +141,8 @@ foreach gate [lsort [lmap inst $added {expr {[string match {*g_spare*u_icg} [$in
   set inst [find_inst $gate]
   $inst swapMaster [$model getMaster]
   [$inst findITerm CLK] disconnect
-  [$inst findITerm CLK] connect [[$model findITerm CLK] getNet]
+  [$inst findITerm CLK] connect [feed_net [[$model findITerm CLK] getNet]]
+  dict set spare_models [$inst getName] [$model getName]
   lassign [$model getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -153,6 +172,7 @@ foreach gate [lsort [lmap inst $added {expr {[string match {*g_spare*u_icg} [$in
         $copy setPlacementStatus PLACED
         lappend added $copy
         lappend clock_cells $name
+        dict set original_of $name [$buffer getName]
         set buffer_out [[$buffer findITerm Y] getNet]
         dict set copy_of [$buffer_out getName] $out
         lappend next_level $buffer_out
@@ -215,36 +235,6 @@ dict for {key flops} $spare_groups {
 }
 puts "spare flip-flops shared out over the leaf copies by place: $spare_clocked"
 
-# a leaf copy whose registers still span more than spare_leaf_span goes one size up
-set upsized 0
-foreach name $clock_cells {
-  set copy [$block findInst $name]
-  set xs {}
-  set ys {}
-  set flops_on 0
-  foreach iterm [[[$copy findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[[[$iterm getInst] getMaster] isSequential]} {
-      incr flops_on
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs [um $x]
-    lappend ys [um $y]
-  }
-  if {!$flops_on} {
-    continue
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [lsearch $clock_buffers [[$copy getMaster] getName]]
-  if {$span > $spare_leaf_span && $index >= 0 && $index < [llength $clock_buffers] - 1} {
-    $copy swapMaster [$db findMaster [lindex $clock_buffers $index+1]]
-    incr upsized
-  }
-}
-puts "leaf copies one size up for a span over $spare_leaf_span um: $upsized"
-
 # The copies stand at the middle of what they drive, leaves first, and each spare gate at the
 # middle of its buffers, since the spare registers are not where the transmit registers are.
 proc middle_of_loads {inst pin} {
@@ -261,6 +251,9 @@ proc middle_of_loads {inst pin} {
     [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]]
 }
 foreach name [lreverse $clock_cells] {
+  if {[string match eco1_feed_* $name]} {
+    continue
+  }
   set copy [$block findInst $name]
   $copy setLocation {*}[middle_of_loads $copy Y]
 }
@@ -270,11 +263,102 @@ foreach inst $added {
   }
 }
 
-# The other new flip-flops of sw_tx take the leaf of the nearest released flip-flop of the unit
-# that swN_tx_ready reaches and no clock gate drives. Those leaves were set for the pin's window,
-# 400 ps of input delay for setup and 0 ps for hold, so the new registers that the pin reaches
-# need no more hold delay than the released ones. The netlist change may hang them on any net of
-# the clk_sw tree, the early leaf of the transmit gates among them.
+# clock balance
+# The new leaves are matched to their originals by the timer, on placement estimates at the slow
+# corner: each spare gate's branch as a whole by delay stages in front of the gate, then each leaf
+# copy by its size. The copies of release 1.1 came up to 40 ps ahead of their originals and up to
+# 17 ps after them.
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# The new flip-flops of the ready pin's window, below, are off the tree until they join a leaf.
+set new_ready {}
+foreach inst $added {
+  set name [$inst getName]
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match *g_spare* $name]
+      && [regexp {^(u_port[01])\.u_sw_tx\.} $name -> port]} {
+    lappend new_ready [list $port $inst]
+  }
+}
+
+foreach entry $new_ready {
+  [[lindex $entry 1] findITerm CLK] disconnect
+}
+estimate_parasitics -placement
+
+proc load_pins {inst} {
+  return [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction==input"]
+}
+
+proc mean_arrival {pins} {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc max_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+
+proc drives_registers {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A leaf copy takes the buffer size whose arrival at its registers comes nearest its original's.
+# No size may give its registers more slew than the original gives its own, or than the tree's
+# slew bound where that is more.
+proc balance_copies {pass} {
+  global block db clock_cells original_of balance_buffers clock_max_slew
+  set errors {}
+  set resized 0
+  foreach name $clock_cells {
+    if {![dict exists $original_of $name] || [string match eco1_feed_* $name] || ![drives_registers [$block findInst $name]]} {
+      continue
+    }
+    set copy [$block findInst $name]
+    set original [$block findInst [dict get $original_of $name]]
+    set target [mean_arrival [load_pins $original]]
+    set slew_limit [expr {max($clock_max_slew, [max_slew [load_pins $original]])}]
+    set pins [load_pins $copy]
+    if {![llength $pins]} {
+      continue
+    }
+    set start [[$copy getMaster] getName]
+    set index [lsearch $balance_buffers $start]
+    if {$index < 0} {
+      error "$name: $start is not among the balance buffers"
+    }
+    set error [expr {[mean_arrival $pins] - $target}]
+    set best [list [expr {abs($error)}] $index $error]
+    # early copies step down in size, late ones up, while the arrival comes nearer
+    set step [expr {$error < 0 ? -1 : 1}]
+    for {set next [expr {$index + $step}]} {$next >= 0 && $next < [llength $balance_buffers]} {incr next $step} {
+      $copy swapMaster [$db findMaster [lindex $balance_buffers $next]]
+      set error [expr {[mean_arrival $pins] - $target}]
+      if {[max_slew $pins] > $slew_limit || abs($error) >= [lindex $best 0]} {
+        break
+      }
+      set best [list [expr {abs($error)}] $next $error]
+    }
+    $copy swapMaster [$db findMaster [lindex $balance_buffers [lindex $best 1]]]
+    if {[lindex $balance_buffers [lindex $best 1]] ne $start} {
+      incr resized
+    }
+    lappend errors [lindex $best 2]
+  }
+  puts [format "leaf sizes, pass %d: %d leaf copies, %d resized, arrival against the original %.1f to %.1f ps" \
+    $pass [llength $errors] $resized [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+}
+# A spare gate's branch is lighter and shorter than its model's: its gate, buffers and registers
+# stand closer together, so with both gates on one net its registers came 20 to 60 ps early. Each
+# spare gate therefore takes its clock through as many delay stages as bring the branch's error
+# within feed_tolerance of its model's. The error of a branch is the mean over its registers of the
+# copy leaf's arrival less its original's, by the timer on placement estimates at the slow corner.
 proc gated {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -299,68 +383,191 @@ proc gated {iterm} {
   return 0
 }
 
-set released_flops [dict create]
+proc branch_leaves {gate} {
+  set leaves {}
+  set level [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $level]} {
+    set next_level {}
+    foreach net $level {
+      foreach buffer [buffers_below $net] {
+        if {[drives_registers $buffer]} {
+          lappend leaves $buffer
+        }
+        lappend next_level [[$buffer findITerm Y] getNet]
+      }
+    }
+    set level $next_level
+  }
+  return $leaves
+}
+
+proc branch_error {gate} {
+  global block original_of
+  set total 0.0
+  set count 0
+  foreach leaf [branch_leaves $gate] {
+    set pins [load_pins $leaf]
+    set original [$block findInst [dict get $original_of [$leaf getName]]]
+    set total [expr {$total + [llength $pins] * ([mean_arrival $pins] - [mean_arrival [load_pins $original]])}]
+    incr count [llength $pins]
+  }
+  return [expr {$total / $count}]
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "leaf [$net getName] has no driver"
+}
+
+proc add_delay_stage {gate index} {
+  global block db added clock_cells delay_stage_cell
+  set name "eco1_delay_[regsub -all {[^A-Za-z0-9]+} [string map {u_sw_tx. {} g_spare spare g_slice slice .u_gate.u_icg {}} [$gate getName]] _]_$index"
+  set stage [odb::dbInst_create $block [$db findMaster $delay_stage_cell] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  set clock_pin [$gate findITerm CLK]
+  [$stage findITerm A] connect [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $out
+  [$stage findITerm Y] connect $out
+  $stage setLocation {*}[$gate getLocation]
+  $stage setPlacementStatus PLACED
+  lappend added $stage
+  lappend clock_cells $name
+}
+
+estimate_parasitics -placement
+set stages [dict create]
+for {set round 1} {$round <= $delay_stage_rounds} {incr round} {
+  set errors [dict create]
+  foreach name [dict keys $spare_models] {
+    dict set errors $name [branch_error [$block findInst $name]]
+  }
+  set behind [dict filter $errors script {name error} {expr {$error < -$feed_tolerance}}]
+  puts [format "delay stages, round %d: branch error %.1f to %.1f ps, %d gates early" $round \
+    [tcl::mathfunc::min {*}[dict values $errors]] [tcl::mathfunc::max {*}[dict values $errors]] [dict size $behind]]
+  if {![dict size $behind]} {
+    break
+  }
+  dict for {name error} $behind {
+    dict incr stages $name
+    add_delay_stage [$block findInst $name] [dict get $stages $name]
+  }
+  estimate_parasitics -placement
+}
+foreach name [lsort [dict keys $spare_models]] {
+  puts [format "  %-48s %d delay stages, branch error %+6.1f ps" $name \
+    [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}] [branch_error [$block findInst $name]]]
+}
+
+balance_copies 1
+
+# The other new flip-flops of sw_tx are those of the ready pin's window. They join released leaves
+# near them whose arrival is that of the leaves of the unit's released registers that swN_tx_ready
+# reaches and no clock gate drives. Those leaves were set for the pin's window, 400 ps of input
+# delay for setup and 0 ps for hold, so the new registers need no more hold delay than the released
+# ones. On copies of those leaves, on their parent nets, the new registers of release 1.1 made each
+# released leaf below those parents up to 39 ps later.
+# the leaves of the ready pin's released registers, which set the arrival that the new ones keep
+set ready_leaves [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $added_names $name]
       && [regexp {^(u_port[01])\.u_sw_tx\.(.*)$} $name -> port register] && ![gated [$inst findITerm CLK]]
       && [llength [lmap pattern $ready_registers {expr {[string match $pattern $register] ? 1 : [continue]}}]]} {
-    dict lappend released_flops $port $inst
+    dict set ready_leaves $port [[$inst findITerm CLK] getNet] 1
   }
-}
-set moved_clocks 0
-set leaf_groups [dict create]
-foreach inst $added {
-  set name [$inst getName]
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match *g_spare* $name]
-      || ![regexp {^(u_port[01])\.u_sw_tx\.} $name -> port]} {
-    continue
-  }
-  set best ""
-  foreach candidate [dict get $released_flops $port] {
-    set distance [expr {[um [expr {abs([lindex [$candidate getLocation] 0] - [lindex [$inst getLocation] 0])
-      + abs([lindex [$candidate getLocation] 1] - [lindex [$inst getLocation] 1])}]]}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $candidate]
-    }
-  }
-  dict lappend leaf_groups [[[lindex $best 1] findITerm CLK] getNet] $inst
 }
 
-# Each such leaf gets a copy of its buffer, on the same parent net, for the new flip-flops alone,
-# so that the released leaves keep their load and their registers their clock.
-set leaf_copies 0
-dict for {leaf all_flops} $leaf_groups {
- for {set first 0} {$first < [llength $all_flops]} {incr first $ready_leaf_size} {
-  set flops [lrange $all_flops $first [expr {$first + $ready_leaf_size - 1}]]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# every clk_sw leaf of the port's released flip-flops that no clock gate drives, by the middle of
+# its flip-flops
+set port_leaves [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $added_names $name]
+      && [regexp {^(u_port[01])\.} $name -> port] && ![gated [$inst findITerm CLK]]} {
+    lassign [$inst getLocation] x y
+    dict lappend port_leaves $port [list [[$inst findITerm CLK] getNet] $x $y]
+  }
+}
+
+proc flop_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr count
     }
   }
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    error "leaf [$leaf getName] is not driven by a clock buffer"
-  }
-  set name "eco1_clkbuf_leaf_$leaf_copies"
-  set copy [odb::dbInst_create $block [copy_master $driver] $name]
-  set out [odb::dbNet_create $block "${name}_net"]
-  $out setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $out
-  foreach flop $flops {
-    [$flop findITerm CLK] disconnect
-    [$flop findITerm CLK] connect $out
-    incr moved_clocks
-  }
-  $copy setLocation {*}[middle_of_loads $copy Y]
-  $copy setPlacementStatus PLACED
-  lappend added $copy
-  lappend clock_cells $name
-  incr leaf_copies
- }
+  return $count
 }
-puts "new flip-flops of sw_tx on copies of the leaves of released flip-flops: $moved_clocks, leaf copies: $leaf_copies"
+
+# the leaves' arrivals
+estimate_parasitics -placement
+set leaf_arrival [dict create]
+set leaf_middle [dict create]
+dict for {port entries} $port_leaves {
+  set places [dict create]
+  foreach entry $entries {
+    lassign $entry net x y
+    dict lappend places $net [list $x $y]
+  }
+  dict for {net points} $places {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set driver [leaf_driver $net]
+    if {[lmap clock [get_property [get_pins [$driver getName]/Y] clocks] {get_name $clock}] ne "clk_sw"} {
+      continue
+    }
+    dict set leaf_middle $port $net [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set leaf_arrival [$net getName] [mean_arrival [load_pins $driver]]
+  }
+}
+dict for {port leaves} $ready_leaves {
+  set values [lmap leaf [dict keys $leaves] {dict get $leaf_arrival [$leaf getName]}]
+  set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set ready_mean $port $mean
+  puts [format "%s: %d leaves of the ready pin's registers, %.1f to %.1f ps, mean %.1f ps" $port \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+}
+
+# A new flip-flop joins the nearest leaf, by the middle of its flip-flops, whose arrival lies
+# between ready_leaf_window before the mean of the ready pin's leaves and a third of it after, since
+# the new load makes the leaf later, and which takes at most ready_leaf_new of them and stays within
+# the tree's cluster size.
+set joined [dict create]
+foreach entry $new_ready {
+  lassign $entry port inst
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {leaf middle} [dict get $leaf_middle $port] {
+    set offset [expr {[dict get $leaf_arrival [$leaf getName]] - [dict get $ready_mean $port]}]
+    set taken [expr {[dict exists $joined [$leaf getName]] ? [dict get $joined [$leaf getName]] : 0}]
+    if {$offset < -$ready_leaf_window || $offset > $ready_leaf_window / 3.0
+        || $taken >= $ready_leaf_new || [flop_count $leaf] >= $clock_cluster_size} {
+      continue
+    }
+    lassign $middle lx ly
+    set distance [um [expr {abs($lx - $x) + abs($ly - $y)}]]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  if {$best eq ""} {
+    error "[$inst getName]: no leaf near the ready pin's arrival has room"
+  }
+  [$inst findITerm CLK] connect [lindex $best 1]
+  dict incr joined [[lindex $best 1] getName]
+}
+estimate_parasitics -placement
+puts "new flip-flops of the ready pin's window: [llength $new_ready] on [dict size $joined] released leaves"
+dict for {leaf count} $joined {
+  puts [format "  %-28s +%d, now %d flip-flops, %.1f ps before, %.1f ps after" $leaf $count \
+    [flop_count [$block findNet $leaf]] [dict get $leaf_arrival $leaf] [mean_arrival [load_pins [leaf_driver [$block findNet $leaf]]]]]
+}
 
 # scan enable
 # The new flip-flops and clock gates take scan_en from a tree of their own: a root buffer on the
@@ -585,10 +792,33 @@ foreach inst $added {
   dict set start [$inst getName] [list $x $y]
 }
 detailed_placement
+
+# a second pass on the legal places, then legal places again for the cells that it resized
+estimate_parasitics -placement
+balance_copies 2
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# the new leaves against their originals, and the clock figures, on placement estimates
+estimate_parasitics -placement
+set errors {}
+foreach name $clock_cells {
+  set copy [$block findInst $name]
+  set pins [load_pins $copy]
+  if {[dict exists $original_of $name] && [llength $pins]} {
+    set error [expr {[mean_arrival $pins] - [mean_arrival [load_pins [$block findInst [dict get $original_of $name]]]]}]
+    lappend errors $error
+    puts [format "clock copy %-52s %-20s %3d loads, %+6.1f ps against %s" $name [[$copy getMaster] getName] \
+      [llength $pins] $error [dict get $original_of $name]]
+  }
+}
+puts [format "clock copies after legal placement: arrival against the original %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+report_clock_figures slow
+report_clock_figures fast
 
 set moves {}
 foreach inst $added {

@@ -11,9 +11,16 @@ set ready_registers {read_request* read_address* tx_valid* tx_last* sending* loa
 set scan_enable_root_cell BUFx12f_ASAP7_75t_R
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
 set scan_enable_column 20.0
-# the new registers of the ready pin's window on each copy of a released leaf buffer
-set ready_leaf_size 8
 # the column width by which the spare bits of a gate are shared out over its leaf copies
 set spare_leaf_column 10.0
-# a spare leaf copy whose registers span more than this takes the next buffer size
-set spare_leaf_span 40.0
+# a spare gate's branch may come this much ahead of its model's before it takes a delay stage
+set feed_tolerance 5.0
+set delay_stage_cell BUFx2_ASAP7_75t_SL
+set delay_stage_rounds 6
+# the sizes that a clock copy may take to meet its original's arrival, weakest first
+set balance_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# a new register of the ready pin's window joins a released leaf near the arrival of the ready
+# pin's leaves, at most this many to a leaf
+set ready_leaf_window 15.0
+set ready_leaf_new 4

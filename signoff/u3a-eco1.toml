@@ -93,8 +93,9 @@ figure = "bench_max_payload_cycles_after_hold"
 max = 9
 
 # the size of the change, bounded as the ECO record derives: the netlist change's cells, the
-# clock, scan enable and scan chain cells of placement, and at most 550 cells of repair; only
-# the four released cells that the netlist update gives another function may change cell or place
+# clock cells of placement (copies of the transmit gates' buffers, feed copies and delay stages),
+# its scan enable and scan chain cells, and at most 520 cells of repair; only the four released
+# cells that the netlist update gives another function may change cell or place
 [[goal]]
 figure = "cells_added"
 max = 3600
