@@ -184,12 +184,13 @@ table.
        buffers below them clock their 64 flip-flops at 355 to 475 ps at SS,
        over the 350 ps insertion limit and the 80 ps skew limit.
      - high
-     - Each spare gate copies the transmit gate of its slice on the same
-       leaf, with a copy of every clock buffer below it; the spare bits are
-       shared out over the leaf copies by place.
-     - Sign-off clocks, electrical and slack, which pass; ``make
-       check-clocks`` on the ECO layout, which misses at SS (insertion
-       354.1 ps, skew 87.9 ps) and stands open.
+     - Each spare gate copies the transmit gate of its slice, with a copy
+       of every clock buffer below it, and takes its clock from a copy of
+       its model's clock driver; the spare bits are shared out over the
+       leaf copies by place, and each branch and leaf copy is balanced
+       against its original by the timer.
+     - Sign-off clocks, electrical and slack, and ``make check-clocks`` on
+       the ECO layout in every mode at SS and FF, which pass (release 1.2).
    * - E2
      - The flat netlist names its logic cells by number, so the change
        cannot be found by name alone.

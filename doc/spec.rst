@@ -1300,14 +1300,23 @@ of release 1.0, saving a database after each:
    logic that it feeds, which stands where the released logic of that bit
    stood, so the read data keeps its released span from the banks and only
    the buffered path to the transmit registers crosses the band. Each spare
-   clock gate copies the gate of the transmit slice beside it, on the same
-   leaf of the ``clk_sw`` tree, with a copy of every clock buffer below it,
-   each copy at the middle of what it drives. The spare bits of a gate are
-   shared out over its leaf copies by place, as many to each copy as its
-   original clocks, and a copy whose registers still span more than 40 um
-   is one size up. The other new flip-flops that ``swN_tx_ready`` reaches
-   hang, at most eight at a time, on copies one size up of the leaf buffers
-   of the nearest released registers that the pin reaches. The new
+   clock gate copies the gate of the transmit slice beside it, with a copy
+   of every clock buffer below it, each copy at the middle of what it
+   drives. The spare gates of one released ``clk_sw`` net take their clock
+   from a copy of that net's driver, which stands beside it on the same
+   parent net, so that no released clock net gains more than one load. The
+   spare bits of a gate are shared out over its leaf copies by place, as
+   many to each copy as its original clocks.
+#. The new clock leaves are balanced against their originals by the timer,
+   on placement estimates at the slow corner. Each spare gate takes delay
+   stages in front of it until the mean arrival at its registers, less
+   that at its model's, is within 5 ps; each leaf copy then takes the
+   buffer size that brings its registers nearest its original's, with no
+   more slew than its original gives. The other new flip-flops that
+   ``swN_tx_ready`` reaches join released ``clk_sw`` leaves near them, at
+   most four to a leaf and within the tree's cluster size, on leaves whose
+   arrival lies near that of the leaves of the released registers that the
+   pin reaches. This is done once more on the legal places. The new
    flip-flops of a port are cut from west to east into eight groups, in
    sizes that bring the port's chains to equal length, ordered by clock leaf
    within a group, and each group is inserted into the hop of one chain

@@ -66,8 +66,9 @@ What failed on the way, in the order it was met:
 What the script did
 -------------------
 
-Figures of the ECO run of the release (``make eco1`` at commit 315d1e3, four threads); the same
-run in the development build gave a byte-identical final DEF.
+Figures of the ECO run of release 1.2 (``make eco1`` at commit 9df17a0, four threads), whose
+clock step is the one of ``runs/eco1_balance.rst``; the same run in the development build gave
+the same layout. Release 1.1's run is in ``runs/release11.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -82,25 +83,27 @@ run in the development build gave a byte-identical final DEF.
      - 2,888 cells added, 226 removed, 4 released cells given another function and place, 546
        rewired; every changed register with its reason
    * - place
-     - 98 copies of the transmit gates' clock buffers, the 1,024 spare bits shared out over the
-       leaf copies by place and 14 copies one size up, 9 copies of released leaves for 52 new
-       registers of the ready pin's window, 25 scan enable leaves under one root, 1,076 new
-       flip-flops into 16 chains (902 or 903 long) with a buffer at each end of a group; 3,057 new
-       cells moved 2.0 um on average and 21.1 um at most to legal places
+     - 98 copies of the transmit gates' clock buffers and 4 feed copies of the released drivers
+       of their model gates, the 1,024 spare bits shared out over the 74 leaf copies by place, 22
+       delay stages in front of 12 of the 16 spare gates, the 52 new registers of the ready pin's
+       window on 16 released leaves, 25 scan enable leaves under one root, 1,076 new flip-flops
+       into 16 chains (901 to 903 long) with a buffer at each end of a group; 3,074 new cells
+       moved 2.0 um on average and 21.1 um at most to legal places
    * - repair
-     - limits and setup of the new logic on placement estimates: 178 cells inserted, 446 resized
+     - limits and setup of the new logic on placement estimates: 192 cells inserted, 761 resized
+       (most of them new cells taking another threshold voltage), 23 removed
    * - route
-     - 3,972 nets routed again, none left without a wire, no violation
+     - 4,012 nets routed again, none left without a wire, no violation
    * - repair_routed
-     - 192 cells inserted and 53 resized on extracted parasitics
+     - 171 cells inserted and 25 resized on extracted parasitics
    * - repair_scan
-     - 140 hold buffers on scan inputs in scan shift
+     - 57 hold buffers on scan inputs in scan shift
    * - final
      - fill, no violation left by the router's check
 
-The router's timer read the final layout at -40.5 ps setup and -27.7 ps hold in
-``func_gen2x2``, while sign-off's timing of the same layout passes every mode and corner (+36.5 ps
-and +9.3 ps): the router's estimate of these paths is the more pessimistic.
+The router's timer read the final layout at -44.5 ps setup and +3.0 ps hold in ``func_gen2x2``,
+while sign-off's timing of the same layout passes every mode and corner (+32.8 ps and +9.6 ps):
+the router's estimate of these paths is the more pessimistic.
 
 Sign-off
 --------
@@ -116,30 +119,33 @@ patched netlist in functional operation; ``rtl`` compares it with the patched RT
 but 51 of 45,294 compare points, bits of ``u_portN.u_crc_check.crc16``, which rest on 20,000
 random cycles, as in release 1.0 (45 of 42,132 there).
 
-The clock items, three attempts
--------------------------------
+The clock items of sign-off, two attempts
+----------------------------------------
 
 The first release run left two items of sign-off's clock check open. The copies of the transmit
 gates' leaf buffers took the spare bits of their originals' registers; those spare registers
 stand at the transmit input logic, so a copy's leaf spanned 47 um at the median against 21 um for
 the released leaves, and gave 69.1 ps of clock slew at TT against 60 on 144 pins. The new
 registers of the ready pin's window sat 13 to a copy of a released leaf and came 41.4 ps after the
-mean of the port registers against 40.
+mean of the port registers against 40. Both changes below aimed at those two items of sign-off,
+the slew and the port skew; neither aimed at the project's insertion and skew figures.
 
-* Every copy one size up: the router's estimate of clk_sw skew fell from 91 to 84 ps, but a
-  released scan hop (``u_ib_aligner.merge_mask[25]`` to ``[9]``) missed hold by 1.3 ps at FF in
-  sign-off, from the heavier loads on the parent clock nets. That run was stopped before its
-  clock check ended.
-* Shared out by place: the spare bits of a gate go to its leaf copies by place, as many to each
-  as its original clocks (median span 30 um), a copy that still spans over 40 um is one size up
-  (14 of 83), the ready pin's new registers sit at most eight to a copy one size up, and in scan
-  shift the repair may buffer a released scan input. Sign-off's clock check then passed every
-  item, with setup +36.5 ps and hold +9.3 ps, and the release run below was made from it.
+* Every copy one size up, against the slew: the router's estimate of clk_sw skew fell from 91 to
+  84 ps, but a released scan hop (``u_ib_aligner.merge_mask[25]`` to ``[9]``) missed hold by 1.3
+  ps at FF in sign-off, from the heavier loads on the parent clock nets. That run was stopped
+  before its clock check ended.
+* Shared out by place, against the slew and the port skew: the spare bits of a gate go to its
+  leaf copies by place, as many to each as its original clocks (median span 30 um), a copy that
+  still spans over 40 um is one size up (14 of 83), the ready pin's new registers sit at most
+  eight to a copy one size up, and in scan shift the repair may buffer a released scan input.
+  Sign-off's clock check then passed every item, with setup +36.5 ps and hold +9.3 ps, and the
+  release 1.1 run was made from it.
 
-The project's own clock check still misses: ``clk_sw`` insertion 354.1 ps against 350 and skew
-87.9 ps against 80 at SS (361.8 and 98.2 before the change), and skew within ``scan_clk`` 87.9
-ps. The spare registers' copied leaves, which stand nearer their registers than the originals,
-come early, and the ready pin's new registers late. It stands in the pending list.
+The project's own clock check still missed in release 1.1: ``clk_sw`` insertion 354.1 ps against
+350 and skew 87.9 ps against 80 at SS (361.8 and 98.2 before the change), and skew within
+``scan_clk`` 87.9 ps. Its cause and the change that closed it for release 1.2 (337.5 ps and
+53.5 ps) are in ``runs/eco1_balance.rst``: the spare gates and the ready pin's leaf copies had
+loaded released clock nets, and the spare branches came early.
 
 Open in the first release run: the clock check's slew at the spare registers (69.1 ps against 60 at TT, 144 pins) and the
 port skew of three new registers (41.4 ps against 40), and the project's clock figures (``clk_sw``
@@ -148,5 +154,15 @@ the clock buffers: a copy drives spare registers that stand at the transmit inpu
 farther apart than the transmit registers of its original, and the registers of the ready pin's
 window sat 13 to a copy.
 
-Not checked: the equivalence checker of CI was not run on the ECO netlist; release 1.0's whole
-sign-off was not repeated (its inputs are unchanged and its final DEF is rebuilt identically).
+The equivalence checker that CI runs on the released flow proved the routed ECO netlist of
+release 1.2 equal to a reference synthesized from the patched RTL, in functional operation
+(``scan_en`` and ``test_mode`` at 0, the three resets applied first, ``scan_out`` taken off both,
+the 20 macros compared at their pins): ``make eco-equiv`` in the development build at commit
+9df17a0 ended ``EQUIVALENT (exit 0)`` in 51 s with nothing undecided. Eight values that the
+patched RTL leaves unknown (``u_portN.u_ob_aligner.beat_data``, ``beat_last`` and
+``beat_close_only``, and two in the top module that the reference names ``Const`` and ``Index``)
+could take any value, as the reference listed them. Scan shift and capture are not part of that
+proof; the scan shift simulation covers shift.
+
+Not checked: release 1.0's whole sign-off was not repeated (its inputs are unchanged and its
+final DEF is rebuilt identically).

@@ -208,3 +208,39 @@ end of detailed routing.
      -
      - 0
      - 20,589
+   * - ECO 1 clock balance, try A: feed copies and copy sizes by arrival, place stage on
+       estimates (see eco1_balance)
+     - place
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ECO 1 clock balance, try B: spare gates clocked from copies of released buffers chosen by
+       arrival, place stage on estimates (see eco1_balance)
+     - place
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ECO 1 clock balance, try C: delay stages in front of the spare gates, leaf sizes, ready
+       registers on released leaves (see eco1_balance)
+     - final
+     - -44.5
+     - -780.5
+     - +3.0
+     - 0
+     - 0
+     - 20,779
+   * - ECO 1 clock balance, try C, sign-off of frozen, parasitics, electrical, slack and clocks
+       (see eco1_balance)
+     - sign-off
+     - +32.8
+     - 0
+     - +9.6
+     -
+     - 0
+     - 20,779

@@ -21,16 +21,16 @@ u3a-eco1,bench_inbound_latency_gen2x2,8
 u3a-eco1,bench_max_payload_cycles_after_hold,9
 u3a-eco1,bench_payload_cycles,9
 u3a-eco1,bench_payload_cycles_after_hold,9
-u3a-eco1,cell_area_um2,9002.1
+u3a-eco1,cell_area_um2,8996.25
 u3a-eco1,core_area_um2,33399.7
 u3a-eco1,die_area_um2,35029.2
 u3a-eco1,excepted_endpoints,66
 u3a-eco1,exceptions,13
-u3a-eco1,hold_slack_ns,0.009291
+u3a-eco1,hold_slack_ns,0.009594
 u3a-eco1,max_delays_ns,5.8
 u3a-eco1,period_ns,0.8
-u3a-eco1,power_mw,151.672
-u3a-eco1,setup_slack_ns,0.036451
+u3a-eco1,power_mw,151.668
+u3a-eco1,setup_slack_ns,0.032846
 u3a-eco1,synth_cells,39538
 u3a-eco1,timed_endpoints,92816
-u3a-eco1,wire_length_um,556880
+u3a-eco1,wire_length_um,556678
