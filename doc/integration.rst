@@ -144,7 +144,7 @@ Timing at the pins
 Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
 5 fF load on every output.
 
-.. list-table:: Worst slack at the pins of release 1.1 (ps)
+.. list-table:: Worst slack at the pins of release 1.2 (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -154,29 +154,31 @@ Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
      - functional hold, FF
      - ``scan_shift`` hold, FF
    * - ``swN_*`` inputs
-     - +36.5 (``sw0_rx_data[26]``)
-     - +36.5
-     - +15.6 (``sw0_tx_ready``)
-     - +9.3
+     - +32.8 (``sw0_tx_ready``)
+     - +32.8
+     - +26.4 (``sw0_rx_valid``)
+     - +21.0
    * - ``swN_*`` outputs
-     - +123.5 (``sw0_tx_data[187]``)
-     - +123.5
-     - +50.2 (``sw1_tx_data[156]``)
-     - +50.5
+     - +130.8 (``sw0_tx_data[187]``)
+     - +130.8
+     - +49.2 (``sw0_tx_data[250]``)
+     - +48.6
    * - ``lkN_*`` inputs, ``lkN_rst_n`` included
-     - +365.8 (``lk0_tx_ready``)
-     - +630.6
+     - +372.2 (``lk0_tx_ready``)
+     - +630.8
      - +59.1 (``lk0_rx_data[26]``)
-     - +29.4
+     - +29.0
    * - ``lkN_*`` outputs
-     - +347.3 (``lk0_tx_data[0]``)
-     - +1,227.3
-     - +66.4 (``lk1_rx_ready``)
-     - +135.0
+     - +340.4 (``lk0_tx_data[0]``)
+     - +1,220.4
+     - +66.2 (``lk1_rx_ready``)
+     - +135.1
 
 The figures are flat timing of the routed ECO layout with sign-off's
 parasitics, as ``make check-handoff-sdc`` reported them per pin in the
-release 1.1 run. In release 1.0 the worst east input had +45.4 ps. Setup in ``scan_shift``
+release 1.2 run. Release 1.1 had +36.5 ps at the worst east input
+(``sw0_rx_data[26]``) and +15.6 ps of hold at ``sw0_tx_ready``, and release
+1.0 +45.4 ps at the worst east input. Setup in ``scan_shift``
 has more than 450 ps at every pin. ``lkN_pclk`` leaves the block 285 to
 346 ps after ``clk_sw`` at SS and 172 to 206 ps at FF in the functional
 modes. ``swN_tx_ready`` reaches the clock gates of the
@@ -193,8 +195,8 @@ functional modes, because the ports share no path. Setup is timed at the
 slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with
 5% derate and 10% on the SRAMs, whose views are typical only, so every
 figure that rests on them is an estimate. ``make handoff`` writes the views
-below into ``build/handoff`` from the signed-off layout; for release 1.1,
-``make release-eco`` writes them into ``build/eco1/handoff`` from the ECO
+below into ``build/handoff`` from the signed-off layout; for releases 1.1
+and 1.2, ``make release-eco`` writes them into ``build/eco1/handoff`` from the ECO
 layout, with the manifest naming ECO 1. It rebuilds
 nothing: it stops unless the final stage is up to date, its GDS is newer
 than its database and sign-off's parasitics are present.
@@ -502,12 +504,14 @@ Known weaknesses
   is not timed (Views and constraints). It is one synchronizer's set or
   clear arc and the gate behind it, well under a ``clk_sw`` cycle, but no
   sign-off figure covers it.
-* ECO 1 (release 1.1) added two spare registers of 256 bits to each port's
-  ``sw_tx`` in the space around the released cells, so a stall of
-  ``swN_tx_ready`` no longer costs a cycle. The spare registers and their
+* ECO 1 (releases 1.1 and 1.2) added two spare registers of 256 bits to
+  each port's ``sw_tx`` in the space around the released cells, so a stall
+  of ``swN_tx_ready`` no longer costs a cycle. The spare registers and their
   logic stand among the released cells of the band, and their scan
   flip-flops are stitched into hops of the released chains, which are now
-  902 or 903 long.
+  901 to 903 long. Their clock comes through copies of the released clock
+  buffers and 22 delay stages, balanced against the released tree in
+  release 1.2.
 * Antennas are not judged, because the kit's LEF has no antenna rules.
 * Two mutants of the design survive the testbench. The test-mode select of
   the power-on reset bypass shows only for inputs that the u3a Interface

@@ -234,7 +234,7 @@ end of detailed routing.
      - +3.0
      - 0
      - 0
-     - 20,779
+     - 20,583
    * - ECO 1 clock balance, try C, sign-off of frozen, parasitics, electrical, slack and clocks
        (see eco1_balance)
      - sign-off
@@ -243,4 +243,22 @@ end of detailed routing.
      - +9.6
      -
      - 0
-     - 20,779
+     - 20,583
+   * - ECO 1 balanced layout, whole sign-off without the release bars, recorded (see
+       eco1_balance)
+     - sign-off
+     - +32.8
+     - 0
+     - +9.6
+     -
+     - 0
+     - 20,583
+   * - release 1.2, clean clone, ECO 1 with its balanced clock leaves, SIGNOFF PASS with the
+       release bars, project checks 6 of 6 (see release12)
+     - sign-off
+     - +32.8
+     - 0
+     - +9.6
+     -
+     - 0
+     - 20,583

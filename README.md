@@ -2,11 +2,26 @@
 
 Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a USB4 v2 host router. Each port checks the packets of its USB3 link layer and packs them back to back into transport payloads of up to 256 bytes for the router's transport switch, and splits the payloads it receives back into packets for the link. The block runs at 1.25 GHz on the ASAP7 PDK, with two forwarded PCLKs of 625 or 312.5 MHz. It was planned at about 50,000 instances and 20 SRAM macros. At the largest depth that its sizing parameter allows it synthesizes to 36,814 cells and the 20 macros, so the planned size is corrected to that figure. It is implemented flat as one level.
 
-![routed layout of release 1.1](doc/figures/u3a_eco1_routed.png)
+![routed layout of release 1.2](doc/figures/u3a_eco1_routed.png)
 
-**Release 1.1** is release 1.0 with ECO 1, which removes the cycles that `swN_tx` lost after a stall of `swN_tx_ready`: a full payload now takes exactly 9 cycles plus its own stall cycles, and the first payload after a long hold 9 instead of up to 13. The change is a patch in `eco/` that make applies to a copy of the RTL and bench, and a script in `flow/` that changes the release 1.0 routed database: ports, pins, pin order, outline and every released cell's place and clock tree stay, as sign-off's frozen check confirms. Release 1.1 is commit 176ac41. From a clean clone, `make eco1` rebuilt release 1.0's database with its final DEF unchanged and applied ECO 1, and `make release-eco` gave `SIGNOFF PASS u3a-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` with the release bars (`runs/release11.rst`), the frozen check and the ECO's goals included. The project's checks passed but for its clock check, whose `clk_sw` insertion (354.1 ps against 350) and skew (87.9 ps against 80) at the slow corner stay open in `tb/pending`; the hand-off was written from the ECO database with its manifest naming ECO 1. A first release run at commit 0a7b0ca had left two clock items of sign-off open; the ECO's clock leaves were changed and the run made again.
+**Release 1.2** is release 1.0 with ECO 1, which removes the cycles that `swN_tx` lost after a stall of `swN_tx_ready`: a full payload takes exactly 9 cycles plus its own stall cycles, and the first payload after a long hold 9 instead of up to 13. The change is a patch in `eco/` that make applies to a copy of the RTL and bench, and a script in `flow/` that changes the release 1.0 routed database: ports, pins, pin order, outline and every released cell's place and clock tree stay, as sign-off's frozen check confirms. Release 1.2 is commit a7bcac9. From a clean clone with an empty `build/`, `make eco1` rebuilt release 1.0's database with its final DEF unchanged and applied ECO 1 with its balanced clock leaves, and `make release-eco` gave `SIGNOFF PASS u3a-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` with the release bars (`runs/release12.rst`), the frozen check and the ECO's goals included. The project's checks passed 6 of 6 on the ECO layout, its clock check in both functional modes and in `scan_shift` at SS and FF included, and the hand-off was written from the ECO database with its manifest naming ECO 1. The pending list is empty.
 
-**Release 1.0** is commit faf0345. From a clean checkout of it with an empty `build/`, `make release` rebuilt the layout from the RTL, and sign-off with the release bars gave `SIGNOFF PASS u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in all three modes at the slow, typical and fast corners, with the die-area goal of the fixed outline. The project's own checks of the routed layout passed, and `make handoff` wrote the views for chip integration, which `make check-abstract` and `make check-views` passed (`runs/release.rst`). The pending list is empty. Later commits change only records and documents.
+Release 1.2 differs from release 1.1 (commit 176ac41) in the ECO's clock step alone; the layout of 1.1 missed the project's clock limits at SS. The cause and the tries are in `runs/eco1_balance.rst`.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| clk_sw insertion at SS (limit 350 ps) | 354.1 ps | 337.5 ps |
+| skew within clk_sw at SS and FF (limit 80 ps) | 87.9 and 53.9 ps | 53.5 and 39.4 ps |
+| skew within scan_clk at SS and FF (limit 80 ps) | 87.9 and 57.9 ps | 61.5 and 52.1 ps |
+| clock cells added by the ECO | 107 (98 copies of the transmit gates' buffers, 9 leaf copies) | 124 (98 copies, 4 feed copies, 22 delay stages) |
+| worst setup and hold (sign-off) | +36.5 and +9.3 ps | +32.8 and +9.6 ps |
+| `sw0_tx_ready`, `sw1_tx_ready` setup at SS | +38.0 and +41.9 ps | +32.8 and +33.6 ps |
+| `sw0_tx_ready`, `sw1_tx_ready` hold at FF | +15.6 and +35.3 ps | +44.6 and +44.9 ps |
+| cells added, removed by the ECO | 3,536 and 226 | 3,467 and 226 |
+
+**Release 1.1** is commit 176ac41, the first release of ECO 1 (`runs/release11.rst`). It gave `SIGNOFF PASS u3a-eco1` with the release bars, but the project's clock check of its layout missed `clk_sw` insertion (354.1 ps against 350) and skew within `clk_sw` and `scan_clk` (87.9 ps against 80) at SS.
+
+**Release 1.0** is commit faf0345. From a clean checkout of it with an empty `build/`, `make release` rebuilt the layout from the RTL, and sign-off with the release bars gave `SIGNOFF PASS u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in all three modes at the slow, typical and fast corners, with the die-area goal of the fixed outline. The project's own checks of the routed layout passed, and `make handoff` wrote the views for chip integration, which `make check-abstract` and `make check-views` passed (`runs/release.rst`). Its RTL, bench, constraints and flow are unchanged since, and its final DEF is rebuilt byte for byte before ECO 1 is applied.
 
 ## RTL freeze and outline
 
@@ -14,7 +29,7 @@ The RTL is frozen at commit 581b757. The outline that 54% starting utilization g
 
 ## Planned size
 
-The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout of release 1.0 has 48,821 cells and 6,703 taps; ECO 1 adds 3,536 and removes 226. The cells that layout adds are not counted toward the planned size.
+The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout of release 1.0 has 48,821 cells and 6,703 taps; ECO 1 adds 3,467 and removes 226. The cells that layout adds are not counted toward the planned size.
 
 | routed instances, by kind | count |
 |---|---|
@@ -32,7 +47,7 @@ Repair removed or merged 332 of the synthesized cells. The split comes from `mak
 
 ## Status
 
-Every figure below comes from the release 1.1 run, `make release-eco` in a clean clone at commit 176ac41 (`runs/release11.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks-eco` on the ECO layout with sign-off's extracted parasitics. The figures of release 1.0 are in `runs/release.rst`.
+Every figure below comes from the release 1.2 run, `make release-eco` in a clean clone at commit a7bcac9 (`runs/release12.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks-eco` on the ECO layout with sign-off's extracted parasitics. The figures of releases 1.1 and 1.0 are in `runs/release11.rst` and `runs/release.rst`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
@@ -43,19 +58,19 @@ Every figure below comes from the release 1.1 run, `make release-eco` in a clean
 | inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | yes |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (the 2 survivors of release 1.0, reasons in `runs/closure.rst`) | sign-off mutants | yes |
 | coverage, lines and branches | 90% | 100% of lines, 99.72% of branches | sign-off coverage | yes |
-| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +36.5 ps (SS, east input sw0_rx_data[26]) | sign-off slack | yes |
-| hold, every mode and corner | 0 ps | met, worst +9.3 ps (FF) | same | yes |
-| clock slew at the registers | at most 60 ps | 55.1 ps | sign-off clocks | yes |
+| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +32.8 ps (SS, east input sw0_tx_ready) | sign-off slack | yes |
+| hold, every mode and corner | 0 ps | met, worst +9.6 ps (FF) | same | yes |
+| clock slew at the registers | at most 60 ps | 50.6 ps | sign-off clocks | yes |
 | clk_sw at the port registers | within 40 ps of the mean | within, at all 1,175 | same | yes |
-| clk_sw insertion delay | at most 350 ps | 354.1 ps at SS, 228.0 ps at FF | `make check-clocks` | no, open |
-| skew within clk_sw | at most 80 ps | 87.9 ps at SS, 53.9 ps at FF | same | no, open |
-| PCLK insertion delay | at most 420 ps | 307.7 to 309.9 ps at SS | same | yes |
-| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 41.7 to 68.5 ps, both modes, both corners | same | yes |
-| skew within scan_clk in scan_shift | at most 80 ps | 87.9 ps at SS, 57.9 ps at FF | same | no, open |
-| shortest PCLK phase | at least 700 ps | 788.2 ps (low phase, SS, func_gen2x2) | same | yes |
+| clk_sw insertion delay | at most 350 ps | 337.5 ps at SS, 222.3 ps at FF | `make check-clocks` | yes |
+| skew within clk_sw | at most 80 ps | 53.5 ps at SS, 39.4 ps at FF | same | yes |
+| PCLK insertion delay | at most 420 ps | 307.5 to 309.9 ps at SS | same | yes |
+| skew, clk_sw to PCLK at transfer registers | at most 80 ps | 42.0 to 44.7 ps, both modes, both corners | same | yes |
+| skew within scan_clk in scan_shift | at most 80 ps | 61.5 ps at SS, 52.1 ps at FF | same | yes |
+| shortest PCLK phase | at least 700 ps | 788.1 ps (low phase, SS, func_gen2x2) | same | yes |
 | PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back, port 0 switching 3 times and port 1 4 times, with the patched bench | `make check-rate-switch`, routed netlist | yes |
-| SLVT share | at most 25% of cells | 12.14% | `make check-cells` | yes |
-| hold-buffer area | under 10% of cell area | 5.62% | same | yes |
+| SLVT share | at most 25% of cells | 12.40% | `make check-cells` | yes |
+| hold-buffer area | under 10% of cell area | 5.56% | same | yes |
 | die area | 35,029 to 35,030 um2 | 35,029.2 um2, outline, pins and pin order as release 1.0 | sign-off goals, frozen | yes |
 | static IR drop per rail | at most 2% | 1.63% VDD, 1.54% VSS | sign-off ir | yes |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing | yes |
@@ -65,20 +80,20 @@ Every figure below comes from the release 1.1 run, `make release-eco` in a clean
 | routed netlist against the synthesized one | proved | proved in functional operation (scan_en and test_mode at 0) | sign-off equiv | yes |
 | routed netlist against the RTL | proved | proved but for 51 of 45,294 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles | sign-off rtl | in part |
 | placed netlist against the RTL | proved | proved (the released flow's placed netlist, in CI) | CI equivalence | yes |
-| size of the change | cells added at most 3,600, removed 250, resized and moved 4, nets routed again 6,000 | 3,536, 226, 4, 4; 5,970 | sign-off goals, frozen | yes |
+| routed ECO netlist against the patched RTL, by the equivalence checker of CI | proved | proved in functional operation, nothing undecided (development build at 9df17a0, same layout) | `make eco-equiv` | yes |
+| size of the change | cells added at most 3,600, removed 250, resized and moved 4, nets routed again 6,000 | 3,467, 226, 4, 4; 5,714 | sign-off goals, frozen | yes |
 | hand-off constraints against the project's | equal endpoints, worst slack within 1 ps | equal in all six modes and corners (30,942 setup and 30,930 hold endpoints in the functional modes), worst slacks within 0.001 ps | `make check-handoff-sdc` | yes |
 | Liberty views against flat timing | within the integration notes' bounds | within the bounds in all six | `make check-views` | yes |
 | LEF against the pin order and the notes | equal | 8,913 items equal | `make check-abstract` | yes |
 
 ## Closed and open
 
-Closed: ECO 1 as specified and reviewed (the u3a Interface, the specification's ECO 1 section, E1 to E8 of the design review); the bench checking the new rule in every cycle of every run, which fails on the RTL of release 1.0 and passes on the patched RTL with every payload after a hold at 9 cycles; the released bench passing on the patched RTL; the ECO as a script on the release 1.0 database with ports, pins, pin order, outline, clock tree and every released cell's place kept; sign-off of the ECO layout with the release bars; the hand-off from the ECO database.
+Closed: ECO 1 as specified and reviewed (the u3a Interface, the specification's ECO 1 section, E1 to E8 of the design review); the bench checking the new rule in every cycle of every run, which fails on the RTL of release 1.0 and passes on the patched RTL with every payload after a hold at 9 cycles; the released bench passing on the patched RTL; the ECO as a script on the release 1.0 database with ports, pins, pin order, outline, clock tree and every released cell's place kept; the ECO's new clock leaves balanced against the released tree, so that the project's clock check passes on the ECO layout in every mode at SS and FF; sign-off of the ECO layout with the release bars; the equivalence checker's proof of the routed ECO netlist against the patched RTL; the cell split of `make check-cells` by the released and the patched netlists; the hand-off from the ECO database.
 
-Open, and written down where they stand (`tb/pending`, `runs/eco1.rst`):
-- The project's clock check of the ECO layout at SS: `clk_sw` insertion 354.1 ps against 350, skew within `clk_sw` 87.9 ps against 80, skew within `scan_clk` 87.9 ps in `scan_shift`. The spare registers' copied clock leaves come early and the ready pin's new registers late; sign-off's own clock check (port skew, slew) passes.
+Open, and written down where they stand (`runs/eco1.rst`, `runs/eco1_balance.rst`):
 - Release 1.0's whole sign-off was not run again: its configuration, RTL, bench and constraints are unchanged, and its final DEF is rebuilt byte for byte before the ECO.
-- The routed ECO netlist is proved against the resynthesized patched netlist, and against the patched RTL but for 51 compare points that rest on random cycles; the equivalence checker that CI runs on the released flow has not been run on the ECO netlist (`make eco-equiv` is written for it).
-- The cell split of `make check-cells` on the ECO layout classifies by the released synthesized netlist, so the new registers count among other added cells.
+- Sign-off's `rtl` check proves the routed ECO netlist against the patched RTL but for 51 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles; the equivalence checker's proof covers them in functional operation.
+- The ECO still makes the released leaves 5.5 ps later on average at SS (up to 14 ps), from the four feed copies on released parent nets and the new wires beside the released branches; every limit holds with it.
 - From release 1.0: two mutant survivors with their reasons, antennas not judged (no rules in the kit), the reset pin to the west ready and valid fall not timed, SRAM figures as estimates, and the east inputs' hold delay cells.
 
 ## Using it
@@ -95,6 +110,8 @@ Open, and written down where they stand (`tb/pending`, `runs/eco1.rst`):
 | `make release` | `make signoff` with the release bars (`signoff run signoff/u3a.toml --release`), then `make handoff`, `make check-abstract` and `make check-views` |
 | `make eco1` | ECO 1: the patched copy of the RTL and bench under `build/eco1`, its synthesis, and the ECO stages on the rebuilt release 1.0 database, to GDS |
 | `make signoff-eco`, `make release-eco` | the ECO layout's sign-off (`signoff run signoff/u3a-eco1.toml`) and the project's checks on it, and the release of it with the hand-off from the ECO database (`RELEASE_SIGNOFF_ARGS` gives sign-off's arguments, `--release` by default) |
+| `make eco-equiv` | the routed ECO netlist proved against the patched RTL by the equivalence checker that CI runs on the released flow |
+| `make clock-leaves-eco`, `make port-slack-eco` | the ECO layout's clock arrivals by leaf net, and the ready pins' worst setup and hold, with sign-off's parasitics (reports; `make clock-leaves` and `make port-slack` on the released layout) |
 | `make model` | the Murphi models of the credit flow (outside CI) |
 | `tb/run.sh verilator` | the top-level testbench, every run |
 
