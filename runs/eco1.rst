@@ -120,7 +120,7 @@ but 51 of 45,294 compare points, bits of ``u_portN.u_crc_check.crc16``, which re
 random cycles, as in release 1.0 (45 of 42,132 there).
 
 The clock items of sign-off, two attempts
-----------------------------------------
+-----------------------------------------
 
 The first release run left two items of sign-off's clock check open. The copies of the transmit
 gates' leaf buffers took the spare bits of their originals' registers; those spare registers
