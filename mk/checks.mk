@@ -105,6 +105,27 @@ port-slack:
 	done; \
 	test $$failed -eq 0
 
+# Hold and delay cells by kind with their area and delay, and the east pin groups' worst setup
+# and hold with the delay of the hold cells on their paths, by the open timer with the extracted
+# parasitics of each corner. HOLD_BASE_LIST names the cells of an earlier layout, so that those
+# that a later ECO added are counted apart. A report, not a check.
+HOLD_BASE_LIST ?=
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(STAGE_DIR)/hold_cells
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(STAGE_DIR)/hold_cells/$(SLACK_MODE).$$corner.log; \
+	  if [ $$corner = slow ]; then libs="$(LIBS_SLOW)"; spef="$(CHECK_SPEF_SLOW)"; \
+	  else libs="$(LIBS_FAST)"; spef="$(CHECK_SPEF_FAST)"; fi; \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef CHECK_MODE=$(SLACK_MODE) CHECK_CORNER=$$corner \
+	  CHECK_SDC=constraints/$(SLACK_MODE).sdc CHECK_LIBS="$$libs" HOLD_LIST=$(CHECK_HOLD_LIST) HOLD_BASE_LIST=$(HOLD_BASE_LIST) \
+	  HOLD_OUT=$(STAGE_DIR)/hold_cells/$(SLACK_MODE).$$corner.tsv \
+	  $(TIMER_EXE) $(TIMER_ARGS) scripts/hold_cells.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(hold and delay|east pin|  )|^Error' $$log || { echo "$$log: no figures"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
 # the synthesized netlists by which the cells are split into kinds, and for an ECO its list of
 # netlist changes, whose added cells are the patched netlist's
 CHECK_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v

@@ -1,0 +1,1 @@
+00c4f674b86636abec60087d68103b2d684a4cdf12da1358818570c0b6df219b
