@@ -323,3 +323,4 @@ print-%:
 include mk/project.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/eco2.mk

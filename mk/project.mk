@@ -1,7 +1,7 @@
 # continuous integration: the checks that run on every landing, about 20 minutes
 CI_DIR ?= $(BUILD)/ci
 CI_JOBS ?= 4
-CI_STEPS := ci-signoff ci-eco ci-flow equiv ci-early check-cells check-scan check-x-rtl check-x-netlist check-rate-switch
+CI_STEPS := ci-signoff ci-eco ci-eco2 ci-flow equiv ci-early check-cells check-scan check-x-rtl check-x-netlist check-rate-switch
 
 .PHONY: ci ci-signoff ci-early
 ci:
