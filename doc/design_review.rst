@@ -13,6 +13,10 @@ same way before its RTL patch, against the requirements, the specification
 of release 1.0 and the plan, by working stalls, late records, missing
 credits, resets and the layout figures of release 1.0 through a cycle model
 of the plan's rules. That review gave E1 to E8, listed after the first
+table. The plan of ECO 2 (the specification's ECO 2 section) was reviewed
+against the requirements and the specification alone, by working the
+clock network, the east inputs' budgets, joined nets and the estimates of
+its tables through the method. That review gave F1 to F7, in the last
 table.
 
 .. list-table::
@@ -254,3 +258,78 @@ table.
      - The timing argument is given on the real placement.
      - Sign-off setup and hold of every ``swN_tx_ready`` endpoint on the
        ECO layout.
+
+.. list-table:: Review of ECO 2
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The delay cells on the scan legs of the PCLK test muxes and ECO 1's
+       delay stages have no timed check at their outputs, so a rule that
+       reads no slack as room would take them out or swap them, and PCLK
+       would come about 200 ps ahead of ``clk_sw`` in ``scan_shift``.
+     - high
+     - A cell with no timed check is never changed. Only cells named by
+       the hold repair can leave, and the clock wrappers' cells, every cell
+       the timer finds on a clock network and ECO 1's clock cells keep
+       their cells.
+     - The plan's lists; sign-off's clocks and frozen clock tree checks
+       and the project's clock figures on the ECO 2 layout.
+   * - F2
+     - The clock muxes and PCLK OR gates are SLVT logic cells from the RTL,
+       so a swap to RVT would shift a PCLK tree against ``clk_sw`` by tens
+       of picoseconds, and the root mux would move the mean arrival that
+       the east inputs are timed against.
+     - high
+     - As F1. No clock cell is swapped.
+     - As F1.
+   * - F3
+     - The measurement's 198.8 ps at SS and 99.6 ps at FF read as one path
+       give a ratio of 2.00, and 32.3 ps of hold then buys only 56.5 ps, so
+       ``sw0_rx_data`` would end at 99.5 ps.
+     - medium
+     - The two figures are the largest of different inputs, as the
+       specification now says. The plan decides each input from its own
+       cells' delays and may also give a hold cell a faster flavour, and
+       its list foretells every data input at 115 ps or more.
+     - The plan's list of east inputs; sign-off's setup of every east
+       input on the ECO 2 layout.
+   * - F4
+     - A joined net carries the hold cell's loads on its driver, and a
+       swap weakens a driver, either of which can break a slew or
+       capacitance limit at SS.
+     - medium
+     - A swap that breaks a limit goes back in the plan. The joined nets
+       are judged by sign-off's electrical check before the whole run.
+     - Sign-off's electrical check on the ECO 2 layout.
+   * - F5
+     - Taking out a hold cell on ``swN_tx_ready``'s path routes its net
+       again, and the block's worst setup, which must not fall, could move.
+     - low
+     - No cell on the ready and credit inputs' worst setup paths changes
+       its flavour. Their hold cells may leave, since a removal gains the
+       cell's whole delay at SS on the block's worst path, far more than a
+       new route of the joined net can cost. The first try kept them and
+       lost 0.5 ps of worst setup to the wires around them.
+     - The plan's log; sign-off's worst setup against the goal.
+   * - F6
+     - A flavour swap along a chain sharpens the slews behind it, so the
+       scaled delays err on the fast side at FF, and nothing times the
+       routed result before fill.
+     - medium
+     - Sign-off's timing and electrical checks run on the ECO 2 layout
+       before its whole run, and a miss sends the plan back with a larger
+       margin. The flow has no restore loop of its own.
+     - Sign-off's hold in every mode at SS and FF on the ECO 2 layout.
+   * - F7
+     - 80% of 500.2 um2 is 400.16 um2, so a limit of 400.2 um2 allows less
+       than 20%, and one cell of the measurement belonged to no kind.
+     - low
+     - The target is 400.1 um2, and the test and reset cell joins the west
+       inputs' kind.
+     - ``make check-cells`` on the ECO 2 layout.

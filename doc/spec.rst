@@ -1342,6 +1342,186 @@ logic to the 6,446 um2 of the frozen netlist, which would start the
 floorplan at about 55% utilization. The outline is not derived again, so
 the 54% starting utilization remains a figure of release 1.0.
 
+ECO 2
+=====
+
+Release 1.2 meets every limit, but its east inputs have little setup to
+spare at SS: 43.0 ps at ``sw0_rx_data`` and 47.2 ps at ``sw1_rx_data``
+against the 400 ps input delay, with ``swN_rx_valid`` at 98.7 and 108.5 ps.
+Each data input reaches its capture register in ``sw_rx`` through three or
+four hold cells. Over all data inputs these add up to 198.8 ps of delay at
+SS and up to 99.6 ps at FF (the largest figures of different inputs), while
+the worst hold slack of the data inputs at FF is still 32.3 ps. The
+layout holds 6,941 hold and delay cells (500.2 um2), most of them inserted
+by the router's repair, which times hold with margins of its own. Release
+1.3 is an ECO on the routed database of release 1.2 that gives the east
+inputs their setup back and takes out the hold cells that no hold check
+needs. It changes no RTL, bench, constraint or patch, and it leaves the
+clock tree, placement of every remaining cell and every wire it does not
+join as they are.
+
+Measurement
+-----------
+
+The figures below are those of the release 1.2 layout with sign-off's
+extracted parasitics in ``func_gen2x2``. Their run record lists every kind
+and east pin group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold and delay cells by kind
+     - cells
+     - area (um2)
+     - delay at SS over delay at FF
+   * - east data inputs
+     - 1,758
+     - 143.7
+     - 2.58
+   * - register to register
+     - 2,229
+     - 139.9
+     - 2.50
+   * - SRAM inputs
+     - 1,241
+     - 101.9
+     - 2.33
+   * - scan hops
+     - 813
+     - 50.6
+     - 2.46
+   * - link capture, west, test and reset inputs
+     - 443
+     - 33.7
+     - 2.56
+   * - east outputs
+     - 189
+     - 13.5
+     - 2.39
+   * - east ready, credit, valid and last inputs
+     - 47
+     - 3.7
+     - 2.31
+   * - added by ECO 1
+     - 221
+     - 13.2
+     - 2.44
+
+A hold cell costs between 2.3 and 2.7 times as much delay at SS as it buys
+at FF. Of the kit's cells in a hold chain, the HB cells of the RVT flavour
+cost most (2.6 to 2.95 by the kit's tables, with the 5% derates) and those
+of the SLVT flavour least (2.3 to 2.4), for about 40 times the leakage.
+
+Method
+------
+
+ECO 2 decides by tables of the ECO 1 layout. The open timer that sign-off
+runs extracts the routed wires of the ECO 1 DEF and writes, for each mode
+and corner in a session of its own, the worst setup and hold slack at each
+cell's output and the delay of each buffer and hold cell. Sign-off also
+times the data inputs of the scan flip-flops in ``scan_shift``, which the
+kit's Liberty conditions on ``scan_en`` low, so the ``scan_shift`` tables
+leave ``scan_en`` free. Every decision below keeps at least 10 ps of hold
+slack, in every mode and at both corners, at every cell output it changes,
+to cover the wire that a removal joins and the difference between these
+tables and sign-off's timing, which reached 7 ps on the link capture paths
+in the first try.
+
+#. East data, valid and last inputs. On each input's worst setup path, its
+   hold cells and port buffer may each keep their cell, take another
+   threshold flavour in the same footprint, or (hold cells) leave. The new
+   delay of a cell is its delay in the layout scaled by the kit's tables of
+   the two cells. Of the choices whose early delay saved at FF and at SS
+   fits the hold slack of the path, the one of least leakage that brings
+   setup at SS to 115 ps is taken (the specification's 100 ps, and 15 ps
+   for the tables, whose foretold setup came out up to 10 ps above
+   sign-off's on these paths in the second try). Where none does, the
+   choice of most setup is taken.
+#. Every other hold cell leaves where the hold slack at its output, less its
+   own delay and less the delay of the hold cells already taken out in
+   front of it, keeps the margin at both corners in every mode, and where
+   no hold cell already taken out behind it would lose more slack than it
+   has left. A cell whose fan-out through logic reaches more than 4,000
+   cells stays, and so does a cell with no timed hold check in any mode.
+   The hold cells on the ready and credit inputs' worst setup paths, the
+   block's worst, may leave like any other, and those inputs take no new
+   hold cell.
+#. Logic cells of the SLVT and LVT flavours take the slowest flavour that
+   keeps 50 ps of setup at SS at their output and at the outputs that drive
+   their inputs, which the new cell's input capacitance loads, in
+   ``func_gen2x2`` on the timer and in the other two modes by their
+   tables. Where one of those outputs had less than 50 ps, the swap must
+   cost it nothing. A swap that breaks a
+   slew or capacitance limit at SS goes back. Registers, clock gates, every
+   cell that the timer finds on a clock network, the clock wrappers' cells
+   (the clock muxes, OR gates and delay cells among them), the reset
+   synchronizers, hold cells, ECO 1's clock cells and every cell on an east,
+   ready or credit input's worst setup path keep their cells, and so does
+   a cell with
+   no timed setup check. The 1,000 cells with most slack are tried.
+#. The listed hold cells leave the ECO 1 database, their loads joining
+   their input nets, and the swapped cells take their new cell in the same
+   footprint. Only the joined nets are routed again, by ECO 1's routing
+   stage, and fill, the netlist and the GDS come from the release's final
+   stage.
+#. Sign-off's timing and electrical checks on the ECO 2 layout come before
+   its whole run. The stages foretell delays from tables and do not time
+   the routed result themselves, so a miss there sends the plan back with a
+   larger margin.
+
+Candidates that were weighed and not taken:
+
+* Moving the east capture registers to other clock leaves. Their clock
+  comes through the capture gate of ``sw_rx`` and two levels below it, so a
+  move changes the leaves of 516 registers. The same change also moves
+  their clock at SS, where it costs setup, and no limit of the
+  specification asks for it.
+* Placing the capture registers nearer their pins. The wire from a pin to
+  its register is under 10 ps at SS on the worst paths, and every move
+  would reroute the register's clock.
+* Downsizing logic. A new size changes the footprint, so the placement and
+  the wires around it, which the ECO leaves as they are.
+
+No clock net, clock cell or register changes, so every clock figure of the
+specification stays as release 1.2 measured it.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - target of release 1.3
+   * - setup of ``swN_rx_data``, ``swN_rx_valid``, ``swN_rx_last`` at SS
+     - +43.0 ps
+     - at least +100 ps in both functional modes
+   * - setup of ``swN_tx_ready``, ``swN_tx_credit`` at SS
+     - +32.8, +114.7 ps
+     - no lower than release 1.2's, with no hold cell added
+   * - worst setup (``setup_slack_ns``)
+     - +32.8 ps
+     - no lower, as a goal
+   * - hold
+     - +9.6 ps
+     - met in every mode at SS and FF
+   * - area of hold and delay cells
+     - 500.2 um2
+     - at most 400.1 um2 (20% less)
+   * - leakage (``leakage_power_mw``)
+     - 2.675 mW
+     - 10% less, as a goal
+   * - power and cell area
+     - 151.7 mW, 8,996 um2
+     - lower, as goals
+
+The leakage goal cannot be met by any change to cells. Sign-off reads
+leakage at TT, and the 20 macros' Liberty views give 2.578 mW of the 2.675
+mW. Every cell of the layout together leaks 0.097 mW, so even a layout
+whose cells leaked nothing would be 3.6% lower. The goal stays open with
+this figure, and the threshold swaps take what the cells allow.
+
 Flat implementation
 ===================
 

@@ -53,7 +53,8 @@ antenna rules, and the configuration lists nothing frozen, rebuilt, hardened or 
    * - static IR drop
      - 1.63% VDD, 1.54% VSS
    * - power (workload, TT)
-     - 151.3 mW, 138.2 mW of it the macros' stated figures
+     - 151.3 mW, 138.2 mW of it the macros' (70.2 mW from their typical Liberty views and the
+       specification's 68 mW, which sign-off adds to them)
    * - mutants caught, all and control
      - 29 of 30, 19 of 20
    * - coverage, lines and branches
