@@ -107,7 +107,7 @@ max = 4513
 
 [[goal]]
 figure = "cells_resized"
-max = 1968
+max = 1523
 
 [[goal]]
 figure = "cells_moved"
