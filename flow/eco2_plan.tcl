@@ -198,8 +198,11 @@ proc cell_options {name} {
   set master [[[ord::get_db_block] findInst $name] getMaster]
   set current [$master getName]
   set options [list [list keep $current]]
+  # Only a faster flavour: a slower one on a heavy wire slowed setup far beyond its scaled delay
+  # in the third try, and its slower slew slowed the cells behind it too.
   foreach other [dict get $::family_cells [flavour_field $current family]] {
-    if {$other ne $current && [$master getWidth] == [[[ord::get_db] findMaster $other] getWidth]} {
+    if {$other ne $current && [$master getWidth] == [[[ord::get_db] findMaster $other] getWidth]
+        && [flavour_field $other late] < [flavour_field $current late]} {
       lappend options [list swap $other]
     }
   }
