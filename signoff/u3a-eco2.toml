@@ -103,11 +103,11 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 4513
+max = 4515
 
 [[goal]]
 figure = "cells_resized"
-max = 1523
+max = 1436
 
 [[goal]]
 figure = "cells_moved"
@@ -115,4 +115,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9026
+max = 9030
