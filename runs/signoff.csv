@@ -34,3 +34,21 @@ u3a-eco1,setup_slack_ns,0.032846
 u3a-eco1,synth_cells,39538
 u3a-eco1,timed_endpoints,92816
 u3a-eco1,wire_length_um,556678
+u3a-eco2,bench_inbound_latency_gen2x1,10
+u3a-eco2,bench_inbound_latency_gen2x2,8
+u3a-eco2,bench_max_payload_cycles_after_hold,9
+u3a-eco2,bench_payload_cycles,9
+u3a-eco2,bench_payload_cycles_after_hold,9
+u3a-eco2,cell_area_um2,8691.23
+u3a-eco2,core_area_um2,33399.7
+u3a-eco2,die_area_um2,35029.2
+u3a-eco2,excepted_endpoints,66
+u3a-eco2,exceptions,13
+u3a-eco2,hold_slack_ns,0.005761
+u3a-eco2,max_delays_ns,5.8
+u3a-eco2,period_ns,0.8
+u3a-eco2,power_mw,151.533
+u3a-eco2,setup_slack_ns,0.041381
+u3a-eco2,synth_cells,39538
+u3a-eco2,timed_endpoints,92816
+u3a-eco2,wire_length_um,552598
