@@ -197,7 +197,9 @@ slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with
 figure that rests on them is an estimate. ``make handoff`` writes the views
 below into ``build/handoff`` from the signed-off layout; for releases 1.1
 and 1.2, ``make release-eco`` writes them into ``build/eco1/handoff`` from the ECO
-layout, with the manifest naming ECO 1. It rebuilds
+layout, with the manifest naming ECO 1, and for release 1.3 ``make
+release-eco2`` writes them into ``build/eco2/handoff`` from the ECO 2 layout,
+with the manifest naming both ECOs. It rebuilds
 nothing: it stops unless the final stage is up to date, its GDS is newer
 than its database and sign-off's parasitics are present.
 
@@ -521,6 +523,15 @@ Known weaknesses
 * The views are calibrated at one slew and load of each output table, for
   the ``BUFx4_ASAP7_75t_L`` driver and 5 fF load of the budgets, and the
   reset and test pins are not compared with flat timing.
-* The east inputs carry up to 320 ps of hold delay cells at the slow corner,
-  and they hold the block's worst setup slack. A chip that delivers them
-  later than the 400 ps budget will miss setup there first.
+* ECO 2 (release 1.3) took out 4,515 hold cells and gave 1,436 cells
+  another threshold flavour in the same footprint, from slack tables of the
+  open timer with 10 ps of hold kept at every changed cell. Its plan
+  foretold delays from the kit's tables, so its figures were confirmed by
+  sign-off and not by the plan; the flow itself does not time the routed
+  ECO before fill.
+* The east data, valid and last inputs now have at least 100 ps of setup
+  at SS, but ``swN_tx_ready`` still has the block's worst setup (it drives
+  the hold of the transmit registers within the cycle). A chip that
+  delivers it later than the 400 ps budget will miss setup there first.
+* ECO 2's leakage goal (10% below release 1.2's) is not met: the macros'
+  Liberty views give 96.4% of the block's leakage at TT.

@@ -262,3 +262,47 @@ end of detailed routing.
      -
      - 0
      - 20,583
+   * - ECO 2 try 1: hold cells out with a 4 ps margin, no threshold swaps, sign-off of slack and
+       electrical (see eco2)
+     - sign-off
+     - +32.4
+     - 0
+     - -7.9
+     -
+     - 0
+     - 20,211
+   * - ECO 2 try 2: scan shift in the tables, 10 ps margin, 1,500 swaps; sign-off of slack and
+       electrical; ``sw1_rx_data[55]`` at +99.97 (see eco2)
+     - sign-off
+     - +41.2
+     - 0
+     - +5.3
+     -
+     - 0
+     -
+   * - ECO 2 try 3: east inputs aimed at 115 ps; ``sw1_rx_data[55]`` at +95.7 (see eco2)
+     - sign-off
+     - +40.5
+     - 0
+     - +5.4
+     -
+     - 0
+     -
+   * - ECO 2 try 4: faster flavours only on the east paths; sign-off of slack and electrical (see
+       eco2)
+     - sign-off
+     - +41.4
+     - 0
+     - +5.8
+     -
+     - 0
+     - 
+   * - ECO 2 layout (try 4), whole sign-off without the release bars, recorded; SIGNOFF OPEN on the
+       leakage goal (see eco2)
+     - sign-off
+     - +41.4
+     - 0
+     - +5.8
+     -
+     - 0
+     - 20,278

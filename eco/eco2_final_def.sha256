@@ -1,0 +1,1 @@
+c1718ddcac3740577734e7ab5a156598a478277d274fdfa3f06573c161aae9f4
