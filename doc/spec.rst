@@ -1428,15 +1428,17 @@ tables and sign-off's timing, which reached 7 ps on the link capture paths
 in the first try.
 
 #. East data, valid and last inputs. On each input's worst setup path, its
-   hold cells and port buffer may each keep their cell, take another
+   hold cells and port buffer may each keep their cell, take a faster
    threshold flavour in the same footprint, or (hold cells) leave. The new
    delay of a cell is its delay in the layout scaled by the kit's tables of
    the two cells. Of the choices whose early delay saved at FF and at SS
    fits the hold slack of the path, the one of least leakage that brings
    setup at SS to 115 ps is taken (the specification's 100 ps, and 15 ps
    for the tables, whose foretold setup came out up to 10 ps above
-   sign-off's on these paths in the second try). Where none does, the
-   choice of most setup is taken.
+   sign-off's on these paths). Where none does, the choice of most setup
+   is taken. A slower flavour is not offered: on a port buffer that drives
+   a long wire from its pin, the scaled delay of a slower flavour fell 16 ps
+   short of the real one, and its slower slew slowed the cells behind it.
 #. Every other hold cell leaves where the hold slack at its output, less its
    own delay and less the delay of the hold cells already taken out in
    front of it, keeps the margin at both corners in every mode, and where
@@ -1451,14 +1453,13 @@ in the first try.
    their inputs, which the new cell's input capacitance loads, in
    ``func_gen2x2`` on the timer and in the other two modes by their
    tables. Where one of those outputs had less than 50 ps, the swap must
-   cost it nothing. A swap that breaks a
-   slew or capacitance limit at SS goes back. Registers, clock gates, every
-   cell that the timer finds on a clock network, the clock wrappers' cells
-   (the clock muxes, OR gates and delay cells among them), the reset
-   synchronizers, hold cells, ECO 1's clock cells and every cell on an east,
-   ready or credit input's worst setup path keep their cells, and so does
-   a cell with
-   no timed setup check. The 1,000 cells with most slack are tried.
+   cost it nothing. A swap that breaks a slew or capacitance limit at SS
+   goes back. Registers, clock gates, every cell that the timer finds on a
+   clock network, the clock wrappers' cells (the clock muxes, OR gates and
+   delay cells among them), the reset synchronizers, hold cells, ECO 1's
+   clock cells and every cell on an east, ready or credit input's worst
+   setup path keep their cells, and so does a cell with no timed setup
+   check. The 1,000 cells with most slack are tried.
 #. The listed hold cells leave the ECO 1 database, their loads joining
    their input nets, and the swapped cells take their new cell in the same
    footprint. Only the joined nets are routed again, by ECO 1's routing
@@ -1482,8 +1483,9 @@ Candidates that were weighed and not taken:
 * Downsizing logic. A new size changes the footprint, so the placement and
   the wires around it, which the ECO leaves as they are.
 
-No clock net, clock cell or register changes, so every clock figure of the
-specification stays as release 1.2 measured it.
+No clock net, clock cell or register changes, so the clock figures of the
+specification move only with the wires and loads around the tree (by under
+1 ps in release 1.3).
 
 Targets
 -------
