@@ -144,7 +144,7 @@ Timing at the pins
 Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
 5 fF load on every output.
 
-.. list-table:: Worst slack at the pins of release 1.2 (ps)
+.. list-table:: Worst slack at the pins of release 1.3 (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -154,36 +154,39 @@ Each budget assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a
      - functional hold, FF
      - ``scan_shift`` hold, FF
    * - ``swN_*`` inputs
-     - +32.8 (``sw0_tx_ready``)
-     - +32.8
-     - +26.4 (``sw0_rx_valid``)
-     - +21.0
+     - +41.4 (``sw0_tx_ready``)
+     - +41.4
+     - +11.2 (``sw1_rx_data[108]``)
+     - +5.8
    * - ``swN_*`` outputs
-     - +130.8 (``sw0_tx_data[187]``)
-     - +130.8
-     - +49.2 (``sw0_tx_data[250]``)
-     - +48.6
+     - +144.3 (``sw1_tx_data[239]``)
+     - +144.3
+     - +43.7 (``sw1_tx_data[44]``)
+     - +43.0
    * - ``lkN_*`` inputs, ``lkN_rst_n`` included
-     - +372.2 (``lk0_tx_ready``)
-     - +630.8
-     - +59.1 (``lk0_rx_data[26]``)
-     - +29.0
+     - +369.9 (``lk0_tx_ready``)
+     - +627.4
+     - +44.6 (``lk0_rx_data[29]``)
+     - +14.5
    * - ``lkN_*`` outputs
-     - +340.4 (``lk0_tx_data[0]``)
-     - +1,220.4
-     - +66.2 (``lk1_rx_ready``)
-     - +135.1
+     - +369.7 (``lk1_tx_data[5]``)
+     - +1,249.7
+     - +20.2 (``lk0_rx_crc_err``)
+     - +87.3
 
-The figures are flat timing of the routed ECO layout with sign-off's
+The figures are flat timing of the routed ECO 2 layout with sign-off's
 parasitics, as ``make check-handoff-sdc`` reported them per pin in the
-release 1.2 run. Release 1.1 had +36.5 ps at the worst east input
-(``sw0_rx_data[26]``) and +15.6 ps of hold at ``sw0_tx_ready``, and release
-1.0 +45.4 ps at the worst east input. Setup in ``scan_shift``
-has more than 450 ps at every pin. ``lkN_pclk`` leaves the block 285 to
-346 ps after ``clk_sw`` at SS and 172 to 206 ps at FF in the functional
-modes. ``swN_tx_ready`` reaches the clock gates of the
-transmit registers within the cycle, so the switch must drive it from a
-register.
+release 1.3 run. The east data, valid and last inputs have at least
++106.8 ps of setup at SS. Release 1.2 had +32.8 ps at ``sw0_tx_ready``,
++43.0 ps at the worst east data input and +26.4 ps of hold at the east
+inputs at FF, and release 1.0 +45.4 ps at the worst east input. ECO 2 took
+out the hold cells that no check needed, so the hold slack at the pins is
+lower than in release 1.2 (+20.2 ps at the west outputs against +66.2 ps),
+but every pin meets hold in every mode at both corners. Setup in
+``scan_shift`` has more than 450 ps at every pin. ``lkN_pclk`` leaves the
+block 283 to 349 ps after ``clk_sw`` at SS and 172 to 210 ps at FF in the
+functional modes. ``swN_tx_ready`` reaches the clock gates of the transmit
+registers within the cycle, so the switch must drive it from a register.
 
 Views and constraints
 =====================

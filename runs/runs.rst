@@ -306,3 +306,12 @@ end of detailed routing.
      -
      - 0
      - 20,278
+   * - release 1.3, clean clone, ECO 2; sign-off with the release bars FAIL on the open leakage goal
+       alone, 29 passed, project checks 6 of 6 (see release13)
+     - sign-off
+     - +41.4
+     - 0
+     - +5.8
+     -
+     - 0
+     - 20,278

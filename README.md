@@ -4,7 +4,7 @@ Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a
 
 ![routed layout of release 1.3](doc/figures/u3a_eco2_routed.png)
 
-**Release 1.3** is release 1.2 with ECO 2, a recovery ECO on its routed database that changes no RTL, bench, constraint or patch. It takes out 4,515 of the 6,941 hold and delay cells, whose hold checks at SS and FF in every mode pass without them, and gives 1,436 cells another threshold flavour in the same footprint, so that the east data, valid and last inputs have at least 100 ps of setup at SS and the block's worst setup rises. The method, chosen from a measurement of release 1.2, and its review are in the specification's ECO 2 section and the design review (F1 to F7); the four tries are in `runs/eco2.rst`. Release 1.3 is commit @@COMMIT. @@RELEASE
+**Release 1.3** is release 1.2 with ECO 2, a recovery ECO on its routed database that changes no RTL, bench, constraint or patch. It takes out 4,515 of the 6,941 hold and delay cells, whose hold checks at SS and FF in every mode pass without them, and gives 1,436 cells another threshold flavour in the same footprint, so that the east data, valid and last inputs have at least 100 ps of setup at SS and the block's worst setup rises. The method, chosen from a measurement of release 1.2, and its review are in the specification's ECO 2 section and the design review (F1 to F7); the four tries are in `runs/eco2.rst`. Release 1.3 is commit de619ab. From a clean clone with an empty `build/`, `make eco1` rebuilt release 1.0's and ECO 1's databases with their final DEFs unchanged, `make eco2` gave an ECO 2 DEF byte-identical to the development build's, and `make release-eco2` ran sign-off with the release bars: `SIGNOFF FAIL u3a-eco2 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults` (`runs/release13.rst`). Every check passed but one goal, the leakage goal of the ECO, which no change to cells can meet and which stays in the pending list; with the release bars an open item fails, so **release 1.3 is not signed off**. Release 1.2 remains the signed-off release. The project's checks passed 6 of 6 on the ECO 2 layout, and the hand-off was written from the ECO 2 database with its manifest naming both ECOs. The status table below is that of the release run.
 
 | figure | release 1.2 | release 1.3 |
 |---|---|---|
@@ -45,7 +45,7 @@ The RTL is frozen at commit 581b757. The outline that 54% starting utilization g
 
 ## Planned size
 
-The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout of release 1.0 has 48,821 cells and 6,703 taps; ECO 1 adds 3,467 and removes 226. The cells that layout adds are not counted toward the planned size.
+The plan estimated about 50,000 instances. The merge-buffer depth that sizes the design is at the top of its range (6), and the frozen RTL synthesizes to 36,814 cells and 20 SRAM macros, so that is the corrected planned size. The routed layout of release 1.0 has 48,821 cells and 6,703 taps; ECO 1 adds 3,467 and removes 226, and ECO 2 removes 4,515 hold and delay cells. The cells that layout adds are not counted toward the planned size.
 
 | routed instances, by kind | count |
 |---|---|
@@ -63,7 +63,7 @@ Repair removed or merged 332 of the synthesized cells. The split comes from `mak
 
 ## Status
 
-Every figure below comes from the release 1.2 run, `make release-eco` in a clean clone at commit a7bcac9 (`runs/release12.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks-eco` on the ECO layout with sign-off's extracted parasitics. The figures of releases 1.1 and 1.0 are in `runs/release11.rst` and `runs/release.rst`.
+Every figure below comes from the release 1.3 run, `make release-eco2` in a clean clone at commit de619ab (`runs/release13.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks-eco2` and `make hold-cells-eco2` on the ECO 2 layout with sign-off's extracted parasitics (the hold-cell report ran in the development build, whose ECO 2 layout is byte-identical). The figures of releases 1.2, 1.1 and 1.0 are in `runs/release12.rst`, `runs/release11.rst` and `runs/release.rst`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
@@ -114,7 +114,7 @@ Closed in release 1.3: the measurement of release 1.2's hold cells by kind and o
 Open, and written down where they stand:
 - ECO 2's leakage goal, 10% below release 1.2's 2.675 mW, is not met (`tb/pending`): 2.666 mW, 0.36% lower (goal open)OPEN. The 20 macros' Liberty views give 2.578 mW of the figure, so even cells that leaked nothing would bring it only 3.6% lower. The goal stays in the configuration, so sign-off with the release bars does not pass while it is open.
 - ECO 2's stages do not time the routed result themselves: the plan foretells delays from tables, and sign-off's timing is what confirmed each try (`runs/eco2.rst`). The threshold swaps were bounded to the 1,000 cells with most slack for the stage's run time.
-- From release 1.2: release 1.0's whole sign-off was not run again (its final DEF is rebuilt byte for byte); sign-off's `rtl` check rests 50 compare points (bits of `u_portN.u_crc_check.crc16`) on random cycles, which the equivalence checker's proof covers in functional operation; ECO 1's released leaves are about 5.5 ps later on average at SS.
+- From release 1.2: release 1.0's whole sign-off was not run again (its final DEF is rebuilt byte for byte); sign-off's `rtl` check rests 51 compare points (bits of `u_portN.u_crc_check.crc16`) on random cycles, which the equivalence checker's proof covers in functional operation; ECO 1's released leaves are about 5.5 ps later on average at SS.
 - From release 1.0: two mutant survivors with their reasons, antennas not judged (no rules in the kit), the reset pin to the west ready and valid fall not timed, and SRAM figures as estimates.
 
 ## Using it
