@@ -354,6 +354,10 @@ try 4, sha256 ``c1718ddc...``, now ``eco/eco2_final_def.sha256``):
    SIGNOFF OPEN u3a-eco2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
    checks of final: 6 passed, 0 failed
 
+``make eco2-equiv`` proved the routed netlist of this layout equal to ECO 1's patched RTL in
+functional operation (``scan_en`` and ``test_mode`` at 0, the resets applied first), with nothing
+undecided and exit 0.
+
 ``make hold-cells-eco2`` and ``make port-slack-eco2`` on that run's parasitics, in
 ``func_gen2x2`` (ps; release 1.2 in brackets):
 
