@@ -101,6 +101,7 @@ def placed_area(components, masters):
 
 # cells that the layout adds, by the names that the flow's steps give them
 ADDED_KINDS = [
+    ("spare cells and their ties", ["spare_*"]),
     ("scan lockup latches", ["scan_lockup_*"]),
     ("clock tree buffers", ["clkbuf_*", "pclk*_tree_*", "*.u_macro_clock_feed", "*.u_macro_clock_buffer",
                             "*_clock_inverter", "eco1_u_port*_spare*", "eco1_feed_*", "eco1_delay_*"]),

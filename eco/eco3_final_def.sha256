@@ -1,0 +1,1 @@
+3d0c3971910b30371d476beaecbe1a1e7e43d580d93a0c95f322a99371b635a1
