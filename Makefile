@@ -324,3 +324,5 @@ include mk/project.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/eco2.mk
+include mk/eco3.mk
+include mk/eco4.mk
