@@ -1,1 +1,1 @@
-3d0c3971910b30371d476beaecbe1a1e7e43d580d93a0c95f322a99371b635a1
+0f7f57910ace1ce04d1f52be75fe8234d9855eb4286e2ded2baba802784cc8d4

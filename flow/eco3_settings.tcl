@@ -38,3 +38,7 @@ set spare_clock_skip {*u_lk_rx_if.* *u_lk_tx_if.* u_clkgen.* u_rstgen.* scan_loc
 # a ready input whose worst setup path lies within this of the block's worst gets its repair
 # buffer bypassed (ps)
 set ready_bypass_window 10.0
+
+# a spare flip-flop's clock stub, from its cluster's point to the flip-flop whose leaf it takes,
+# at most this long (um), one spare on a leaf
+set spare_clock_reach 20.0

@@ -164,6 +164,7 @@ foreach cluster $clusters {
   set prefix spare_$index
   set inputs {}
   set members {}
+  set clock_pins {}
   foreach {kind cell count} $spare_cluster {
     set master [$db findMaster $cell$spare_flavour]
     if {$master eq "NULL"} {
@@ -179,26 +180,44 @@ foreach cluster $clusters {
           continue
         }
         if {[[$iterm getMTerm] getName] eq "CLK"} {
-          # the clock of the nearest clk_sw register, so that a later fix needs no new clock wire
-          set best ""
-          set best_distance 0
-          foreach register $clock_candidates {
-            lassign [center $register] rx ry
-            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-              set best $register
-              set best_distance $distance
-            }
-          }
-          set clock_net [[$best findITerm CLK] getNet]
-          $iterm connect $clock_net
-          dict set clock_nets [$clock_net getName] 1
-          lappend clock_choices [list [$inst getName] [$clock_net getName] [$best getName]]
+          lappend clock_pins $iterm
         } else {
           lappend inputs $iterm
         }
       }
     }
+  }
+
+  # The clock of the nearest ungated clk_sw flip-flop within reach whose leaf has no spare yet,
+  # so that a later fix needs no new clock wire and no leaf takes more than one short stub.
+  # Without one the cluster keeps no flip-flop.
+  foreach iterm $clock_pins {
+    set inst [$iterm getInst]
+    set best ""
+    set best_distance 0
+    foreach register $clock_candidates {
+      lassign [center $register] rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      set net [[$register findITerm CLK] getNet]
+      if {$distance > [dbu $spare_clock_reach] || [dict exists $clock_nets [$net getName]]} {
+        continue
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $register
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set members [lsearch -all -inline -not -exact $members $inst]
+      set inputs [lmap input $inputs {if {[$input getInst] eq $inst} continue; set input}]
+      puts "cluster $index ($origin): no free ungated leaf within $spare_clock_reach um, no flip-flop"
+      odb::dbInst_destroy $inst
+      continue
+    }
+    set clock_net [[$best findITerm CLK] getNet]
+    $iterm connect $clock_net
+    dict set clock_nets [$clock_net getName] 1
+    lappend clock_choices [list [$inst getName] [$clock_net getName] [$best getName] [format %.1f [um $best_distance]]]
   }
 
   # inputs on tie cells of the cluster
@@ -261,7 +280,7 @@ foreach spare $spares {
 close $list_file
 
 set list_file [open $out_dir/spare_clocks.tsv w]
-puts $list_file "flop\tclock_net\tnearest_register"
+puts $list_file "flop\tclock_net\tnearest_register\tdistance_um"
 foreach choice $clock_choices {
   puts $list_file [join $choice \t]
 }

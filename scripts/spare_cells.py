@@ -93,6 +93,8 @@ def main():
                         help="largest allowed distance (um, x plus y) from a standard cell to a spare of each kind")
     parser.add_argument("--max-distance-band", type=float, required=True,
                         help="the same for the standard cells of the band between the macro rows")
+    parser.add_argument("--flop-limits", nargs=2, type=float, required=True, metavar=("BAND", "ALL"),
+                        help="the two limits for spare flip-flops, which stand only by an ungated clock leaf")
     parser.add_argument("--row-macro", required=True, help="the macro whose rows bound the band")
     parser.add_argument("--physical", nargs="*", default=["TAPCELL*", "FILLER*", "DECAP*"])
     args = parser.parse_args()
@@ -183,12 +185,15 @@ def main():
             nearest = numpy.minimum(nearest, distance)
         worst = int(nearest.argmax())
         worst_band = float(nearest[in_band].max())
-        verdict = "PASS" if nearest[worst] <= args.max_distance and worst_band <= args.max_distance_band else "FAIL"
+        limit_band, limit_all = args.max_distance_band, args.max_distance
+        if kind == "flop":
+            limit_band, limit_all = args.flop_limits
+        verdict = "PASS" if nearest[worst] <= limit_all and worst_band <= limit_band else "FAIL"
         if args.figures_only:
             verdict = "-"
         failures += verdict == "FAIL"
-        print(f"{kind:<6} {len(spares):>6}  {worst_band:7.1f}  {args.max_distance_band:5g}  {nearest[worst]:7.1f}  "
-              f"{args.max_distance:5g}  {logic[worst][0]:7.1f},{logic[worst][1]:7.1f}  {verdict}")
+        print(f"{kind:<6} {len(spares):>6}  {worst_band:7.1f}  {limit_band:5g}  {nearest[worst]:7.1f}  "
+              f"{limit_all:5g}  {logic[worst][0]:7.1f},{logic[worst][1]:7.1f}  {verdict}")
     print(f"\nspare cells: {len(spare_names)} in {len(clusters)} clusters, {len(used)} used, "
           f"{len(logic)} standard cells measured against the free spares")
     if failures:

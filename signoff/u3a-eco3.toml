@@ -77,15 +77,16 @@ except = ["spare_*"]
 reason = "the spare flip-flops take the clock of the nearest clk_sw register, so that a metal-only fix can use them without a new clock wire; they are the only new sinks"
 
 # ECO 3's targets: the change as the plan counts it and no loss of worst setup against release 1.3.
-# The plan routes 205 nets (164 tie nets, 39 clock leaves that gain a spare flip-flop and the two
-# nets of the ready input's bypass); the router may move at most one neighbour's wires for each.
+# The plan adds 1,118 spares and 164 tie cells and routes 218 nets (164 tie nets, 52 clock leaves
+# that gain a spare flip-flop and the two nets of the ready input's bypass); the router may move at
+# most one neighbour's wires for each.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.041381
 
 [[goal]]
 figure = "cells_added"
-max = 1312
+max = 1282
 
 [[goal]]
 figure = "cells_removed"
@@ -101,4 +102,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 410
+max = 436
