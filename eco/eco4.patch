@@ -230,27 +230,25 @@ index fae8247..c1232dd 100644
      .chunk_ready     (ob_chunk_ready),
      .chunk_data      (ob_chunk_data),
 diff --git a/tb/run.sh b/tb/run.sh
-index 5534a1a..61f0a1e 100755
+index 5534a1a..039803b 100755
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -20,9 +20,16 @@ runs=(
-   "+test=queue +seed=1"
-   "+test=credits +seed=1"
-   "+test=rate_switch +seed=1"
-+  "+test=close_timeout +seed=1"
+@@ -23,6 +23,14 @@ runs=(
    "+test=cases +seed=1"
  )
  
-+# runs taken only by name: overrun fails on the released RTL, which writes the
-+# records of payloads closed with every packing slot held over unsent ones
++# Runs taken only by name. close_timeout repeats the closing trials that end the
++# rate_switch run, alone. overrun fails on the released RTL, which writes the
++# records of payloads closed with every packing slot held over unsent ones.
 +runs_by_name=(
++  "+test=close_timeout +seed=1"
 +  "+test=overrun +seed=1"
 +)
 +
  case "$simulator" in
    verilator|team|both) ;;
    *) echo "unknown simulator $simulator" >&2; exit 2 ;;
-@@ -47,7 +54,7 @@ files="$build/u3a_tb.f"
+@@ -47,7 +55,7 @@ files="$build/u3a_tb.f"
  selected=()
  if [ $# -gt 0 ]; then
    for name in "$@"; do
@@ -281,7 +279,7 @@ index efb5d39..1e423ca 100644
              item.switch_deadline = cycle + 48;
            end else if (head[2] && item.switching) begin
 diff --git a/tb/u3a_tb_tests.svh b/tb/u3a_tb_tests.svh
-index 424bf08..c7e01aa 100644
+index 424bf08..be65402 100644
 --- a/tb/u3a_tb_tests.svh
 +++ b/tb/u3a_tb_tests.svh
 @@ -288,7 +288,7 @@ task automatic test_stalls();
@@ -315,10 +313,13 @@ index 424bf08..c7e01aa 100644
        timeout_trial(p, shifted, 0, pause, plain);
        timeout_trial(p, shifted, 1, pause, dropped);
        if (plain != dropped)
-@@ -750,6 +751,142 @@ task automatic test_rate_switch();
+@@ -748,6 +749,152 @@ task automatic test_rate_switch();
+     if (bench[p].shortest_phase < period_ns - TOLERANCE)
+       fail($sformatf("port %0d: shortest PCLK phase %0.3f ns", p, bench[p].shortest_phase));
    end
- endtask
- 
++  close_timeout_trials();
++endtask
++
 +// idle timeout at each rate and across rate changes, on both ports
 +
 +int close_figure[2][2];
@@ -433,11 +434,15 @@ index 424bf08..c7e01aa 100644
 +    @(posedge clk_sw);
 +endtask
 +
-+task automatic test_close_timeout();
++// the closing trials on both ports from Gen 2x2, with the switch model not
++// looping payloads back, and the figures of both rates
++task automatic close_timeout_trials();
 +  int figure[2];
-+  for (int p = 0; p < 2; p++)
++  for (int p = 0; p < 2; p++) begin
 +    bench[p].loopback = 0;
-+  power_on();
++    if (bench[p].rate)
++      set_rate(p, 1'b0);
++  end
 +  fork
 +    close_timeout_steps(0);
 +    close_timeout_steps(1);
@@ -455,10 +460,13 @@ index 424bf08..c7e01aa 100644
 +  $display("FIGURE close_timeout_gen2x1 %0d", figure[1]);
 +endtask
 +
- // directed cases from the model check of the credit flow, on port 0
++task automatic test_close_timeout();
++  power_on();
++  close_timeout_trials();
+ endtask
  
- task automatic queue_single_payloads(int p, int count, int bytes);
-@@ -1253,6 +1390,29 @@ task automatic test_reset_release();
+ // directed cases from the model check of the credit flow, on port 0
+@@ -1253,6 +1400,29 @@ task automatic test_reset_release();
        fail($sformatf("port %0d: only %0d of 17 releases timed to the lk_pclk edge", p, bench[p].releases_timed));
  endtask
  
@@ -488,7 +496,7 @@ index 424bf08..c7e01aa 100644
  task automatic run_test(string name);
    case (name)
      "workload":    test_workload();
-@@ -1265,6 +1425,8 @@ task automatic run_test(string name);
+@@ -1265,6 +1435,8 @@ task automatic run_test(string name);
      "queue":       test_queue();
      "credits":     test_credits();
      "rate_switch": test_rate_switch();

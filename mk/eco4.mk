@@ -9,7 +9,6 @@ ECO4_SYNTH_DIR := $(ECO4_DIR)/synth
 ECO4_FLOW_DIR := $(ECO4_DIR)/flow
 ECO3_FINAL_DEF_SHA256 := eco/eco3_final_def.sha256
 ECO4_FLOW_FILES := flow/common.tcl flow/settings.tcl $(sort $(wildcard constraints/*.sdc))
-ECO4_RUNS := "+test=close_timeout +seed=1"
 eco4_stage_db = $(ECO4_FLOW_DIR)/$(1)/$(TOP).odb
 
 # the twice-patched copy
@@ -21,7 +20,7 @@ $(ECO4_SRC)/applied: $(ECO4_DIR)/src_inputs/inputs.sha1
 	patch -s -d $(ECO4_SRC) -p1 --no-backup-if-mismatch < $(ECO4_PATCH)
 	touch $@
 
-# the copy's design description, with the bench's new run
+# the copy's design description
 $(ECO4_DIR)/design.json: $(ECO4_SRC)/applied design.json
 	$(PYTHON_EXE) -c 'import json, sys; \
 	  prefix = sys.argv[1] + "/"; \
@@ -30,9 +29,8 @@ $(ECO4_DIR)/design.json: $(ECO4_SRC)/applied design.json
 	  design["files"] = [moved(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
 	  design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]; \
-	  design["bench"]["plusargs"] += sys.argv[3:]; \
 	  design["model"] = moved(design["model"]); \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO4_SRC) $@ $(ECO4_RUNS)
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO4_SRC) $@
 
 ECO4_RTL_FILES = $(ECO4_SRC)/rtl/u3a_pkg.sv $(filter-out %_pkg.sv,$(patsubst rtl/%,$(ECO4_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))))
 
@@ -157,9 +155,12 @@ eco4-equiv: $(ECO4_FLOW_DIR)/final/$(TOP).v $(ECO4_SYNTH_DIR)/$(TOP).v
 # judged on the ECO 3 layout, and the same figures after ECO 4 has used two spares.
 SPARE_DISTANCE_UM ?= 60
 SPARE_DISTANCE_BAND_UM ?= 25
+SPARE_FLOP_DISTANCE_UM ?= 80
+SPARE_FLOP_DISTANCE_BAND_UM ?= 45
 spare_report = $(PYTHON_EXE) scripts/spare_cells.py --list $(ECO3_FLOW_DIR)/spares/spare_cells.tsv \
   --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --row-macro fakeram_256x64 \
-  --max-distance $(SPARE_DISTANCE_UM) --max-distance-band $(SPARE_DISTANCE_BAND_UM)
+  --max-distance $(SPARE_DISTANCE_UM) --max-distance-band $(SPARE_DISTANCE_BAND_UM) \
+  --flop-limits $(SPARE_FLOP_DISTANCE_BAND_UM) $(SPARE_FLOP_DISTANCE_UM)
 spare-cells: $(ECO3_FLOW_DIR)/final/$(TOP).def $(ECO4_FLOW_DIR)/final/$(TOP).def
 	$(spare_report) --def $(ECO3_FLOW_DIR)/final/$(TOP).def
 	$(spare_report) --def $(ECO4_FLOW_DIR)/final/$(TOP).def --figures-only
