@@ -16,8 +16,13 @@ of the plan's rules. That review gave E1 to E8, listed after the first
 table. The plan of ECO 2 (the specification's ECO 2 section) was reviewed
 against the requirements and the specification alone, by working the
 clock network, the east inputs' budgets, joined nets and the estimates of
-its tables through the method. That review gave F1 to F7, in the last
-table.
+its tables through the method. That review gave F1 to F7, in the third
+table. The plan of ECO 4 and the spare cells of ECO 3 (the specification's
+sections Spare cells and ECO 4, with the plan of the change) were reviewed
+against the specification and the plan alone, by working the timer through
+every rate change at the counts 30, 31, 32, 62 and 63, with and without
+room, the gate mapping, resets, the spare budget and the clocks of the
+spare flip-flops. That review gave G1 to G10, in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +338,112 @@ table.
      - The target is 400.1 um2, and the test and reset cell joins the west
        inputs' kind.
      - ``make check-cells`` on the ECO 2 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At Gen 2x2 a timeout falls due at count 31 with no room and is held.
+       A change to Gen 2x1 in cycle 50 unmasks bit 5, so the count runs on
+       to 63 and the payload closes in cycle 82, not after 64 cycles in
+       all as the table said.
+     - medium
+     - The mapping stays, since keeping the due state across the change
+       would need a register. The table now says that such a payload
+       closes 32 cycles after the change, and the 64-cycle bound names
+       this case as its exception.
+     - The outbound path bench's ``rate_change`` run, which holds a due
+       Gen 2x2 timeout behind a full packing queue, changes to Gen 2x1 and
+       checks the close at count 63 to the cycle; ``make eco4-equiv``.
+   * - G2
+     - The stage could find an OR tree of the timer bits that only the
+       close uses, while the counter stops by other logic. The counter
+       would then run past 31 at Gen 2x2 while the close waits for room.
+     - medium
+     - The connect stage stops unless the decode's output reaches the
+       data input of all six timer bits. The routed netlist is proved
+       against the twice-patched RTL.
+     - The connect stage's log; ``make eco4-equiv`` (EQUIVALENT); sign-off's
+       ``equiv`` and ``rtl`` checks of ``u3a-eco4``.
+   * - G3
+     - The new paths (timer bit 5 through the spare AND gate, and
+       ``rate_sel`` through its inverter and a new branch) are not timed
+       before the change, and the spare is chosen by distance alone.
+     - medium
+     - The ECO 4 timing stage times the routed result in every mode at SS
+       and FF and stops on a violation, before sign-off. The spares are 2.0
+       and 19.7 um from the OR gates they feed.
+     - ``build/eco4/flow/timing/timing.rpt``; sign-off's setup and hold and
+       the setup goal of ``u3a-eco4``.
+   * - G4
+     - A bench with room available at every close would pass a netlist
+       whose counter runs past 31, and the close timeout had no measuring
+       points at the pins.
+     - medium
+     - The top-level closing trials measure each rate's timeout at the pins
+       as the difference between a lone packet and the same packet as a
+       fourth end, and check three rate changes. The outbound
+       path bench compares every close with its model to the cycle,
+       including held timeouts with a rate change. The interface states
+       the figure at the pins (49 and 81 cycles, against 17), and the run
+       is repeated on the routed netlist.
+     - The closing trials at the end of the ``rate_switch`` run (FIGURE
+       32 and 64) in sign-off's bench of ``u3a-eco4``; ``rate_change`` of
+       the outbound path bench; ``make eco4-timeout-netlist``.
+   * - G5
+     - "Stops at 31 at Gen 2x2" is wrong for counts past 31, the table
+       skipped counts 31 and 63, closing rule 3 still said 64, and a chunk
+       offered in the stop cycle was not covered.
+     - low
+     - The stop is given as an expression, the table has rows for a held
+       count of 31, closing rule 3 points to ECO 4, and a chunk taken in
+       the stop cycle wins.
+     - The specification, sections Closing rules and ECO 4.
+   * - G6
+     - A spare flip-flop on the leaf of the nearest register can sit behind
+       a clock gate, which clocks it only while enabled, or next to a
+       divider on the root, about 250 ps early.
+     - medium
+     - A spare flip-flop takes the leaf of the nearest flip-flop whose
+       clock comes through buffers alone, and the stage lists each choice.
+     - ``build/eco3/flow/spares/spare_clocks.tsv``; sign-off's clock checks
+       of ``u3a-eco3``.
+   * - G7
+     - ``AO21`` is not in the set, and ``OA21`` with one input tied low
+       gives 0 for every input.
+     - low
+     - The specification names ``AO22`` with one input of a pair on its
+       tie as the second AND gate.
+     - The specification, section Spare cells.
+   * - G8
+     - The AND gate's inputs may sit on two tie nets, so the count of
+       eight nets could be nine or ten, and the goal would not check what
+       the router did.
+     - low
+     - The stage writes the connections it changes and the nets it routes,
+       and sign-off's ``frozen`` check counts every net whose wires differ
+       from ECO 3's final DEF against that count. Both AND gates took
+       their inputs from one tie net.
+     - ``eco4_changes.tsv``; the ``nets_rerouted`` goal of ``u3a-eco4``.
+   * - G9
+     - The plan's goals leave out hold, while the rerouted ``QN`` net of
+       timer bit 5 also drives a scan input.
+     - low
+     - Sign-off's slack check holds every mode at SS and FF to hold, and
+       the ECO timing stage stops on a hold violation.
+     - Sign-off's hold of ``u3a-eco4`` at SS and FF in every mode.
+   * - G10
+     - After ECO 4 two spares carry logic but would still be counted, and
+       the distance to a free AND gate grows around their clusters.
+     - low
+     - The spare report counts a spare as free only with every input on
+       its tie net and its output open, lists the used ones, and measures
+       to free spares. After ECO 4 the furthest free AND gate is 25.4 um
+       from a cell of the band.
+     - ``make spare-cells`` on the ECO 3 and ECO 4 layouts.

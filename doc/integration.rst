@@ -491,6 +491,52 @@ runs at up to 200 MHz. ``rst_sw_n`` then resets the whole block directly. The
 flip-flop has only an inverted output, so the data inverts at each stage of
 a chain, and the pattern source must allow for it.
 
+Spare cells and metal fixes
+===========================
+
+From release 1.4 the layout holds 82 clusters of spare cells, 1,118 spares
+and 164 tie cells in all, placed by ECO 3 (u3a Specification, section Spare
+cells). A cluster stands in every part of the band and of the channels
+that holds logic, and one more beside each port's ``port_cfg``,
+``crc_check``, ``sw_rx`` and ``sw_tx`` and beside the clock generator.
+Every standard cell of the band is within 25 um (x plus y) of a spare of
+every logic kind, and every standard cell of the block within 60 um. 52
+clusters have a spare flip-flop, within 45 um of every cell of the band.
+``make spare-cells`` lists each cluster's place and the distances from the
+ECO 3 layout, and ``build/eco3/flow/spares/spare_cells.tsv`` lists every
+spare with its cluster and place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - names
+     - meaning
+   * - ``spare_K_KINDi``
+     - Spare ``i`` of kind ``KIND`` in cluster ``K``: ``inv``, ``buf``,
+       ``nand``, ``nor``, ``and``, ``or``, ``aoi``, ``oai``, ``ao``, ``oa``,
+       ``flop``.
+   * - ``spare_K_tieJ``, net ``spare_K_lowJ``
+     - Tie cell ``J`` of cluster ``K`` and the net on which it holds up to
+       16 spare inputs low.
+
+A spare is free while all its inputs are on a ``spare_K_low`` net and its
+output is open. A metal fix moves the spare's inputs from that net to the
+logic, connects its output, and routes the changed nets only, as ECO 4
+does for the close timeout. The spares are RVT and of small drive, so a fix
+on a path with little setup to spare should be timed before it is taken.
+A spare flip-flop (``SDFHx1``) is already on an ungated leaf of the
+``clk_sw`` tree, one spare to a leaf, with its data, scan input and scan
+enable low. A fix that uses one keeps
+the clock tree as it is, but the new register stays outside the scan
+chains unless the same fix stitches it into one. Every spare is under
+``dont_touch``.
+
+A fix made at chip level changes this block's netlist, its Liberty views
+(where it touches a path to a pin) and its GDS, but not its LEF, pins or
+pin order, so the chip floorplan and routing around the block stay as they
+are.
+
 Estimates
 =========
 
@@ -538,3 +584,20 @@ Known weaknesses
   delivers it later than the 400 ps budget will miss setup there first.
 * ECO 2's leakage goal (10% below release 1.2's) is not met: the macros'
   Liberty views give 96.4% of the block's leakage at TT.
+* With every one of a port's 32 packing slots held, because the switch
+  grants no transmit credit, the outbound aligner still closes short
+  payloads by the timeout and writes their boundary records over those of
+  payloads not yet sent, so a payload can later reach the switch with
+  wrong ends. The fault has been in the RTL since release 1.0, ECO 4 does
+  not change it, and the bench's ``overrun`` run shows it
+  (``make overrun-run``). It needs every slot held at once, which only a
+  switch that withholds transmit credits for a long time can cause.
+* The east inputs are timed against the ``clk_sw`` register nearest the
+  mean clock arrival, so any change to the tree's sinks (as ECO 3's spare
+  flip-flops) can move their setup by up to about 2.5 ps with no data path
+  changed (u3a Specification, section Spare cells). ECO 3 bypassed one
+  repair buffer on ``sw0_tx_ready``'s worst path to keep a margin.
+* Only 52 of the 82 spare clusters hold a flip-flop, since most registers
+  of the aligners are behind clock gates, and after ECO 4 the nearest free
+  ``AND2x2`` lies up to 25.4 um from a cell of the band (``AO22`` with one
+  input tied serves within 23.6 um).

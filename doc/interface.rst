@@ -319,6 +319,15 @@ Outbound (``lkN_rx``)
   ``lkN_pclk`` cycles of its eop word. A packet cut by a link-side reset or
   by a sop while open gives no pulse, and a pulse still pending when a
   link-side reset starts is dropped.
+* A payload that is not filled closes once no word of the port has reached
+  the outbound aligner for the close timeout: 32 ``clk_sw`` cycles at Gen
+  2x2 and 64 at Gen 2x1 from release 1.4 (64 at both rates in earlier
+  releases). At the pins, a one-byte packet alone on an idle port leaves
+  as the header beat of its payload on ``swN_tx`` 49 cycles (Gen 2x2) or
+  81 cycles (Gen 2x1) after the cycle in which its word is taken at
+  ``lkN_rx``, against 17 cycles when the same packet is the fourth end of
+  a payload and closes it at once. A rate change while the timer runs
+  acts as the u3a Specification, section ECO 4, states.
 * A valid word that arrives while no packet is open and has no sop is
   discarded.
 * ``lkN_rx_ready`` falls when the outbound path has no room left, which a
@@ -475,7 +484,8 @@ set.
      - 1
      - 0 (Gen 2x2)
      - power-on only
-     - PCLK rate of the port. Loaded by a configuration packet with
+     - PCLK rate of the port, and from release 1.4 the close timeout of
+       its outbound payloads. Loaded by a configuration packet with
        ``set_rate``.
    * - pool size
      - 6

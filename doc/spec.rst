@@ -371,7 +371,8 @@ record and hands it to ``sw_tx``) when any of the following happens:
 3. The payload holds at least one byte and no chunk has reached the aligner
    for ``CLOSE_TIMEOUT`` = 64 clk cycles. The timer restarts with each
    chunk, and a timeout that falls due while the aligner has no room fires
-   once room returns.
+   once room returns. From release 1.4 (ECO 4) the timeout is 32 cycles at
+   Gen 2x2 and 64 at Gen 2x1, as the section ECO 4 states.
 
 A header packet that is dropped does not restart the timer and does not
 delay the packet that follows it, so whether two packets share a payload
@@ -1523,6 +1524,246 @@ leakage at TT, and the 20 macros' Liberty views give 2.578 mW of the 2.675
 mW. Every cell of the layout together leaks 0.097 mW, so even a layout
 whose cells leaked nothing would be 3.6% lower. The goal stays open with
 this figure, and the threshold swaps take what the cells allow.
+
+Spare cells
+===========
+
+Releases 1.0 to 1.3 hold no spare cells, so every late change needed new
+cells and all layers. Release 1.4 places clusters of spare cells in free
+sites of the release 1.3 layout (ECO 3), so that a functional fix can be
+made in the metal and via layers alone.
+
+Set
+---
+
+The set follows the design's own cell mix. Of the 47,532 standard cells of
+release 1.3, 30% are scan flip-flops, 17% inverters, 16% AND-OR gates of
+the aligners' select trees and 8% buffers, and most of the rest are simple
+NAND, NOR, AND, OR and OR-AND gates. A late fix most often needs an
+inverted or gated term, a small decode, a two-input select or one more
+register bit, so each cluster holds the cells below, of the RVT flavour
+that 78% of the design's cells have and at the drive of the design's own
+small cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in each cluster
+   * - inverter
+     - ``INVx2``
+     - 2
+   * - buffer
+     - ``BUFx2``
+     - 1
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - AND, OR
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+   * - AND-OR-invert, OR-AND-invert
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+   * - AND-OR, OR-AND
+     - ``AO22x1``, ``OA21x2``
+     - 1 each
+   * - flip-flop
+     - ``SDFHx1``
+     - 1, where a clock leaf is near
+   * - tie cells for the inputs
+     - ``TIELOx1``
+     - 2
+
+The kit has no multiplexer cell. ``AO22`` with one spare inverter on the
+select makes a two-input multiplexer, and ``AO22`` with one input of a pair
+left on its tie serves as a second AND gate.
+
+Every input of a spare is tied low by the cluster's tie cells, at most 16
+inputs to a tie cell, and every output is left open. A spare flip-flop has
+its data, scan input and scan enable tied low, and its clock pin joins the
+leaf net of the nearest ``clk_sw`` flip-flop whose clock comes through
+buffers alone, with no clock gate or divider on the way, so a metal fix can
+use it without a new clock wire and it clocks in every cycle. A clock pin
+cannot be left tied, since sign-off then finds an unclocked register. The
+flip-flop must lie within 20 um of the cluster's point and its leaf must
+hold no other spare, since a long stub or several spares on one leaf slow
+that leaf's clock edge at every sink (four spares and stubs of up to 54 um
+took one leaf to 65.6 ps of clock slew at TT, against the 60 ps limit).
+Where no such flip-flop exists, most of all among the aligners, whose
+registers are all behind clock gates, the cluster has no spare flip-flop. It is
+kept out of the scan chains, because it holds no state of the design, and
+a chain through spares would change the chain lengths and the scan shift
+figures every time a spare is used. A spare that a fix takes can be
+stitched into its chain by the same metal change. Spare and tie cell names
+begin ``spare_``, and every spare is placed under ``dont_touch``.
+
+Placement
+---------
+
+The clusters stand on a grid of tiles over the core, 9 by 10 tiles of
+24.8 x 15.0 um. A tile that holds 20 standard cells or more gets one
+cluster at the centroid of its cells, which puts clusters into the band
+between the macro rows and into the channels between the banks and in the
+middle of each row, where logic stands. Each port's control units
+(``port_cfg``, ``crc_check``, ``sw_rx`` and ``sw_tx``) and the clock
+generator get one more cluster each, at the centroid of their registers
+with the data registers left out, so clusters are densest by the control
+logic. This gives 82 clusters (73 on the grid and 9 by control units). The
+spares take free sites next to their cluster's point, with every start cell
+locked, and no start cell moves.
+
+.. figure:: figures/u3a_spare_clusters.png
+   :width: 100%
+
+   Spare clusters of release 1.4 (highlighted) over the ECO 4 layout.
+
+The distance from a standard cell to the nearest spare of each kind is
+measured as the sum of its x and y distances. Every standard cell of the
+band lies within 25 um of a spare of every logic kind, and every standard
+cell of the block within 60 um. The cells beyond 25 um stand in the narrow
+pin channels between the banks of a macro row, which hold a few cells
+each. 52 of the 82 clusters have a spare flip-flop, and every standard cell
+of the band lies within 45 um of one, every standard cell of the block
+within 80 um.
+
+Budget
+------
+
+The 82 clusters hold 1,118 spares and 164 tie cells (1,282 cells,
+123.0 um2), which is 2.7% of the cells, 1.4% of the cell area and 1.1% of
+the 10,960 um2 that fill and decap cells took in release 1.3. Spares are outside the planned size of
+about 50,000 instances and outside the hold-cell count (their names are
+not those of hold cells), but inside the SLVT share, the cell area and the
+utilization, which the project's scripts measure with them.
+
+Ready input
+-----------
+
+The east inputs are timed against the ``clk_sw`` register whose clock
+arrival is nearest the mean arrival of all ``clk_sw`` registers. The spare
+flip-flops join that mean, and among the registers within 0.5 ps of it the
+late arrival at SS spans 297.6 to 313.1 ps (half of them between 310.8 and
+312.3 ps). In the first try the reference moved from a register at 310.5 ps
+to one at 312.5 ps, and the east inputs lost 2.0 ps of setup with no data
+path changed, so that ``sw0_tx_ready``, whose worst path sets the block's
+worst setup, ended at +39.4 ps. ECO 3 therefore takes back the delay of one
+repair buffer on that path. In the open timer, with the wires of the spare
+stage extracted, the ready input whose worst path lies within 10 ps of the
+block's worst is found, and on it the first buffer (other than the port
+buffer) that an inverter or buffer drives. The gate behind it on the path
+takes the buffer's input net, and the buffer keeps its other loads. On
+``sw0_tx_ready`` this moves one input of the AND gate in front of the
+transmit clock-gate enables and the ``send_last_beat`` registers from
+``load_slew20691`` to the 11x inverter that drives it.
+
+Targets of ECO 3
+----------------
+
+ECO 3 adds only the spares and their tie cells, removes, resizes and moves
+no cell, and routes only the tie nets, the clock leaf nets that gain a
+spare flip-flop and the two nets of the ready input's bypass (218 nets),
+with at most as many neighbours moved by the router. Worst setup must stay at or above release 1.3's +41.4 ps,
+and hold must be met in every mode at SS and FF. The clock tree keeps its
+cells and places, and the spare flip-flops are its only new sinks.
+
+ECO 4
+=====
+
+Closing rule 3 closes a part-filled payload after ``CLOSE_TIMEOUT`` idle
+clk cycles, set at twice the 32 cycles in which a streaming Gen 2x1 link
+fills a chunk. At Gen 2x2 a link fills a chunk every 16 cycles, so the
+same 64 cycles hold a lone short packet on an idle Gen 2x2 link 32 cycles
+(25.6 ns) longer than the rule needs. Release 1.4 makes the timeout follow
+the port's rate select, in metal only on the spares of ECO 3.
+
+Rule
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate select
+     - close timeout
+     - derivation
+   * - Gen 2x2
+     - 32 clk cycles (``CLOSE_TIMEOUT_GEN2X2``)
+     - twice the 16 cycles of one chunk
+   * - Gen 2x1
+     - 64 clk cycles (``CLOSE_TIMEOUT_GEN2X1``)
+     - twice the 32 cycles of one chunk
+
+The idle timer (``idle_cycles``, 6 bits) counts clk cycles in which the
+aligner holds at least one byte and takes no chunk. It is at its stop when
+
+``idle_cycles[4:0] == 31 && (idle_cycles[5] || rate_sel == Gen 2x2)``
+
+where ``rate_sel`` is the rate select register of ``port_cfg`` (0 for Gen
+2x2), read in the same cycle. At its stop the timer holds its count. The
+payload closes in a cycle in which the timer is at its stop, the aligner
+has room and no chunk is offered, so a lone packet closes 32 (Gen 2x2) or
+64 (Gen 2x1) cycles after its last chunk reached the aligner. A chunk taken
+in the stop cycle wins, as before, and restarts the timer with the payload
+still open. A timeout that falls due while the aligner has no room fires
+once room returns.
+
+A rate change while the timer runs therefore acts as follows, where c is
+the count in the first cycle that sees the new rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - count c
+     - the payload closes
+   * - Gen 2x1 to Gen 2x2
+     - 0 to 31 (for example 20)
+     - when the count reaches 31, 32 idle cycles in all
+   * - Gen 2x1 to Gen 2x2
+     - 32 to 63 (for example 40)
+     - when the count reaches 63, 64 idle cycles in all, as at Gen 2x1
+   * - Gen 2x2 to Gen 2x1
+     - 0 to 30
+     - when the count reaches 63, 64 idle cycles in all
+   * - Gen 2x2 to Gen 2x1
+     - 31, the timer held at its stop for room
+     - when the count reaches 63, 32 cycles after the change
+
+A change to Gen 2x2 late in the count thus keeps the Gen 2x1 timeout, and
+a change to Gen 2x1 while a Gen 2x2 timeout waits for room restarts the
+wait for the last 32 counts. No payload closes by timeout before 32 idle
+cycles, and none waits longer than 64 idle cycles except in that last case
+or for room, so the change needs no new register. A rate change is made by
+a configuration packet, after which the link layer renegotiates, so these
+cases are rare, and each costs at most one late close.
+
+Mapping onto spare cells
+------------------------
+
+Synthesis builds the stop of each timer as the OR of its six inverted bits
+(the register's ``QN``), which is low when the count is 63. The new stop
+moves one input of that OR tree from ``QN`` of bit 5 to ``QN`` AND
+``rate_sel``, which is ``QN`` at Gen 2x1 and 0 at Gen 2x2. ``rate_sel``
+itself already drives an inverter on the register's ``QN``. Each port
+therefore takes one spare ``AND2x2``: its inputs leave the tie net for bit
+5's ``QN`` net and the inverter's output net, and its output takes the OR
+gate's bit-5 pin. The stage finds the timer's registers, the OR gate that
+takes bit 5 into the OR of all six bits (each net below that one must feed
+only the tree), the inverter and the nearest free spare by query, and stops
+where one of them is not found exactly once, or where the OR of all six
+bits does not reach the data input of every timer bit, since the counter's
+own stop must move with the close. It changes four connections a
+port and eight nets in all, and no cell, fill cell or placement.
+
+Targets of ECO 4
+----------------
+
+No cell added, removed, resized or moved, and the fill unchanged; the nets
+rerouted as the stage counts them; the bench's close timeouts of 32 and 64
+cycles; worst setup at or above release 1.3's +41.4 ps and hold met in
+every mode at SS and FF; the routed netlist proved equal to the RTL with
+ECO 1's and ECO 4's patches.
 
 Flat implementation
 ===================

@@ -247,7 +247,7 @@ def main():
         order = ["synthesized logic", "synthesized registers, as scan flip-flops", "synthesized registers, not scanned",
                  "scan lockup latches", "clock tree buffers", "scan enable and chain buffers",
                  "hold and delay cells", "port buffers",
-                 "repair buffers and ties", "other added cells", "taps", "macros"]
+                 "repair buffers and ties", "spare cells and their ties", "other added cells", "taps", "macros"]
         for label in order:
             print(f"{args.stage:<12} {'instances: ' + label:<56} {kinds.get(label, 0):9d}")
         print(f"{args.stage:<12} {'instances: all, fill aside':<56} {sum(kinds.values()):9d}")

@@ -1,0 +1,1 @@
+2a44457b7b1e930bd30b579ba6ab3a8a65fed64b86ff5c80496069ba01e66cbf
