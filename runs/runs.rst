@@ -315,3 +315,41 @@ end of detailed routing.
      -
      - 0
      - 20,278
+   * - ECO 3 try 1: 82 spare clusters, spare flip-flops on the nearest register's leaf; whole
+       sign-off, recorded; FAIL on the setup goal (+39.4 ps, the east inputs' reference register
+       moved) and the nets routed again (see eco3)
+     - sign-off
+     - +39.4
+     - 0
+     - +5.1
+     -
+     - 0
+     - 20,412
+   * - ECO 3 try 2: ungated leaves for spare flip-flops, ``sw0_tx_ready``'s repair buffer bypassed;
+       whole sign-off, recorded; FAIL on clock slew at TT (65.6 ps) at one leaf with four spares
+       (see eco3)
+     - sign-off
+     - +52.1
+     - 0
+     - +5.2
+     -
+     - 0
+     - 20,412
+   * - ECO 3 try 3: one spare flip-flop a leaf, within 20 um; whole sign-off, recorded; SIGNOFF PASS
+       (see eco3)
+     - sign-off
+     - +53.1
+     - 0
+     - +5.2
+     -
+     - 0
+     - 20,401
+   * - ECO 4 on ECO 3's final layout: one spare AND a port, 8 nets; whole sign-off, recorded;
+       SIGNOFF PASS (see eco4)
+     - sign-off
+     - +52.8
+     - 0
+     - +5.1
+     -
+     - 0
+     - 20,401

@@ -52,3 +52,41 @@ u3a-eco2,setup_slack_ns,0.041381
 u3a-eco2,synth_cells,39538
 u3a-eco2,timed_endpoints,92816
 u3a-eco2,wire_length_um,552598
+u3a-eco3,bench_inbound_latency_gen2x1,10
+u3a-eco3,bench_inbound_latency_gen2x2,8
+u3a-eco3,bench_max_payload_cycles_after_hold,9
+u3a-eco3,bench_payload_cycles,9
+u3a-eco3,bench_payload_cycles_after_hold,9
+u3a-eco3,cell_area_um2,8814.19
+u3a-eco3,core_area_um2,33399.7
+u3a-eco3,die_area_um2,35029.2
+u3a-eco3,excepted_endpoints,66
+u3a-eco3,exceptions,13
+u3a-eco3,hold_slack_ns,0.005177
+u3a-eco3,max_delays_ns,5.8
+u3a-eco3,period_ns,0.8
+u3a-eco3,power_mw,151.663
+u3a-eco3,setup_slack_ns,0.053105
+u3a-eco3,synth_cells,39538
+u3a-eco3,timed_endpoints,92816
+u3a-eco3,wire_length_um,553820
+u3a-eco4,bench_close_timeout_gen2x1,64
+u3a-eco4,bench_close_timeout_gen2x2,32
+u3a-eco4,bench_inbound_latency_gen2x1,10
+u3a-eco4,bench_inbound_latency_gen2x2,8
+u3a-eco4,bench_max_payload_cycles_after_hold,9
+u3a-eco4,bench_payload_cycles,9
+u3a-eco4,bench_payload_cycles_after_hold,9
+u3a-eco4,cell_area_um2,8814.19
+u3a-eco4,core_area_um2,33399.7
+u3a-eco4,die_area_um2,35029.2
+u3a-eco4,excepted_endpoints,66
+u3a-eco4,exceptions,13
+u3a-eco4,hold_slack_ns,0.005121
+u3a-eco4,max_delays_ns,5.8
+u3a-eco4,period_ns,0.8
+u3a-eco4,power_mw,151.663
+u3a-eco4,setup_slack_ns,0.052842
+u3a-eco4,synth_cells,39520
+u3a-eco4,timed_endpoints,92816
+u3a-eco4,wire_length_um,553896
