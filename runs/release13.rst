@@ -89,3 +89,54 @@ check-views`` passed 6 of 6 each:
 
 ``make release-eco2`` ended with exit 1 because sign-off did not pass; every later step ran and
 passed. The run took 45 minutes.
+
+Status table of release 1.3
+---------------------------
+
+The README's status table as release 1.3 declared it, kept here from release 1.4 on.
+
+.. code-block:: text
+
+   Every figure below comes from the release 1.3 run, `make release-eco2` in a clean clone at commit de619ab (`runs/release13.rst`, `runs/signoff.csv`): sign-off's own figures from its report, the project's from `make checks-eco2` and `make hold-cells-eco2` on the ECO 2 layout with sign-off's extracted parasitics (the hold-cell report ran in the development build, whose ECO 2 layout is byte-identical). The figures of releases 1.2, 1.1 and 1.0 are in `runs/release12.rst`, `runs/release11.rst` and `runs/release.rst`.
+
+   | target | limit | measured | run | met |
+   |---|---|---|---|---|
+   | payload cycles, full payload and header | at most 9 | 9 | sign-off bench | yes |
+   | full payload after a long `swN_tx_ready` hold (ECO 1) | at most 9 | 9 in the workload and in every run (release 1.0: 11, up to 13) | same, goals | yes |
+   | every payload: 9 cycles plus its own stall cycles | in every cycle of every run | held in all 12 runs | same | yes |
+   | inbound latency, Gen 2x2 | at most 11 cycles | 8 | same | yes |
+   | inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | yes |
+   | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (the 2 survivors of release 1.0, reasons in `runs/closure.rst`) | sign-off mutants | yes |
+   | coverage, lines and branches | 90% | 100% of lines, 99.72% of branches | sign-off coverage | yes |
+   | setup, every mode, slow, typical and fast corner | 0 ps | met, worst +41.4 ps (SS, east input sw0_tx_ready) | sign-off slack | yes |
+   | hold, every mode and corner | 0 ps | met, worst +5.8 ps (FF, scan_shift) | same | yes |
+   | clock slew at the registers | at most 60 ps | 50.6 ps | sign-off clocks | yes |
+   | clk_sw at the port registers | within 40 ps of the mean | within 23.2 ps, at all 1,175 | same | yes |
+   | clk_sw insertion delay | at most 350 ps | 336.7 ps at SS, 221.8 ps at FF | `make check-clocks` | yes |
+   | skew within clk_sw | at most 80 ps | 52.6 ps at SS, 39.0 ps at FF | same | yes |
+   | PCLK insertion delay | at most 420 ps | 307.8 to 309.7 ps at SS | same | yes |
+   | skew, clk_sw to PCLK at transfer registers | at most 80 ps | 41.3 to 44.6 ps, both modes, both corners | same | yes |
+   | skew within scan_clk in scan_shift | at most 80 ps | 60.7 ps at SS, 51.6 ps at FF | same | yes |
+   | shortest PCLK phase | at least 700 ps | 788.2 ps (low phase, SS, func_gen2x2) | same | yes |
+   | PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, every word back, port 0 switching 3 times and port 1 4 times, with the patched bench | `make check-rate-switch`, routed netlist | yes |
+   | SLVT share | at most 25% of cells | 11.39% | `make check-cells` | yes |
+   | hold-buffer area | under 10% of cell area | 2.25% (2,426 cells, 195.2 um2) | same | yes |
+   | die area | 35,029 to 35,030 um2 | 35,029.2 um2, outline, pins and pin order as release 1.0 | sign-off goals, frozen | yes |
+   | static IR drop per rail | at most 2% | 1.63% VDD, 1.54% VSS | sign-off ir | yes |
+   | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing | yes |
+   | reset and clock crossings | every crossing by its scheme | passes | sign-off crossings | yes |
+   | scan chains | 16, balanced, every bit through | 16 of 902 or 903, shift passes on the routed netlist (1,160 cycles) | `make check-scan` | yes |
+   | four-state control outputs after reset | none unknown | none in 8,001 cycles on the routed netlist | `make check-x-netlist` | yes |
+   | routed netlist against the synthesized one | proved | proved in functional operation (scan_en and test_mode at 0) | sign-off equiv | yes |
+   | routed netlist against the RTL | proved | proved but for 51 of 45,294 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles | sign-off rtl | in part |
+   | placed netlist against the RTL | proved | proved (the released flow's placed netlist, in CI) | CI equivalence | yes |
+   | routed ECO 2 netlist against the patched RTL, by the equivalence checker of CI | proved | proved in functional operation, nothing undecided (development build, ECO 2 DEF byte-identical to the release's) | `make eco2-equiv` | yes |
+   | east data, valid and last inputs, setup at SS (ECO 2) | at least +100 ps, both functional modes | +106.8 ps (`sw0_rx_data[139]`), valid +114.5, last +120.0 | sign-off slack, `make hold-cells-eco2` | yes |
+   | ready and credit inputs, setup at SS (ECO 2) | no lower than release 1.2's | ready +41.4 and +80.9 ps (+32.8, +33.6), credit +183.4 and +142.7 ps (+114.7, +144.5: `sw1_tx_credit` 1.8 ps lower) | `make hold-cells-eco2` | in part |
+   | hold and delay cell area (ECO 2) | at most 400.1 um2 (20% below release 1.2's 500.2) | 195.2 um2 | `make check-cells`, `make hold-cells-eco2` | yes |
+   | worst setup, power, cell area (ECO 2 goals) | no lower than +32.8 ps; below 151.668 mW and 8,996.25 um2 | +41.4 ps; 151.53 mW; 8,691.2 um2 | sign-off goals | yes |
+   | leakage (ECO 2 goal) | 10% below release 1.2's 2.675 mW | 2.666 mW, 0.36% lower; the macros give 2.578 mW | sign-off goals | no, pending |
+   | size of the change (ECO 2) | no cell added or moved, removed at most 4,515, resized 1,436, nets routed again 9,030 | 0, 0, 4,515, 1,436; 8,822 | sign-off goals, frozen | yes |
+   | hand-off constraints against the project's | equal endpoints, worst slack within 1 ps | equal in all six modes and corners (30,942 setup and 30,930 hold endpoints in the functional modes), worst slacks within 0.001 ps | `make check-handoff-sdc` | yes |
+   | Liberty views against flat timing | within the integration notes' bounds | within the bounds in all six | `make check-views` | yes |
+   | LEF against the pin order and the notes | equal | 8,913 items equal | `make check-abstract` | yes |

@@ -353,3 +353,12 @@ end of detailed routing.
      -
      - 0
      - 20,401
+   * - release 1.4, clean clone, ECO 3 and ECO 4; SIGNOFF PASS u3a-eco3, and SIGNOFF PASS u3a-eco4
+       with the release bars, project checks 6 of 6 (see release14)
+     - sign-off
+     - +52.8
+     - 0
+     - +5.1
+     -
+     - 0
+     - 20,401
