@@ -326,3 +326,4 @@ include mk/eco.mk
 include mk/eco2.mk
 include mk/eco3.mk
 include mk/eco4.mk
+include mk/eco5.mk

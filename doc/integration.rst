@@ -548,6 +548,33 @@ macro paths reach the pins only through registers, so the port arcs do not
 rest on them), the power figure and the IR drop, for which the macros are
 taken at 4 mW for each 256x64 and 1 mW for each 64x28.
 
+Erratum of releases 1.0 to 1.4
+==============================
+
+Releases 1.0 to 1.4 can send a payload on ``swN_tx`` with the header of a
+later payload, so that the far adapter cuts its bytes into wrong packets.
+Release 1.5 removes the fault (u3a Specification, section ECO 5).
+
+The fault needs all of the following on one port:
+
+* the switch withholds transmit credits (or holds ``swN_tx_ready`` low)
+  until the port's 32 packing slots hold closed payloads
+* short packets keep arriving on ``lkN_rx`` during that wait, each alone
+  for longer than the close timeout, so that the outbound aligner closes
+  them by the timeout while no slot is free
+* more than one such payload is closed during the wait.
+
+Each such close writes a boundary record over that of a payload not yet
+sent. With one-byte packets every 40 cycles at Gen 2x2 and every credit
+withheld, payload 22 of each port left with 4 ends over a one-byte packet.
+
+A chip that uses one of these releases must make sure that no port ever
+has 32 payloads waiting for transmit credits or ``swN_tx_ready`` while its
+link layer sends. Where the switch's credit policy cannot rule that out,
+the release must be replaced by release 1.5, whose aligner stops at 24
+held slots, so that no record is written over an unsent one whatever the
+switch does.
+
 Known weaknesses
 ================
 
@@ -584,14 +611,10 @@ Known weaknesses
   delivers it later than the 400 ps budget will miss setup there first.
 * ECO 2's leakage goal (10% below release 1.2's) is not met: the macros'
   Liberty views give 96.4% of the block's leakage at TT.
-* With every one of a port's 32 packing slots held, because the switch
-  grants no transmit credit, the outbound aligner still closes short
-  payloads by the timeout and writes their boundary records over those of
-  payloads not yet sent, so a payload can later reach the switch with
-  wrong ends. The fault has been in the RTL since release 1.0, ECO 4 does
-  not change it, and the bench's ``overrun`` run shows it
-  (``make overrun-run``). It needs every slot held at once, which only a
-  switch that withholds transmit credits for a long time can cause.
+* From release 1.5 a port's link is held back once 24 payloads wait for
+  transmit credits, where earlier releases took data until all 32 slots
+  were held. With credits withheld for long, the packing queue therefore
+  holds 24 to 31 payloads, not 32 (Erratum of releases 1.0 to 1.4).
 * The east inputs are timed against the ``clk_sw`` register nearest the
   mean clock arrival, so any change to the tree's sinks (as ECO 3's spare
   flip-flops) can move their setup by up to about 2.5 ps with no data path

@@ -372,7 +372,9 @@ record and hands it to ``sw_tx``) when any of the following happens:
    for ``CLOSE_TIMEOUT`` = 64 clk cycles. The timer restarts with each
    chunk, and a timeout that falls due while the aligner has no room fires
    once room returns. From release 1.4 (ECO 4) the timeout is 32 cycles at
-   Gen 2x2 and 64 at Gen 2x1, as the section ECO 4 states.
+   Gen 2x2 and 64 at Gen 2x1, as the section ECO 4 states. From release 1.5
+   (ECO 5) the aligner also has no room while 24 or more packing slots are
+   held, as the section ECO 5 states.
 
 A header packet that is dropped does not restart the timer and does not
 delay the packet that follows it, so whether two packets share a payload
@@ -1764,6 +1766,125 @@ rerouted as the stage counts them; the bench's close timeouts of 32 and 64
 cycles; worst setup at or above release 1.3's +41.4 ps and hold met in
 every mode at SS and FF; the routed netlist proved equal to the RTL with
 ECO 1's and ECO 4's patches.
+
+ECO 5
+=====
+
+Releases 1.0 to 1.4 can corrupt outbound payloads while the switch withholds
+transmit credits. Release 1.5 removes the fault, in metal only on the spares
+of ECO 3.
+
+Fault
+-----
+
+The aligner writes a payload's boundary record, into slot ``record_slot`` of
+the outbound boundary store, in the cycle after it closes the payload. The
+payload's last beat reaches the packing queue later, through the rotate
+stage, the merge buffer and the bank write registers, and only then counts
+in the queue's held count (``held``, closed payloads that ``sw_tx`` has not
+yet freed). The queue stops writing beats while all 32 slots are held, but
+nothing stopped the aligner from closing payloads: while ``held`` is 32 its
+ready stayed set as long as the merge buffer had room, and the timer kept
+closing short payloads into the merge buffer. Each such close wrote a record
+32 slots ahead of one that ``sw_tx`` had not yet fetched. ``sw_tx`` holds the
+record of the next payload to send in its own register, so the first
+overwrite fell on the second unsent payload: with every transmit credit
+withheld, one-byte packets every 40 cycles and the port at Gen 2x2, payload
+22 of each port left with the record of a later payload (4 ends over a
+one-byte packet).
+
+The release 1.0 runs never reached the case. The ``queue`` run fills the
+queue with full payloads, which stop in the bank write registers with the
+merge buffer full, and the ``credits`` run withholds credits only until a
+few payloads are held. Reaching it needs short payloads closed by the timer
+while every slot is held.
+
+Rule
+----
+
+From release 1.5 the aligner's ready register is also cleared while the
+queue's held count is 24 or more (``HELD_LIMIT``). In such a cycle the
+aligner takes no chunk and closes no payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - count
+     - derivation
+   * - closed payloads on their way to the queue
+     - at most ``MERGE_ENTRIES`` + 1 = 7
+     - rotate stage and merge buffer (the room rule keeps them within the 6
+       entries) and the bank write registers
+   * - age of the held count at the ready register
+     - 1
+     - the register reads ``held`` of the cycle before
+   * - ``HELD_LIMIT``
+     - ``SLOT_COUNT`` - ``MERGE_ENTRIES`` - 2 = 24
+     - so that closed payloads that ``sw_tx`` has not freed never exceed 31
+
+While the aligner waits for a slot:
+
+* The idle timer counts as before, stops at its limit and holds there. The
+  close by rule 3 waits.
+* No chunk is taken, so no payload closes by size or by a fourth end.
+* The gearbox and the CRC checker hold their words. Once the checker's
+  buffer is full, ``lkN_rx_ready`` falls and stays low until the aligner
+  takes chunks again. No word is lost.
+
+``sw_tx`` frees a slot in the cycle after the edge at which the switch takes
+a payload's last beat, ``held`` drops at the next edge, and the aligner's
+ready is set at the edge after that. In that first ready cycle the waiting
+payload closes by rule 3 if no chunk is offered. If a chunk is offered, the
+chunk is taken and joins the open payload, as in any cycle in which the
+timer is at its stop, and the timer restarts. A payload may therefore hold
+packets that arrived more than the close timeout apart, but only after a
+wait for a slot.
+
+With credits withheld the queue now stops between 24 and 31 held payloads,
+depending on how many closed payloads were on their way when the limit was
+reached, where release 1.4 filled all 32 slots before the aligner stopped.
+The limit never acts while ``sw_tx`` keeps up, because a backlog of 24
+payloads needs the switch to withhold credits or ``swN_tx_ready`` for at
+least 24 payload times.
+
+The rule changes no other unit. ``rst_sw_n`` clears ``held`` with the rest
+of the ``clk_sw`` logic, so the limit never outlives a reset, and a rate
+change or a configuration packet acts on the timer and the credit pools as
+before, whether or not the aligner waits.
+
+Mapping onto spare cells
+------------------------
+
+``held`` is six registers of ``pack_queue`` with ``QN`` outputs, and
+``held`` < 24 is ``QN[5] AND (QN[4] OR QN[3])``. Each port takes one spare
+``OA21x2`` beside the held registers, with inputs ``QN[4]``, ``QN[3]`` and
+``QN[5]``, and one spare ``AND2x2`` beside the gate that drives the
+aligner's ready register. Both come off their tie nets.
+
+Synthesis builds the ready register's next value as an ``AND3`` whose
+third input carries the room rule, the aligner's longest path (+100 ps of
+setup at SS on port 0). An ``AND2`` behind that gate cost 62 ps there on
+the first layout, which left +38.0 ps against the target of +41.4 ps. The
+limit therefore enters at the ``AND3``'s input with the most setup slack:
+the ``AND2`` takes that input's net and the OA21's output, and its output
+takes that input pin. This is the same function, since the ``AND3`` drives
+only the ready register. The stage finds the registers, the gate (which
+must be an AND gate whose output drives only the register), each input's
+slack with placement estimates and the nearest free spares by query, and
+stops where one of them is not found exactly once. No cell, fill cell or
+placement changes.
+
+Targets of ECO 5
+----------------
+
+No cell added, removed, resized or moved, and the fill unchanged; the nets
+rerouted as the stage counts them; the bench's ``overrun`` case passing in
+the ``credits`` run, with ``FIGURE overrun_waits_port0`` and ``FIGURE
+overrun_waits_port1`` at least 1; the close timeouts of 32 and 64 cycles;
+``FIGURE payload_cycles`` at most 9; worst setup at or above release 1.3's
++41.4 ps and hold met in every mode at SS and FF; the routed netlist proved
+equal to the RTL with the patches of ECO 1, ECO 4 and ECO 5.
 
 Flat implementation
 ===================

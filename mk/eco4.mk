@@ -152,7 +152,7 @@ eco4-equiv: $(ECO4_FLOW_DIR)/final/$(TOP).v $(ECO4_SYNTH_DIR)/$(TOP).v
 	  EQUIV_SYNTH_DIR=$(ECO4_SYNTH_DIR) EQUIV_DIR=$(ECO4_DIR)/equiv RTL_FILES="$(ECO4_RTL_FILES)"
 
 # The clusters and the distance from the standard cells to the nearest free spare of each kind,
-# judged on the ECO 3 layout, and the same figures after ECO 4 has used two spares.
+# judged on the ECO 3 layout, and the same figures after ECO 4 and ECO 5 (eco5.mk) have used spares.
 SPARE_DISTANCE_UM ?= 60
 SPARE_DISTANCE_BAND_UM ?= 25
 SPARE_FLOP_DISTANCE_UM ?= 80
@@ -161,9 +161,6 @@ spare_report = $(PYTHON_EXE) scripts/spare_cells.py --list $(ECO3_FLOW_DIR)/spar
   --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --row-macro fakeram_256x64 \
   --max-distance $(SPARE_DISTANCE_UM) --max-distance-band $(SPARE_DISTANCE_BAND_UM) \
   --flop-limits $(SPARE_FLOP_DISTANCE_BAND_UM) $(SPARE_FLOP_DISTANCE_UM)
-spare-cells: $(ECO3_FLOW_DIR)/final/$(TOP).def $(ECO4_FLOW_DIR)/final/$(TOP).def
-	$(spare_report) --def $(ECO3_FLOW_DIR)/final/$(TOP).def
-	$(spare_report) --def $(ECO4_FLOW_DIR)/final/$(TOP).def --figures-only
 
 # layout picture of the ECO 4 layout, drawn as the release's
 doc/figures/$(TOP)_eco4_routed.png: $(call eco4_stage_db,final) flow/picture.tcl
@@ -174,10 +171,10 @@ doc/figures/$(TOP)_eco4_routed.png: $(call eco4_stage_db,final) flow/picture.tcl
 	  || { tail -20 $(ECO4_FLOW_DIR)/final/picture.log; exit 1; }
 	convert $(ECO4_FLOW_DIR)/final/picture.png -colors 16 PNG8:$@
 
-# The bench's overrun run, taken by name only: it fails on the released RTL and on both patched
-# copies, and stands in the pending list.
-.PHONY: overrun-run
-overrun-run: $(ECO4_SRC)/applied
+# The bench's overrun run on the ECO 4 copy, taken by name only: it fails there as on the released
+# RTL, which ECO 5 corrects.
+.PHONY: overrun-run-eco4
+overrun-run-eco4: $(ECO4_SRC)/applied
 	BENCH_BUILD=$(abspath $(ECO4_DIR)/bench_overrun) bash $(ECO4_SRC)/tb/run.sh verilator overrun
 
 # the spare clusters over the ECO 4 layout, for the specification
