@@ -141,5 +141,32 @@ check pipeline_cut_through_early credit_pipeline.m 1 \
   "beat lost, duplicated or out of order" \
   "       bank_write_slot = read_slot & bank_write.index = read_index then@@       bank_write_slot = read_slot then"
 
+# outbound slot model
+check outbound_5 outbound_slots.m 4 pass
+check outbound_6 outbound_slots.m 4 pass SLOTS=6
+check outbound_6_merge_3 outbound_slots.m 4 pass SLOTS=6 MERGE_ENTRIES=3
+check outbound_7_merge_4 outbound_slots.m 4 pass SLOTS=7 MERGE_ENTRIES=4
+check outbound_released_1 outbound_slots.m 1 \
+  "record written over one that sw_tx has not fetched" \
+  SLOTS=1 BEATS_MAX=1 HELD_RULE=false
+check outbound_released_5 outbound_slots.m 1 \
+  "record written over one that sw_tx has not fetched" \
+  HELD_RULE=false
+check outbound_released_sent outbound_slots.m 1 \
+  "payload sent with another payload's record" \
+  SLOTS=2 HELD_RULE=false \
+  '        error "record written over one that sw_tx has not fetched";@@        store[s].live := false;'
+check outbound_write_when_full outbound_slots.m 1 \
+  "beat written into a held slot" \
+  SLOTS=2 HELD_RULE=false \
+  '        error "record written over one that sw_tx has not fetched";@@        store[s].live := false;' \
+  "    write_go := staged & !staged_close_only & held < SLOTS & !read_request;@@    write_go := staged & !staged_close_only & !read_request;"
+check outbound_limit_plus_2 outbound_slots.m 1 \
+  'invariant "closed payloads not freed stay below the slots" failed' \
+  "HELD_LIMIT=SLOTS - MERGE_ENTRIES"
+check outbound_no_free outbound_slots.m 1 \
+  'liveness property "every closed payload reaches the switch" violated' \
+  "    slot_free := tx_valid & tx_last & tx_ready;@@    slot_free := false;"
+
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
