@@ -22,7 +22,13 @@ sections Spare cells and ECO 4, with the plan of the change) were reviewed
 against the specification and the plan alone, by working the timer through
 every rate change at the counts 30, 31, 32, 62 and 63, with and without
 room, the gate mapping, resets, the spare budget and the clocks of the
-spare flip-flops. That review gave G1 to G10, in the last table.
+spare flip-flops. That review gave G1 to G10, in the fourth table. The rule
+of ECO 5 (the specification's ECO 5 section, with the interface's rule at the
+pins and the erratum of the integration notes) was reviewed against the
+requirements, the plan and the specification alone, by working the limit's
+count, a two-beat close, deadlock, resets, rate changes and the gate mapping
+through the rule cycle by cycle. That review gave H1 to H7, in the last
+table.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +453,84 @@ spare flip-flops. That review gave G1 to G10, in the last table.
        to free spares. After ECO 4 the furthest free AND gate is 25.4 um
        from a cell of the band.
      - ``make spare-cells`` on the ECO 3 and ECO 4 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - With every transmit credit withheld, back-to-back 16-byte header
+       packets at Gen 2x2 close a payload by its fourth end every 32 cycles
+       and fill the 32 slots in about 1,000 cycles. The next closes still
+       write records over unsent ones, with no timeout involved, while the
+       erratum and the fault description named only the timer.
+     - high
+     - The fault description, the erratum and the interface now name every
+       close made while no slot is free, and the erratum gives the fill time
+       of back-to-back packets. The limit stops chunks as well as the timer,
+       so the fix covers this route.
+     - A ``credits`` case with back-to-back short packets and every credit
+       withheld, which fails on release 1.4's RTL; the outbound slot model,
+       whose closing chunks include fourth ends.
+   * - H2
+     - The interface counted payloads closed and not yet taken, while the
+       rule acts on ``held``, which leaves out up to 7 closed payloads on
+       their way. A checker would expect a stop that does not come, and the
+       stated end of the stop ignored a full merge buffer.
+     - medium
+     - The interface counts payloads whose last beat is in the queue, says
+       that up to 7 more may be on their way, and gives the end of the stop
+       as the earliest edge. The fault description defines ``held`` the same
+       way.
+     - A ``credits`` case in which closed payloads pile up behind the reads
+       of a backlog before credits are withheld; the bench's pin-level pause
+       rule.
+   * - H3
+     - If the ready register were behind a clock gate whose enable ignores
+       ``held``, a slot freed while the link is idle would never reload it,
+       and the waiting payload would never close.
+     - medium
+     - The ready register is not behind a clock gate, and the specification
+       says so. The equivalence proof of the routed netlist holds every
+       register's clock.
+     - ``make eco5-equiv`` and sign-off's ``equiv`` check of ``u3a-eco5``; a
+       ``credits`` case in which the wait ends on an idle link; the unit
+       bench's ``slot_limit`` run.
+   * - H4
+     - The rule for the first ready cycle named a word reaching the aligner,
+       which the pins do not show, since a full chunk waits for the next
+       word of its packet.
+     - low
+     - The interface says which words taken at ``lkN_rx`` reach the aligner
+       as a chunk.
+     - The bench's pin-level pause rule in every run.
+   * - H5
+     - The derivation of the limit aimed at 31 closed payloads without
+       saying what bound is needed or why 24 was kept when 26 would do.
+     - low
+     - The specification gives both reasons: ``held`` never reaches 32, so
+       the queue's own write stop never acts, and ``held`` < 24 needs two
+       gates.
+     - The outbound slot model's bound on closed payloads, and the bench's
+       check that no more than 31 are ever unfreed (RTL runs).
+   * - H6
+     - The cycle of the record write differed between the sections Outbound
+       and ECO 5.
+     - low
+     - The ECO 5 section refers to Outbound for the cycles.
+     - The specification, sections Outbound and ECO 5.
+   * - H7
+     - The targets had no case of ``rst_sw_n`` or ``lkN_rst_n`` alone, a
+       rate change or a configuration packet during a wait, or a stop that
+       begins with payloads on their way.
+     - low
+     - Each case was added to the bench, with the port first brought to the
+       limit with a payload open and its close due.
+     - ``reset_sw``, ``reset_link``, ``rate_switch`` and ``credits`` runs
+       of the sign-off bench of ``u3a-eco5``.
+

@@ -555,18 +555,19 @@ Releases 1.0 to 1.4 can send a payload on ``swN_tx`` with the header of a
 later payload, so that the far adapter cuts its bytes into wrong packets.
 Release 1.5 removes the fault (u3a Specification, section ECO 5).
 
-The fault needs all of the following on one port:
+The fault needs both of the following on one port:
 
 * the switch withholds transmit credits (or holds ``swN_tx_ready`` low)
   until the port's 32 packing slots hold closed payloads
-* short packets keep arriving on ``lkN_rx`` during that wait, each alone
-  for longer than the close timeout, so that the outbound aligner closes
-  them by the timeout while no slot is free
-* more than one such payload is closed during the wait.
+* the link layer goes on sending, so that the outbound aligner closes two
+  or more payloads while no slot is free, by the close timeout or by a
+  fourth packet end (back-to-back short packets need no timeout).
 
 Each such close writes a boundary record over that of a payload not yet
 sent. With one-byte packets every 40 cycles at Gen 2x2 and every credit
 withheld, payload 22 of each port left with 4 ends over a one-byte packet.
+Back-to-back header packets at Gen 2x2 fill the 32 slots in about 1,000
+``clk_sw`` cycles (0.8 us) of withheld credits.
 
 A chip that uses one of these releases must make sure that no port ever
 has 32 payloads waiting for transmit credits or ``swN_tx_ready`` while its
@@ -615,6 +616,14 @@ Known weaknesses
   transmit credits, where earlier releases took data until all 32 slots
   were held. With credits withheld for long, the packing queue therefore
   holds 24 to 31 payloads, not 32 (Erratum of releases 1.0 to 1.4).
+* With ECO 5's limit the packing queue never holds 32 payloads, so its own
+  write stop (``slots_full``) can no longer act. Sign-off's mutant that
+  removes that stop survives, where release 1.4's ``reset_release`` run
+  caught it, and no test can reach it through the pins.
+* The bench's ``overrun_waits`` figures are counted at the pins, since
+  sign-off's bench must not reach inside the design. They show that a wait
+  for a slot was possible, not that one happened. The project's own bench
+  runs count the waits themselves with a probe inside each port.
 * The east inputs are timed against the ``clk_sw`` register nearest the
   mean clock arrival, so any change to the tree's sinks (as ECO 3's spare
   flip-flops) can move their setup by up to about 2.5 ps with no data path

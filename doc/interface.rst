@@ -335,24 +335,27 @@ Outbound (``lkN_rx``)
   ``swN_tx`` with free slots holds the link back for a few cycles at
   most, because waiting writes then take the banks.
 * From release 1.5 the outbound path also stops while 24 or more payloads
-  are closed and not yet completely taken on ``swN_tx``. It then takes no
-  word beyond the few that its buffers hold, so ``lkN_rx_ready`` falls,
-  and an open payload does not close by the timeout however long the
-  wait. With every transmit credit withheld, between 24 and 31 payloads
-  are sent once credits return, in order, each with its own header. The
-  count depends on how many payloads were already closed on their way to
-  the queue when the stop began.
-* The stop ends at the second edge after the edge at which the switch
-  takes the last beat of a payload that brings the count below 24. In the
-  cycle that this edge begins, the open payload closes by the timeout if
-  its timer has run out and no word of the port reaches the aligner in
-  that cycle. Where the
+  have their last beat in the packing queue and are not yet completely
+  taken on ``swN_tx``. Up to 7 further payloads that were already closed
+  when the stop began still enter the queue. The path then takes no word
+  beyond the few that its buffers hold, so ``lkN_rx_ready`` falls, and
+  the open payload does not close however long the wait. With every
+  transmit credit withheld, between 24 and 31 payloads are sent once
+  credits return, in order, each with its own header.
+* The stop ends at the earliest at the second edge after the edge at
+  which the switch takes the last beat of a payload that brings the count
+  below 24, and later if the merge buffer is still full. In the cycle that
+  this edge begins, the open payload closes by the timeout if its timer
+  has run out and no word of the port reaches the aligner in that cycle.
+  Words taken at ``lkN_rx`` reach the aligner as 32-byte chunks or at a
+  packet's end, so a word taken during the wait that does not complete a
+  chunk or a packet does not stop the close. Where the
   timeout and the freed slot meet in one cycle and a word does reach the
   aligner, the word joins the open payload and the timer starts again, so
   packets further apart than the timeout can share a payload after such a
-  wait. Releases 1.0 to 1.4 kept closing payloads by the timeout during
-  the wait and could send a payload with the header of a later one (see
-  the u3a Integration Notes, section Erratum of releases 1.0 to 1.4).
+  wait. Releases 1.0 to 1.4 kept closing payloads while every slot was
+  held and could send a payload with the header of a later one (see the
+  u3a Integration Notes, section Erratum of releases 1.0 to 1.4).
 * The link layer must not send a sop while a packet is open. If it does,
   the adapter ends the open packet as a link-side reset would (bad for
   kinds 1 to 3, a header packet dropped) and starts the new packet.

@@ -1777,34 +1777,40 @@ of ECO 3.
 Fault
 -----
 
-The aligner writes a payload's boundary record, into slot ``record_slot`` of
-the outbound boundary store, in the cycle after it closes the payload. The
-payload's last beat reaches the packing queue later, through the rotate
+The aligner writes a payload's boundary record into slot ``record_slot`` of
+the outbound boundary store as soon as it closes the payload (see Outbound).
+The payload's last beat reaches the packing queue later, through the rotate
 stage, the merge buffer and the bank write registers, and only then counts
-in the queue's held count (``held``, closed payloads that ``sw_tx`` has not
-yet freed). The queue stops writing beats while all 32 slots are held, but
-nothing stopped the aligner from closing payloads: while ``held`` is 32 its
-ready stayed set as long as the merge buffer had room, and the timer kept
-closing short payloads into the merge buffer. Each such close wrote a record
-32 slots ahead of one that ``sw_tx`` had not yet fetched. ``sw_tx`` holds the
+in the queue's held count (``held``, payloads whose last beat is in the
+queue and which ``sw_tx`` has not yet freed). The queue stops writing beats
+while all 32 slots are held, but nothing stopped the aligner from closing
+payloads: its ready stayed set as long as the merge buffer had room, so it
+went on taking chunks and closing payloads by any of the closing rules
+until the merge buffer was full. Each such close wrote a record 32 slots
+ahead of one that ``sw_tx`` had not yet fetched. ``sw_tx`` holds the
 record of the next payload to send in its own register, so the first
-overwrite fell on the second unsent payload: with every transmit credit
+overwrite fell on the second unsent payload. With every transmit credit
 withheld, one-byte packets every 40 cycles and the port at Gen 2x2, payload
 22 of each port left with the record of a later payload (4 ends over a
-one-byte packet).
+one-byte packet). Back-to-back short packets, which close payloads by their
+fourth end, reach the same fault without the timer once all 32 slots are
+held.
 
-The release 1.0 runs never reached the case. The ``queue`` run fills the
-queue with full payloads, which stop in the bank write registers with the
-merge buffer full, and the ``credits`` run withholds credits only until a
-few payloads are held. Reaching it needs short payloads closed by the timer
-while every slot is held.
+A record is lost only from the 34th closed payload that ``sw_tx`` has not
+freed, since ``sw_tx`` already holds the first one's record. No run of the
+bench of release 1.4 sent such a payload. The ``stalls`` run with seed 2
+reached 33, one short, and the full-queue case of ``reset_release`` reached
+38 but ends with ``rst_sw_n``, which discards every payload before any is
+sent. The ECO 5 run record gives the figures of every run.
 
 Rule
 ----
 
 From release 1.5 the aligner's ready register is also cleared while the
 queue's held count is 24 or more (``HELD_LIMIT``). In such a cycle the
-aligner takes no chunk and closes no payload.
+aligner takes no chunk and closes no payload. The ready register is not
+behind a clock gate, so it follows ``held`` in every cycle, also on an idle
+link.
 
 .. list-table::
    :header-rows: 1
@@ -1822,6 +1828,12 @@ aligner takes no chunk and closes no payload.
    * - ``HELD_LIMIT``
      - ``SLOT_COUNT`` - ``MERGE_ENTRIES`` - 2 = 24
      - so that closed payloads that ``sw_tx`` has not freed never exceed 31
+
+The room rule keeps the merge buffer from holding more than 5 closed
+payloads at a close, so a limit of 26 would also keep every record. The
+limit is set at 24 because it keeps ``held`` below 32 in every case, so
+the queue's own write stop never acts, and because ``held`` < 24 needs only
+two gates (Mapping onto spare cells).
 
 While the aligner waits for a slot:
 
@@ -1881,7 +1893,9 @@ Targets of ECO 5
 No cell added, removed, resized or moved, and the fill unchanged; the nets
 rerouted as the stage counts them; the bench's ``overrun`` case passing in
 the ``credits`` run, with ``FIGURE overrun_waits_port0`` and ``FIGURE
-overrun_waits_port1`` at least 1; the close timeouts of 32 and 64 cycles;
+overrun_waits_port1`` at least 1 (cycles in which, as seen at the pins, a
+close by the timer was due while the payload 24 places back had not been
+completely taken on ``swN_tx``); the close timeouts of 32 and 64 cycles;
 ``FIGURE payload_cycles`` at most 9; worst setup at or above release 1.3's
 +41.4 ps and hold met in every mode at SS and FF; the routed netlist proved
 equal to the RTL with the patches of ECO 1, ECO 4 and ECO 5.

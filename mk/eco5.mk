@@ -197,3 +197,9 @@ doc/figures/$(TOP)_eco5_routed.png: $(call eco5_stage_db,final) flow/picture.tcl
 .PHONY: overrun-run
 overrun-run: $(ECO5_SRC)/applied
 	BENCH_BUILD=$(abspath $(ECO5_DIR)/bench_overrun) bash $(ECO5_SRC)/tb/run.sh verilator overrun
+
+# the east ready and credit inputs' worst setup and hold on the ECO 5 layout, with sign-off's
+# parasitics
+.PHONY: port-slack-eco5
+port-slack-eco5:
+	$(MAKE) --no-print-directory port-slack $(eco5_check_vars) SLACK_PORTS="sw0_tx_ready sw1_tx_ready sw0_tx_credit sw1_tx_credit"

@@ -4,7 +4,7 @@ CI_JOBS ?= 4
 # ECO 4's lock, design and bench checks judge the copy with ECO 1's and ECO 4's patches, so they
 # cover ECO 1's (lock, design, bench) and ECO 2's (lock, design, on ECO 1's copy), which CI no
 # longer runs on their own.
-CI_STEPS := ci-signoff ci-eco4 ci-flow equiv ci-early check-cells check-scan check-x-rtl check-x-netlist check-rate-switch
+CI_STEPS := ci-signoff ci-eco5 ci-flow equiv ci-early check-cells check-scan check-x-rtl check-x-netlist check-rate-switch
 
 .PHONY: ci ci-signoff ci-early
 ci:
