@@ -90,3 +90,25 @@ u3a-eco4,setup_slack_ns,0.052842
 u3a-eco4,synth_cells,39520
 u3a-eco4,timed_endpoints,92816
 u3a-eco4,wire_length_um,553896
+u3a-eco5,bench_close_timeout_gen2x1,64
+u3a-eco5,bench_close_timeout_gen2x2,32
+u3a-eco5,bench_inbound_latency_gen2x1,10
+u3a-eco5,bench_inbound_latency_gen2x2,8
+u3a-eco5,bench_max_payload_cycles_after_hold,9
+u3a-eco5,bench_overrun_waits_port0,11857
+u3a-eco5,bench_overrun_waits_port1,11862
+u3a-eco5,bench_payload_cycles,9
+u3a-eco5,bench_payload_cycles_after_hold,9
+u3a-eco5,cell_area_um2,8814.19
+u3a-eco5,core_area_um2,33399.7
+u3a-eco5,die_area_um2,35029.2
+u3a-eco5,excepted_endpoints,66
+u3a-eco5,exceptions,13
+u3a-eco5,hold_slack_ns,0.005091
+u3a-eco5,max_delays_ns,5.8
+u3a-eco5,period_ns,0.8
+u3a-eco5,power_mw,151.663
+u3a-eco5,setup_slack_ns,0.051412
+u3a-eco5,synth_cells,39453
+u3a-eco5,timed_endpoints,92816
+u3a-eco5,wire_length_um,554117
