@@ -523,8 +523,11 @@ spare with its cluster and place.
 A spare is free while all its inputs are on a ``spare_K_low`` net and its
 output is open. A metal fix moves the spare's inputs from that net to the
 logic, connects its output, and routes the changed nets only, as ECO 4
-does for the close timeout. The spares are RVT and of small drive, so a fix
-on a path with little setup to spare should be timed before it is taken.
+does for the close timeout and ECO 5 for the slot limit. The spares are RVT
+and of small drive, so a fix on a path with little setup to spare should be
+timed before it is taken. ECO 5 shows the usual way round that: a term
+ANDed into a register's next value enters at the input of its last gate
+with the most slack, not behind the gate.
 A spare flip-flop (``SDFHx1``) is already on an ungated leaf of the
 ``clk_sw`` tree, one spare to a leaf, with its data, scan input and scan
 enable low. A fix that uses one keeps
@@ -630,6 +633,8 @@ Known weaknesses
   changed (u3a Specification, section Spare cells). ECO 3 bypassed one
   repair buffer on ``sw0_tx_ready``'s worst path to keep a margin.
 * Only 52 of the 82 spare clusters hold a flip-flop, since most registers
-  of the aligners are behind clock gates, and after ECO 4 the nearest free
-  ``AND2x2`` lies up to 25.4 um from a cell of the band (``AO22`` with one
-  input tied serves within 23.6 um).
+  of the aligners are behind clock gates. After ECO 4 and ECO 5 the
+  nearest free ``AND2x2`` lies up to 31.5 um from a cell of the band (25.4
+  um after ECO 4 alone), because ECO 4 and ECO 5 used four of them near the
+  outbound aligners. ``AO22`` with one input pair tied serves as an AND
+  gate within 23.6 um.

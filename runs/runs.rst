@@ -362,3 +362,21 @@ end of detailed routing.
      -
      - 0
      - 20,401
+   * - ECO 5 try 1 on ECO 4's final layout: OA21 beside the held registers, AND2 behind the ready
+       gate; the stage's own timing (see eco5)
+     - final
+     - +38.0
+     - 0
+     - +23.7
+     -
+     - 0
+     - 20,401
+   * - ECO 5 try 2: the AND2 at the ready gate's input with the most slack, 16 nets (18 rerouted);
+       whole sign-off, recorded; SIGNOFF PASS (see eco5)
+     - sign-off
+     - +51.4
+     - 0
+     - +5.1
+     -
+     - 0
+     - 20,401
