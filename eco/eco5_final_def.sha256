@@ -1,0 +1,1 @@
+11d2014d63882545689e6b2450cfb14b7a12458e7a259067eb9d2116f6bffd2a
