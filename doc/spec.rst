@@ -1890,8 +1890,9 @@ placement changes.
 Targets of ECO 5
 ----------------
 
-No cell added, removed, resized or moved, and the fill unchanged; the nets
-rerouted as the stage counts them; the bench's ``overrun`` case passing in
+No cell added, removed, resized or moved, and the fill unchanged; at most
+twice the 16 nets that the stage connects rerouted, as ECO 3 bounded the
+router's moves of neighbours; the bench's ``overrun`` case passing in
 the ``credits`` run, with ``FIGURE overrun_waits_port0`` and ``FIGURE
 overrun_waits_port1`` at least 1 (cycles in which, as seen at the pins, a
 close by the timer was due while the payload 24 places back had not been

@@ -164,4 +164,218 @@ Release 1.0's, ECO 1's and ECO 2's own sign-offs were not run again; their final
 byte for byte. The bench's ``overrun`` run fails as listed in the pending list, and was run in the
 development build only.
 
+Status table of release 1.4
+---------------------------
 
+The README showed this table while release 1.4 was the latest release. Every figure comes from
+the release 1.4 run above, sign-off's own figures from its report of ``u3a-eco4`` and the
+project's from ``make checks-eco4``, ``make eco4-timeout-netlist`` and ``make spare-cells``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+     - met
+   * - payload cycles, full payload and header
+     - at most 9
+     - 9
+     - sign-off bench
+     - yes
+   * - full payload after a long ``swN_tx_ready`` hold (ECO 1)
+     - at most 9
+     - 9 in the workload and in every run
+     - same, goals
+     - yes
+   * - every payload: 9 cycles plus its own stall cycles
+     - in every cycle of every run
+     - held in all 12 runs
+     - same
+     - yes
+   * - inbound latency, Gen 2x2
+     - at most 11 cycles
+     - 8
+     - same
+     - yes
+   * - inbound latency, Gen 2x1
+     - at most 15 cycles
+     - 10
+     - same
+     - yes
+   * - close timeout at Gen 2x2 and Gen 2x1 (ECO 4)
+     - 32 and 64 cycles
+     - 32 and 64, and every rate change as specified
+     - sign-off bench (``rate_switch``), goals; ``make eco4-timeout-netlist`` on the routed netlist
+     - yes
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30 and 19 of 20 (the 2 survivors of release 1.0, reasons in ``runs/closure.rst``)
+     - sign-off mutants
+     - yes
+   * - coverage, lines and branches
+     - 90%
+     - 100% of lines, 99.72% of branches
+     - sign-off coverage
+     - yes
+   * - setup, every mode, slow, typical and fast corner
+     - 0 ps
+     - met, worst +52.8 ps (SS, east input ``sw0_tx_ready``)
+     - sign-off slack
+     - yes
+   * - hold, every mode and corner
+     - 0 ps
+     - met, worst +5.1 ps (FF, scan_shift)
+     - same
+     - yes
+   * - clock slew at the registers
+     - at most 60 ps
+     - 50.7 ps
+     - sign-off clocks
+     - yes
+   * - clk_sw at the port registers
+     - within 40 ps of the mean
+     - within 23.3 ps, at all 1,175
+     - same
+     - yes
+   * - clk_sw insertion delay
+     - at most 350 ps
+     - 336.7 ps at SS, 221.8 ps at FF
+     - ``make check-clocks``
+     - yes
+   * - skew within clk_sw
+     - at most 80 ps
+     - 52.6 ps at SS, 39.0 ps at FF
+     - same
+     - yes
+   * - PCLK insertion delay
+     - at most 420 ps
+     - 307.8 to 309.7 ps at SS
+     - same
+     - yes
+   * - skew, clk_sw to PCLK at transfer registers
+     - at most 80 ps
+     - 41.4 to 45.2 ps, both modes, both corners
+     - same
+     - yes
+   * - skew within scan_clk in scan_shift
+     - at most 80 ps
+     - 60.7 ps at SS, 51.6 ps at FF
+     - same
+     - yes
+   * - shortest PCLK phase
+     - at least 700 ps
+     - 787.9 ps (low phase, SS, func_gen2x2)
+     - same
+     - yes
+   * - PCLK phase in the netlist rate switch
+     - at least 800 ps
+     - 800 ps, port 0 switching 9 times and port 1 10 times with the patched bench
+     - ``make check-rate-switch``, routed netlist
+     - yes
+   * - SLVT share
+     - at most 25% of cells
+     - 11.09%
+     - ``make check-cells``
+     - yes
+   * - hold-buffer area
+     - under 10% of cell area
+     - 2.21% (2,426 cells, 195.2 um2)
+     - same
+     - yes
+   * - die area
+     - 35,029 to 35,030 um2
+     - 35,029.2 um2, outline, pins and pin order as release 1.0
+     - sign-off goals, frozen
+     - yes
+   * - static IR drop per rail
+     - at most 2%
+     - 1.63% VDD, 1.54% VSS
+     - sign-off ir
+     - yes
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - sign-off drc, lvs, routing
+     - yes
+   * - reset and clock crossings
+     - every crossing by its scheme
+     - passes
+     - sign-off crossings
+     - yes
+   * - scan chains
+     - 16, balanced, every bit through
+     - 16 of 902 or 903, shift passes on the routed netlist (1,160 cycles); spares are outside them
+     - ``make check-scan``
+     - yes
+   * - four-state control outputs after reset
+     - none unknown
+     - none in 8,001 cycles on the routed netlist
+     - ``make check-x-netlist``
+     - yes
+   * - routed netlist against the resynthesized twice-patched RTL
+     - proved
+     - proved in functional operation (scan_en and test_mode at 0)
+     - sign-off equiv
+     - yes
+   * - routed netlist against the RTL
+     - proved
+     - proved but for 51 of 45,294 compare points (bits of ``u_portN.u_crc_check.crc16``), which rest on 20,000 random cycles
+     - sign-off rtl
+     - in part
+   * - routed ECO 4 netlist against the twice-patched RTL, by the equivalence checker of CI
+     - proved
+     - proved in functional operation, nothing undecided (development build, ECO 4 DEF byte-identical to the release's)
+     - ``make eco4-equiv``
+     - yes
+   * - ECO 3: no start cell removed, resized or moved; frozen ports, pins, pin order, outline, clock tree
+     - as planned
+     - 1,282 cells added, 0 removed, resized or moved; 375 nets routed again (at most 436); the spare flip-flops the only new sinks
+     - sign-off of ``u3a-eco3``: frozen, goals
+     - yes
+   * - ECO 3: worst setup
+     - no lower than release 1.3's +41.4 ps
+     - +53.1 ps
+     - same
+     - yes
+   * - spare cells: furthest standard cell of the band and of the block
+     - 25 and 60 um for every logic kind; 45 and 80 um for flip-flops
+     - 24.5 and 57.0 um; 42.9 and 74.0 um
+     - ``make spare-cells`` on the ECO 3 layout
+     - yes
+   * - ECO 4: metal only
+     - no cell added, removed, resized or moved; base layers, fill, clock tree as ECO 3's
+     - 0, 0, 0, 0; frozen passes
+     - sign-off frozen, goals
+     - yes
+   * - ECO 4: nets routed again
+     - at most the 8 that the stage lists
+     - 8
+     - same
+     - yes
+   * - ECO 4: worst setup
+     - no lower than release 1.3's +41.4 ps
+     - +52.8 ps
+     - sign-off goals
+     - yes
+   * - leakage at TT, power, cell area
+     - reported, no goal
+     - 2.666 mW (cells 0.088 mW), 151.66 mW, 8,814.2 um2
+     - sign-off power
+     - -
+   * - hand-off constraints against the project's
+     - equal endpoints, worst slack within 1 ps
+     - equal in all six modes and corners (30,942 setup and 30,930 hold endpoints in the functional modes), worst slacks within 0.001 ps
+     - ``make check-handoff-sdc``
+     - yes
+   * - Liberty views against flat timing
+     - within the integration notes' bounds
+     - within the bounds in all six
+     - ``make check-views``
+     - yes
+   * - LEF against the pin order and the notes
+     - equal
+     - 8,913 items equal
+     - ``make check-abstract``
+     - yes

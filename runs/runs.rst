@@ -380,3 +380,12 @@ end of detailed routing.
      -
      - 0
      - 20,401
+   * - release 1.5, clean clone, ECO 5 on releases 1.0 to 1.4 rebuilt; SIGNOFF PASS u3a-eco5 with
+       the release bars, project checks 6 of 6 (see release15)
+     - sign-off
+     - +51.4
+     - 0
+     - +5.1
+     -
+     - 0
+     - 20,401

@@ -2,9 +2,24 @@
 
 Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a USB4 v2 host router. Each port checks the packets of its USB3 link layer and packs them back to back into transport payloads of up to 256 bytes for the router's transport switch, and splits the payloads it receives back into packets for the link. The block runs at 1.25 GHz on the ASAP7 PDK, with two forwarded PCLKs of 625 or 312.5 MHz. It was planned at about 50,000 instances and 20 SRAM macros. At the largest depth that its sizing parameter allows it synthesizes to 36,814 cells and the 20 macros, so the planned size is corrected to that figure. It is implemented flat as one level.
 
-![routed layout of release 1.4](doc/figures/u3a_eco4_routed.png)
+![routed layout of release 1.5](doc/figures/u3a_eco5_routed.png)
 
-**Release 1.4** is release 1.3 with two ECOs on its routed database. ECO 3 places 82 clusters of spare cells (1,118 spares and 164 tie cells, RVT) in free sites, found by query, with every start cell in place, so that later fixes can be made in metal alone. ECO 4 is the first such fix: the close timeout of outbound payloads now follows the port's rate, 32 clk cycles at Gen 2x2 and 64 at Gen 2x1, made by moving four connections a port onto one spare AND gate, with no cell added, removed, resized or moved and the fill unchanged. The set, the placement rule, the new timeout rule with every rate-change case and the mapping are in the specification's Spare cells and ECO 4 sections, and their review in the design review (G1 to G10); the tries are in `runs/eco3.rst` and `runs/eco4.rst`. Release 1.4 is commit 8d9d555. From a clean clone with an empty `build/`, `make eco2` rebuilt release 1.0, ECO 1 and ECO 2 with their final DEFs unchanged, `make eco4` gave ECO 3 and ECO 4 DEFs byte-identical to the development build's, and `make release-eco4` gave `SIGNOFF PASS u3a-eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults` and, with the release bars, `SIGNOFF PASS u3a-eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults` (`runs/release14.rst`): **release 1.4 is signed off**, the first signed-off release since 1.2. The project's checks passed 6 of 6 on the ECO 4 layout and the closing trials passed on its routed netlist; the hand-off was written from the ECO 4 database with its manifest naming all four ECOs and the verdict, and `make check-abstract`, `make check-handoff-sdc` and `make check-views` passed. The project's own pending list still holds two misses, written down under Closed and open: a fault of the outbound aligner that the bench's `overrun` run shows, present since release 1.0, and `sw1_tx_credit`'s setup 2.3 ps below release 1.2's. The status table below is that of the release run.
+**Release 1.5** is release 1.4 with ECO 5, which removes a fault that every release since 1.0 carried: while the switch withheld transmit credits and all 32 packing slots of a port were held, the outbound aligner went on closing payloads and wrote their boundary records over those of payloads not yet sent, so a payload could reach the switch with the header of a later one (the integration notes carry the erratum of releases 1.0 to 1.4). The aligner now takes no chunk and closes no payload while 24 or more slots are held, which leaves room for the closed payloads still on their way to the queue. The change is made in metal alone: per port one spare `OA21x2` beside the held-count registers and one spare `AND2x2` at the input of the ready register's gate with the most slack, found by query, with no cell added, removed, resized or moved and the fill unchanged. The fault, the rule and the mapping are in the specification's ECO 5 section, the rule at the pins in the interface, and their review in the design review (H1 to H7); a Murphi model of the outbound slots (`make model`) finds the fault on the released rule and passes with the limit, and the tries are in `runs/eco5.rst`. Release 1.5 is commit 228ff7c. From a clean clone with an empty `build/`, `make eco5` rebuilt releases 1.0 to 1.4 with their final DEFs unchanged and applied ECO 5, and `make release-eco5` gave, with the release bars, `SIGNOFF PASS u3a-eco5: 30 passed; not applicable: antenna, rebuilt, levels, faults` (`runs/release15.rst`): **release 1.5 is signed off**. The project's checks passed 6 of 6 on the ECO 5 layout, the closing, overrun and rate-switch runs passed on its routed netlist, and the hand-off was written from the ECO 5 database with its manifest naming all five ECOs; `make check-abstract`, `make check-handoff-sdc` and `make check-views` passed. The project's pending list holds three misses, written down under Closed and open: `sw1_tx_credit`'s setup, one more mutant survivor, which the limit puts out of reach, and ECO 2's leakage goal. The status table below is that of the release run.
+
+| figure | release 1.4 | release 1.5 (ECO 5) |
+|---|---|---|
+| bench `overrun` run (one-byte packets with every transmit credit withheld) | 12 errors | passes; its cases and three more (fourth-end closes, a wait ending on an idle link, payloads on their way) in the `credits` run |
+| `overrun_waits` of ports 0 and 1 (sign-off bench, at least 1) | not measured | 11,857 and 11,862 |
+| cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 8 | 0, 0, 0, 0; 18 (the stage's 16 and two neighbours, at most 32) |
+| worst setup and hold (sign-off, goal: setup at least +41.4 ps) | +52.8 and +5.1 ps | +51.4 and +5.1 ps |
+| `sw1_tx_credit` setup at SS (release 1.2: +144.5 ps) | +142.2 ps | +140.8 ps |
+| close timeout at Gen 2x2 and Gen 2x1 | 32 and 64 cycles | 32 and 64 cycles |
+| spares free; furthest band cell from a free `AND2x2` | 1,116; 25.4 um | 1,112; 31.5 um |
+| mutants caught, all and control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| power on the workload | 151.66 mW | 151.66 mW |
+| cell area | 8,814.2 um2 | 8,814.2 um2 |
+
+**Release 1.4** is release 1.3 with two ECOs on its routed database. ECO 3 places 82 clusters of spare cells (1,118 spares and 164 tie cells, RVT) in free sites, found by query, with every start cell in place, so that later fixes can be made in metal alone. ECO 4 is the first such fix: the close timeout of outbound payloads now follows the port's rate, 32 clk cycles at Gen 2x2 and 64 at Gen 2x1, made by moving four connections a port onto one spare AND gate, with no cell added, removed, resized or moved and the fill unchanged. The set, the placement rule, the new timeout rule with every rate-change case and the mapping are in the specification's Spare cells and ECO 4 sections, and their review in the design review (G1 to G10); the tries are in `runs/eco3.rst` and `runs/eco4.rst`. Release 1.4 is commit 8d9d555. From a clean clone with an empty `build/`, `make eco2` rebuilt release 1.0, ECO 1 and ECO 2 with their final DEFs unchanged, `make eco4` gave ECO 3 and ECO 4 DEFs byte-identical to the development build's, and `make release-eco4` gave `SIGNOFF PASS u3a-eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults` and, with the release bars, `SIGNOFF PASS u3a-eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults` (`runs/release14.rst`): **release 1.4 is signed off**, the first signed-off release since 1.2. The project's checks passed 6 of 6 on the ECO 4 layout and the closing trials passed on its routed netlist; the hand-off was written from the ECO 4 database with its manifest naming all four ECOs and the verdict, and `make check-abstract`, `make check-handoff-sdc` and `make check-views` passed. Its pending list held two misses: the fault of the outbound aligner that release 1.5 removes, and `sw1_tx_credit`'s setup 2.3 ps below release 1.2's. Its status table is in `runs/release14.rst`.
 
 | figure | release 1.3 | ECO 3 | release 1.4 (ECO 4) |
 |---|---|---|---|
@@ -76,7 +91,7 @@ Repair removed or merged 332 of the synthesized cells. The split comes from `mak
 
 ## Status
 
-Every figure below comes from the release 1.4 run, `make release-eco4` in a clean clone at commit 8d9d555 (`runs/release14.rst`, `runs/signoff.csv`): sign-off's own figures from its report of `u3a-eco4`, the project's from `make checks-eco4`, `make eco4-timeout-netlist` and `make spare-cells` on the ECO 4 and ECO 3 layouts with sign-off's extracted parasitics. The figures of earlier releases are in `runs/release13.rst`, `runs/release12.rst`, `runs/release11.rst` and `runs/release.rst`.
+Every figure below comes from the release 1.5 run, `make release-eco5` in a clean clone at commit 228ff7c (`runs/release15.rst`, `runs/signoff.csv`): sign-off's own figures from its report of `u3a-eco5`, the project's from `make checks-eco5`, `make eco5-netlist-runs` and `make spare-cells` on the ECO 5 and ECO 3 layouts with sign-off's extracted parasitics, except the two rows that name the development build. The figures of earlier releases are in `runs/release14.rst`, `runs/release13.rst`, `runs/release12.rst`, `runs/release11.rst` and `runs/release.rst`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
@@ -85,10 +100,11 @@ Every figure below comes from the release 1.4 run, `make release-eco4` in a clea
 | every payload: 9 cycles plus its own stall cycles | in every cycle of every run | held in all 12 runs | same | yes |
 | inbound latency, Gen 2x2 | at most 11 cycles | 8 | same | yes |
 | inbound latency, Gen 2x1 | at most 15 cycles | 10 | same | yes |
-| close timeout at Gen 2x2 and Gen 2x1 (ECO 4) | 32 and 64 cycles | 32 and 64, and every rate change as specified | sign-off bench (`rate_switch`), goals; `make eco4-timeout-netlist` on the routed netlist | yes |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (the 2 survivors of release 1.0, reasons in `runs/closure.rst`) | sign-off mutants | yes |
+| close timeout at Gen 2x2 and Gen 2x1 (ECO 4) | 32 and 64 cycles | 32 and 64, and every rate change as specified | sign-off bench (`rate_switch`), goals; `make eco5-netlist-runs` on the routed netlist | yes |
+| payloads while transmit credits are withheld (ECO 5) | every payload whole, in order, with its own header; `overrun_waits` at least 1 a port | all pass in `credits`, with the overrun, fourth-end, idle-link and in-flight cases; 11,857 and 11,862 | sign-off bench, goals; the overrun run on the routed netlist | yes |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 (the 2 survivors of release 1.0, reasons in `runs/closure.rst`, and the packing queue's own write stop, which ECO 5's limit puts out of reach, `tb/pending`) | sign-off mutants | yes |
 | coverage, lines and branches | 90% | 100% of lines, 99.72% of branches | sign-off coverage | yes |
-| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +52.8 ps (SS, east input `sw0_tx_ready`) | sign-off slack | yes |
+| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +51.4 ps (SS, east input `sw0_tx_ready`) | sign-off slack | yes |
 | hold, every mode and corner | 0 ps | met, worst +5.1 ps (FF, scan_shift) | same | yes |
 | clock slew at the registers | at most 60 ps | 50.7 ps | sign-off clocks | yes |
 | clk_sw at the port registers | within 40 ps of the mean | within 23.3 ps, at all 1,175 | same | yes |
@@ -98,7 +114,7 @@ Every figure below comes from the release 1.4 run, `make release-eco4` in a clea
 | skew, clk_sw to PCLK at transfer registers | at most 80 ps | 41.4 to 45.2 ps, both modes, both corners | same | yes |
 | skew within scan_clk in scan_shift | at most 80 ps | 60.7 ps at SS, 51.6 ps at FF | same | yes |
 | shortest PCLK phase | at least 700 ps | 787.9 ps (low phase, SS, func_gen2x2) | same | yes |
-| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, port 0 switching 9 times and port 1 10 times with the patched bench | `make check-rate-switch`, routed netlist | yes |
+| PCLK phase in the netlist rate switch | at least 800 ps | 800 ps, port 0 switching 11 times and port 1 12 times with the patched bench | `make check-rate-switch`, routed netlist | yes |
 | SLVT share | at most 25% of cells | 11.09% | `make check-cells` | yes |
 | hold-buffer area | under 10% of cell area | 2.21% (2,426 cells, 195.2 um2) | same | yes |
 | die area | 35,029 to 35,030 um2 | 35,029.2 um2, outline, pins and pin order as release 1.0 | sign-off goals, frozen | yes |
@@ -107,15 +123,14 @@ Every figure below comes from the release 1.4 run, `make release-eco4` in a clea
 | reset and clock crossings | every crossing by its scheme | passes | sign-off crossings | yes |
 | scan chains | 16, balanced, every bit through | 16 of 902 or 903, shift passes on the routed netlist (1,160 cycles); spares are outside them | `make check-scan` | yes |
 | four-state control outputs after reset | none unknown | none in 8,001 cycles on the routed netlist | `make check-x-netlist` | yes |
-| routed netlist against the resynthesized twice-patched RTL | proved | proved in functional operation (scan_en and test_mode at 0) | sign-off equiv | yes |
-| routed netlist against the RTL | proved | proved but for 51 of 45,294 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles | sign-off rtl | in part |
-| routed ECO 4 netlist against the twice-patched RTL, by the equivalence checker of CI | proved | proved in functional operation, nothing undecided (development build, ECO 4 DEF byte-identical to the release's) | `make eco4-equiv` | yes |
-| ECO 3: no start cell removed, resized or moved; frozen ports, pins, pin order, outline, clock tree | as planned | 1,282 cells added, 0 removed, resized or moved; 375 nets routed again (at most 436); the spare flip-flops the only new sinks | sign-off of `u3a-eco3`: frozen, goals | yes |
-| ECO 3: worst setup | no lower than release 1.3's +41.4 ps | +53.1 ps | same | yes |
-| spare cells: furthest standard cell of the band and of the block | 25 and 60 um for every logic kind; 45 and 80 um for flip-flops | 24.5 and 57.0 um; 42.9 and 74.0 um | `make spare-cells` on the ECO 3 layout | yes |
-| ECO 4: metal only | no cell added, removed, resized or moved; base layers, fill, clock tree as ECO 3's | 0, 0, 0, 0; frozen passes | sign-off frozen, goals | yes |
-| ECO 4: nets routed again | at most the 8 that the stage lists | 8 | same | yes |
-| ECO 4: worst setup | no lower than release 1.3's +41.4 ps | +52.8 ps | sign-off goals | yes |
+| routed netlist against the resynthesized three times patched RTL | proved | proved in functional operation (scan_en and test_mode at 0) | sign-off equiv | yes |
+| routed netlist against the RTL | proved | proved but for 50 of 45,294 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles | sign-off rtl | in part |
+| routed ECO 5 netlist against the three times patched RTL, by the equivalence checker of CI | proved | proved in functional operation, nothing undecided (development build, ECO 5 DEF byte-identical to the release's) | `make eco5-equiv` | yes |
+| outbound slot model | fails on the released rule, passes with the limit | stops on a record written over an unfetched one at 1, 2 and 5 slots; passes at 5, 6 and 7 slots (development build, 26 runs passed) | `make model` | yes |
+| spare cells: furthest standard cell of the band and of the block | 25 and 60 um for every logic kind; 45 and 80 um for flip-flops | 24.5 and 57.0 um; 42.9 and 74.0 um on the ECO 3 layout; after ECO 5 a free `AND2x2` is up to 31.5 um from a band cell, the other kinds as before | `make spare-cells` | in part |
+| ECO 5: metal only | no cell added, removed, resized or moved; base layers, fill, clock tree as ECO 4's | 0, 0, 0, 0; frozen passes | sign-off frozen, goals | yes |
+| ECO 5: nets routed again | at most twice the 16 that the stage connects | 18 | same | yes |
+| ECO 5: worst setup | no lower than release 1.3's +41.4 ps | +51.4 ps | sign-off goals | yes |
 | leakage at TT, power, cell area | reported, no goal | 2.666 mW (cells 0.088 mW), 151.66 mW, 8,814.2 um2 | sign-off power | - |
 | hand-off constraints against the project's | equal endpoints, worst slack within 1 ps | equal in all six modes and corners (30,942 setup and 30,930 hold endpoints in the functional modes), worst slacks within 0.001 ps | `make check-handoff-sdc` | yes |
 | Liberty views against flat timing | within the integration notes' bounds | within the bounds in all six | `make check-views` | yes |
@@ -123,23 +138,26 @@ Every figure below comes from the release 1.4 run, `make release-eco4` in a clea
 
 ## Closed and open
 
+Closed in release 1.5: the fault of the outbound aligner that overwrote boundary records of unsent payloads while every packing slot was held, traced in `runs/eco5.rst` with the failing bench lines and a count of closed payloads in every bench run of release 1.4; the slot limit of 24 (ECO 5), with its derivation, the behaviour of the timer, of `lkN_rx_ready` and of the first cycle after a freed slot in the specification and at the pins in the interface, and one review (H1 to H7); a Murphi model of the outbound slots in `make model`, which finds the fault on the released rule and passes with the limit, and whose counterexample is a case of the bench; the patch of RTL, reference model, outbound path bench and top-level bench, whose new checks fail on release 1.4's RTL and pass on the patched copy, with the overrun case and three more in the `credits` run and the sibling cases (rate switch, configuration packet, each reset alone, a full inbound store) at the limit in the sign-off runs; the metal-only mapping on four spares, found by query from ECO 4's final DEF by checksum, whose stage times its routed result in every mode at SS and FF and compares every endpoint group with release 1.4 (`build/eco5/flow/groups/groups.rpt`: no group moved by more than 0.9 ps); `SIGNOFF PASS u3a-eco5` with the release bars; the routed ECO 5 netlist proved against the three times patched RTL and the closing, overrun and rate-switch runs passing on it; CI running ECO 5's lock, design and bench in place of ECO 4's, which they cover; the erratum of releases 1.0 to 1.4 in the integration notes.
+
 Closed in release 1.4: spare cells in the layout (ECO 3), derived in the specification's Spare cells section from the design's cell mix and free area, placed by query on a tile grid and at each port's control units with every start cell in place, tied, outside the scan chains and the hold-cell count, with a report of every cluster and of the distance from each standard cell to each spare kind (`make spare-cells`); the close timeout by rate (ECO 4) as a metal-only change on two spares, found by query, with its rule, rate-change cases and mapping in the specification, the figure at the pins in the interface, and one review (G1 to G10); the patch of RTL, reference model and bench, whose closing trials fail on ECO 1's RTL and pass on the patched copy; both ECOs starting only from their predecessor's final DEF by checksum (`eco/eco2_final_def.sha256`, `eco/eco3_final_def.sha256`), and ECO 4's own checksum kept for the next; the stages of both ECOs timing their routed result in every mode at SS and FF before sign-off and stopping on a violation; `SIGNOFF PASS u3a-eco3` and `SIGNOFF PASS u3a-eco4`, each with its frozen check and goals; the routed ECO 4 netlist proved against the twice-patched RTL and its rate-switch and closing-trial simulations passing; CI running ECO 4's lock, design and bench in place of ECO 1's and ECO 2's configuration checks, which they cover; the README's stray text after the leakage item.
 
 Open, and written down where they stand:
-- The outbound aligner writes the boundary records of payloads that it closes while every packing slot is held over records not yet sent, so a payload can reach the switch with wrong ends after a long credit hold. The fault has been in the RTL since release 1.0; the bench's `overrun` run shows it and stays in as a listed miss (`tb/pending`, `make overrun-run`, `runs/eco4.rst`). It needs an RTL fix of its own.
-- `sw1_tx_credit` has +142.2 ps of setup at SS against +144.5 ps in release 1.2 (`tb/pending`). The cause is traced in `runs/eco4.rst`: the path's cells are those of release 1.2, but its hold cell's wires took 0.4 fF more from ECO 2's rerouted neighbours, its capture clock is 0.4 ps earlier, and the east inputs' reference register moved.
-- The east inputs are timed against the `clk_sw` register nearest the mean clock arrival, so any change to the clock tree's sinks moves their setup by up to about 2.5 ps with no data path changed (ECO 3's first try lost 2.0 ps so); ECO 3 bypassed one repair buffer on `sw0_tx_ready`'s worst path to keep a margin (specification, Spare cells).
-- Only 52 of the 82 clusters hold a spare flip-flop, where an ungated clock leaf is within 20 um; the aligners' registers are all behind clock gates. After ECO 4 the nearest free `AND2x2` is up to 25.4 um from a cell of the band.
-- ECO 2's leakage goal, 10% below release 1.2's 2.675 mW, is not met (`tb/pending`): 2.666 mW, 0.36% lower. The 20 macros' Liberty views give 2.578 mW of the figure, so even cells that leaked nothing would bring it only 3.6% lower. ECO 3 and ECO 4 set no leakage goal; the cells leak 0.088 mW at TT, the spares 0.1 uW of it.
-- From release 1.3: ECO 2's stages do not time the routed result themselves (ECO 3's and ECO 4's do).
-- From release 1.2: release 1.0's whole sign-off was not run again (its final DEF is rebuilt byte for byte); sign-off's `rtl` check rests 51 compare points (bits of `u_portN.u_crc_check.crc16`) on random cycles, which the equivalence checker's proof covers in functional operation; ECO 1's released leaves are about 5.5 ps later on average at SS.
+- `sw1_tx_credit` has +140.8 ps of setup at SS against +144.5 ps in release 1.2 (`tb/pending`). Its path's cells are those of release 1.2, but its hold cell's wires took 0.4 fF more from ECO 2's rerouted neighbours and its capture clock is 0.4 ps earlier (`runs/eco4.rst`); in release 1.5 the east inputs' reference register moved to one 1.4 ps later (`runs/eco5.rst`). ECO 5 was made in metal alone, so the path was not repaired.
+- Sign-off's mutants catch 28 of 30, one fewer than release 1.4's 29 (`tb/pending`): the new survivor takes away the packing queue's own write stop, which ECO 5's limit keeps out of reach of any input, so no test can catch it.
+- The east inputs are timed against the `clk_sw` register nearest the mean clock arrival, so any change to the clock tree's sinks or wires moves their setup by up to about 2.5 ps with no data path changed (ECO 3's first try lost 2.0 ps so, ECO 5's router jog on one leaf 1.4 ps).
+- With transmit credits withheld for long, a port now holds 24 to 31 payloads before its link is held back, not 32. The bench's `overrun_waits` figures are counted at the pins, since sign-off's bench must not reach inside the design, and show that a wait for a slot was possible; the project's own bench runs count the waits with a probe.
+- Only 52 of the 82 clusters hold a spare flip-flop, where an ungated clock leaf is within 20 um; the aligners' registers are all behind clock gates. After ECO 5 the nearest free `AND2x2` is up to 31.5 um from a cell of the band; `AO22x1` serves as an AND gate within 23.6 um.
+- ECO 2's leakage goal, 10% below release 1.2's 2.675 mW, is not met (`tb/pending`): 2.666 mW, 0.36% lower. The 20 macros' Liberty views give 2.578 mW of the figure, so even cells that leaked nothing would bring it only 3.6% lower. ECO 3 to ECO 5 set no leakage goal.
+- From release 1.3: ECO 2's stages do not time the routed result themselves (ECO 3's to ECO 5's do).
+- From release 1.2: release 1.0's whole sign-off was not run again (its final DEF is rebuilt byte for byte); sign-off's `rtl` check rests 50 compare points (bits of `u_portN.u_crc_check.crc16`) on random cycles, which the equivalence checker's proof covers in functional operation; ECO 1's released leaves are about 5.5 ps later on average at SS.
 - From release 1.0: two mutant survivors with their reasons, antennas not judged (no rules in the kit), the reset pin to the west ready and valid fall not timed, and SRAM figures as estimates.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, ECO 4's configuration's lock, design and bench (which judge the copy with ECO 1's and ECO 4's patches, and so cover ECO 1's and ECO 2's), the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, ECO 5's configuration's lock, design and bench (which judge the copy with the patches of ECO 1, ECO 4 and ECO 5, and so cover ECO 1's to ECO 4's), the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
 | `make synth`, `make place`, `make final gds` | synthesis, the layout through placement, and through routing to GDS |
 | `make handoff` | the views for chip integration from the signed-off layout: database, GDS, DEF, LEF, Liberty of each mode and corner, netlist, SPEF, stand-alone constraints of each mode and corner, pin order and manifest |
 | `make check-handoff-sdc`, `make check-views` | the stand-alone constraints timed against the project's, and the Liberty views against flat timing, in every mode and corner (integration notes, Views and constraints) |
@@ -155,9 +173,12 @@ Open, and written down where they stand:
 | `make signoff-eco2`, `make release-eco2`, `make eco2-equiv` | ECO 2's sign-off (`signoff run signoff/u3a-eco2.toml`) with the project's checks on its layout, its release with the hand-off from the ECO 2 database, and the proof of its routed netlist against ECO 1's patched RTL |
 | `make eco3`, `make eco4` | ECO 3 on ECO 2's rebuilt database (spares, the ready bypass, routing, fill and the stage's own timing), and ECO 4 on ECO 3's (the twice-patched copy and its synthesis, the spares connected, routing and timing), to GDS |
 | `make signoff-eco3`, `make signoff-eco4`, `make release-eco4` | sign-off of each (`signoff run signoff/u3a-eco3.toml`, `signoff/u3a-eco4.toml`) with the project's checks and the closing trials on the ECO 4 netlist, and release 1.4 with the hand-off from the ECO 4 database |
-| `make eco4-equiv`, `make eco4-timeout-netlist`, `make spare-cells`, `make overrun-run` | the routed ECO 4 netlist proved against the twice-patched RTL, the closing trials on it, the spare clusters and distances, and the bench's overrun run (a listed miss) |
+| `make eco4-equiv`, `make eco4-timeout-netlist`, `make overrun-run-eco4` | the routed ECO 4 netlist proved against the twice-patched RTL, the closing trials on it, and the bench's overrun run on the ECO 4 copy, which fails as release 1.4 did |
+| `make eco5` | ECO 5 on ECO 4's rebuilt database: the three times patched copy and its synthesis, the spares connected, routing, fill, the stage's own timing and the endpoint groups against release 1.4, to GDS |
+| `make signoff-eco5`, `make release-eco5` | ECO 5's sign-off (`signoff run signoff/u3a-eco5.toml`) with the project's checks and the closing and overrun runs on its routed netlist, and release 1.5 with the hand-off from the ECO 5 database |
+| `make eco5-equiv`, `make spare-cells`, `make overrun-run`, `make port-slack-eco5` | the routed ECO 5 netlist proved against the three times patched RTL, the spare clusters and distances on the ECO 3, ECO 4 and ECO 5 layouts, the bench's overrun run alone, and the east ready and credit inputs' slack on the ECO 5 layout |
 | `make hold-cells-eco`, `make hold-cells-eco2`, `make port-slack-eco2` | hold and delay cells by kind and the east pin groups' slack on the ECO 1 and ECO 2 layouts, and the ready pins' slack on ECO 2's, with sign-off's parasitics (reports) |
-| `make model` | the Murphi models of the credit flow (outside CI) |
+| `make model` | the Murphi models of the credit flow and of the outbound slots (outside CI) |
 | `tb/run.sh verilator` | the top-level testbench, every run |
 
 The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, Verilator, KLayout and Python 3, and the four tools named in `tools/README.rst`, which also says which tool runs each step. `build/` is meant to be a link to a folder outside the checkout.
