@@ -327,3 +327,4 @@ include mk/eco2.mk
 include mk/eco3.mk
 include mk/eco4.mk
 include mk/eco5.mk
+include mk/eco6.mk
