@@ -146,8 +146,7 @@ foreach reset {switch link0 link1} {
   set first_stage_net($reset) $first_n
   set mux_cell($reset) $mux
 
-  # SDFH's QN is the complement of D with SE low, so the copy samples the second stage's QN
-  # inverted; its D is the second stage's output, since the first stage may feed nothing else
+  # the copy samples the second stage's output, since the first stage may feed nothing else
   lassign [center $second] x y
   set copy [nearest_spare flop $spare_flop $x $y "$reset clocked copy"]
   foreach pin {SE SI} {
@@ -155,9 +154,18 @@ foreach reset {switch link0 link1} {
       error "$reset: [$copy getName] $pin is not tied low"
     }
   }
+  # SDFH's QN is the complement of its D, so a spare inverter beside the copy gives it the
+  # complement of the second stage's output
+  lassign [center $copy] copy_x copy_y
+  set inverter [nearest_spare inv INVx2_ASAP7_75t_R $copy_x $copy_y "$reset clocked copy input"]
+  set copy_input [odb::dbNet_create $block eco6_${reset}_sync_n]
+  $inverter setDoNotTouch 0
+  connect [$inverter findITerm A] $synchronized
+  connect [$inverter findITerm Y] $copy_input
+  $inverter setDoNotTouch 1
   $copy setDoNotTouch 0
   set clocked [odb::dbNet_create $block eco6_${reset}_clocked]
-  connect [$copy findITerm D] $synchronized
+  connect [$copy findITerm D] $copy_input
   connect [$copy findITerm QN] $clocked
   $copy setDoNotTouch 1
   set copy_cell($reset) $copy

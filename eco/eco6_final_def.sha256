@@ -1,0 +1,1 @@
+4feaac0f753cb7848be8085cf81435440cd82c06fb3ef16f4e244e095dada67b
