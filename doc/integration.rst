@@ -420,11 +420,14 @@ Transport switch
 * The switch resets its own credit state for each adapter port together
   with ``rst_sw_n``, and only then. Its count of the receive credits that
   the block granted and its count of the transmit credits that it granted
-  both return to 0, and after the reset it grants its pool afresh.
+  both return to 0, and after the reset it grants its pool afresh. The
+  block counts ``swN_tx_credit`` pulses from the fourth ``clk_sw`` edge
+  after the release of ``rst_sw_n``, and a pulse sampled at an earlier
+  edge is lost.
 * A payload that the switch started or committed before ``rst_sw_n`` is
   dropped, and the next transfer after the reset starts with a header beat.
 * Pulses on ``swN_rx_credit`` are ignored while ``rst_sw_n`` is asserted.
-  The switch must count them again from the fourth ``clk_sw`` edge after
+  The switch must count them again from the fifth ``clk_sw`` edge after
   the release, at which it samples the first pulse.
 * ``swN_tx_ready`` may fall in any cycle, and the block then holds its
   beat. ``swN_tx_valid`` may be low between the beats of a payload, and the
@@ -448,13 +451,19 @@ Resets
 Power-on is signalled by asserting ``rst_sw_n``, ``lk0_rst_n`` and
 ``lk1_rst_n`` together while ``clk_sw`` runs. Only then are the dividers,
 the PCLK sequencers, the rate selects and the pool sizes reset. The PCLKs
-are stopped low while all three are asserted. They start at Gen 2x2, with
-their first rising edge at the third ``clk_sw`` edge after the first of the
-three is released. ``clk_sw`` must run through every reset, because each
-reset is released through a two-stage synchronizer clocked by it.
+stop low by the second ``clk_sw`` edge after all three are asserted. They
+start at Gen 2x2, with their first rising edge at the fourth ``clk_sw`` edge
+after the first of the three is released. ``clk_sw`` must run through every
+reset, because each reset is released through a two-stage synchronizer
+clocked by it, and the core clock logic takes it only at ``clk_sw`` edges.
 
 Each reset alone may be asserted at any time, and its release needs no
-order against the others.
+order against the others. Each synchronizer holds its reset until the second
+``clk_sw`` edge after the release, so a reset asserted before then overlaps
+it. A reset sequence that must not be a power-on leaves at least three
+``clk_sw`` cycles between the release of one reset and the assertion that
+would make all three asserted, two for the synchronizer and one for a release
+that falls within its setup window.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -476,11 +485,11 @@ order against the others.
      - Queues, credits, rate select and pool size. The other port and the
        switch ports carry on, and ``lkN_pclk`` keeps its rate.
 
-``swN_rx_ready`` and the first ``swN_rx_credit`` pulse rise at the third
-``clk_sw`` edge after ``rst_sw_n`` is released, and ``lkN_rx_ready`` can
-rise at the third ``lkN_pclk`` edge after the PCLK domain's synchronizer
-lets go. The outcome for packets in flight is given in the u3a Interface,
-section Resets and traffic in flight.
+``swN_rx_ready`` and the first ``swN_rx_credit`` pulse rise at the fourth
+``clk_sw`` edge after ``rst_sw_n`` is released, and ``lkN_rx_ready`` rises
+at the third ``lkN_pclk`` edge after the PCLK domain's synchronizer lets go,
+unless the outbound path has no room. The outcome for packets in flight is
+given in the u3a Interface, section Resets and traffic in flight.
 
 Test
 ====
@@ -579,6 +588,37 @@ the release must be replaced by release 1.5, whose aligner stops at 24
 held slots, so that no record is written over an unsent one whatever the
 switch does.
 
+Erratum of releases 1.0 to 1.5
+==============================
+
+Releases 1.0 to 1.5 have two faults that release 1.6 removes (u3a
+Specification, section ECO 6).
+
+* A link reset can stop a port's inbound path for good. The core clock
+  logic took the synchronized link reset as it was asserted, between clock
+  edges, and the inbound aligner counts the chunks that a link reset
+  discards. If ``lkN_rst_n`` falls while the inbound path delivers packets,
+  the bits of that count can take the discard at different edges, and the
+  port may never again offer a word on ``lkN_tx`` or a pulse on
+  ``swN_rx_credit``, or lose merge entries, or later chunks. Only
+  ``rst_sw_n`` recovers it. Zero-delay simulation cannot show the fault, and
+  it needs no other condition than inbound traffic at the moment of the
+  reset. A chip that uses one of these releases must assert ``rst_sw_n``
+  whenever it asserts a link reset with inbound traffic, or use release 1.6.
+* A build with ``MERGE_ENTRIES`` of 2 holds the link back for one PCLK cycle
+  in every packet of 32k + 1 to 32k + 4 bytes (at 33 bytes the link runs at
+  0.9 of its rate), and can close a payload one cycle late or put a packet
+  that arrived more than the close timeout after the one before it into
+  its payload. The released layout, at a depth of six, does not have this
+  fault.
+
+Release 1.6 clears the core clock logic one ``clk_sw`` edge later after a
+reset pin falls and releases it one edge later than release 1.5 did, so
+``swN_rx_ready`` and the first ``swN_rx_credit`` pulse rise at the fourth
+``clk_sw`` edge after ``rst_sw_n`` is released, where they rose at the
+third. The reset pins still take ``swN_rx_ready``, ``swN_rx_credit``,
+``swN_tx_valid``, ``lkN_rx_ready`` and ``lkN_tx_valid`` low at once.
+
 Known weaknesses
 ================
 
@@ -623,6 +663,22 @@ Known weaknesses
   write stop (``slots_full``) can no longer act. Sign-off's mutant that
   removes that stop survives, where release 1.4's ``reset_release`` run
   caught it, and no test can reach it through the pins.
+* A configuration packet that the switch offers on ``swN_rx`` in the cycle
+  in which ``rst_sw_n`` falls is not transferred, since ``swN_rx_ready``
+  falls at once, but ECO 6's core clock logic still captures it and writes
+  its rate select and pool sizes into the port, which ``rst_sw_n`` alone does
+  not clear: the port can then run at another rate and grant another pool
+  after the reset. The switch must not offer a configuration packet while it
+  asserts ``rst_sw_n``. The mend, gating the configuration write with the
+  core clock reset, is one spare gate a port and is not made in this layout.
+* From release 1.6 a reset pin clears the core clock logic only at the
+  second ``clk_sw`` edge after it falls. Until then that logic runs on with
+  its east outputs gated off. ``sw_rx`` may then capture a beat that the
+  switch holds on ``swN_rx`` but, with ``swN_rx_ready`` low, does not
+  count as transferred, and the reset discards it at the next edge.
+* The four spare flip-flops that release 1.6 uses for the clocked resets
+  and the power-on register are outside the scan chains, like the
+  synchronizers.
 * The bench's ``overrun_waits`` figures are counted at the pins, since
   sign-off's bench must not reach inside the design. They show that a wait
   for a slot was possible, not that one happened. The project's own bench

@@ -160,8 +160,9 @@ East switch port N
 Every east signal is timed against ``clk_sw``. Each input is captured in a
 register at the pin, except ``swN_tx_ready``, which holds the transmit
 registers in the same cycle. Each output comes from a register at the pin.
-``swN_rx_ready`` and ``swN_rx_credit`` are also gated by the clk_sw domain
-reset, so that they fall as soon as it is asserted.
+``swN_rx_ready``, ``swN_rx_credit`` and ``swN_tx_valid`` are also gated by
+the ``rst_sw_n`` synchronizer, so that they fall as soon as the pin is
+asserted.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,8 @@ are both high. The rules below hold on both directions of both ports.
   between payloads. On ``lkN_tx`` valid may be low between the words of a
   packet, whenever the inbound aligner waits for data, for example for a
   bank read or for a record from the boundary store (see Order and
-  conflicts).
+  conflicts). The u3a Specification, section Throughput, gives when it
+  can be low with payloads queued.
 * While ``lkN_tx_valid`` is low, ``lkN_tx_data``, ``lkN_tx_sop``,
   ``lkN_tx_eop``, ``lkN_tx_bytes``, ``lkN_tx_kind`` and ``lkN_tx_bad`` keep
   the values of the last word offered. A reset of port N's PCLK domain
@@ -322,31 +324,43 @@ Outbound (``lkN_rx``)
 * A payload that is not filled closes once no word of the port has reached
   the outbound aligner for the close timeout: 32 ``clk_sw`` cycles at Gen
   2x2 and 64 at Gen 2x1 from release 1.4 (64 at both rates in earlier
-  releases). At the pins, a one-byte packet alone on an idle port leaves
-  as the header beat of its payload on ``swN_tx`` 49 cycles (Gen 2x2) or
-  81 cycles (Gen 2x1) after the cycle in which its word is taken at
-  ``lkN_rx``, against 17 cycles when the same packet is the fourth end of
-  a payload and closes it at once. A rate change while the timer runs
-  acts as the u3a Specification, section ECO 4, states.
+  releases). At the pins, with a credit held and ``swN_tx_ready`` high, a
+  one-byte packet alone on an idle port leaves as the header beat of its
+  payload on ``swN_tx``, which moves at the 49th ``clk_sw`` edge (Gen 2x2)
+  or the 81st (Gen 2x1) after the ``lkN_pclk`` edge that takes its word at
+  ``lkN_rx``, against the 17th when the same packet is the fourth end of a
+  payload and closes it at once. These figures hold for a chunk released
+  by an eop word, which waits for its verdict. A full chunk that the next
+  word of its packet releases reaches the aligner one cycle sooner after
+  that word, unless that word is the eop word, so a full payload closed by
+  such a chunk leaves at the 16th edge after that word, and a timeout
+  after it comes at the 48th or 80th. An eop word that releases a full
+  chunk of its packet passes its own chunk on one cycle after that chunk,
+  so a timeout after it comes at the 50th or 82nd edge. A rate change
+  while the timer runs acts as the u3a Specification, section ECO 4,
+  states.
 * A valid word that arrives while no packet is open and has no sop is
   discarded.
 * ``lkN_rx_ready`` falls when the outbound path has no room left, which a
   full packing queue waiting for transmit credits causes. A stall of
-  ``swN_tx`` with free slots holds the link back for a few cycles at
-  most, because waiting writes then take the banks.
+  ``swN_tx`` does not hold the link back while fewer payloads are held
+  than the limit of the next bullet, because waiting writes then take the
+  banks.
 * From release 1.5 the outbound path also stops while 24 or more payloads
-  have their last beat in the packing queue and are not yet completely
-  taken on ``swN_tx``. Up to 7 further payloads that were already closed
+  (32 - ``MERGE_ENTRIES`` - 2 at other merge depths) have their last beat
+  in the packing queue and are not yet completely taken on ``swN_tx``. Up
+  to ``MERGE_ENTRIES`` + 1 further payloads (7) that were already closed
   when the stop began still enter the queue. The path then takes no word
   beyond the few that its buffers hold, so ``lkN_rx_ready`` falls, and
   the open payload does not close however long the wait. With every
-  transmit credit withheld, between 24 and 31 payloads are sent once
-  credits return, in order, each with its own header.
+  transmit credit withheld, between that limit and 31 payloads are sent
+  once credits return, in order, each with its own header.
 * The stop ends at the earliest at the second edge after the edge at
   which the switch takes the last beat of a payload that brings the count
-  below 24, and later if the merge buffer is still full. In the cycle that
-  this edge begins, the open payload closes by the timeout if its timer
-  has run out and no word of the port reaches the aligner in that cycle.
+  below the limit, and later if the merge buffer is still full. In the
+  cycle that this edge begins, the open payload closes by the timeout if
+  its timer has run out and no word of the port reaches the aligner in
+  that cycle.
   Words taken at ``lkN_rx`` reach the aligner as 32-byte chunks or at a
   packet's end, so a word taken during the wait that does not complete a
   chunk or a packet does not stop the close. Where the
@@ -375,9 +389,11 @@ Inbound (``lkN_tx``)
   to and including the first end of that payload are discarded. This
   resynchronizes the port after a reset of the far side.
 * A payload whose ``seg0_start`` is 1 while a packet is open ends the open
-  packet at once, with ``lkN_tx_bad`` on an eop word. That word holds the
-  bytes still held for the packet, or one byte of no meaning if none are
-  held. This follows a switch-side reset of the far adapter in mid-packet.
+  packet at once, with ``lkN_tx_bad`` on an eop word. The words up to that
+  eop word carry the bytes of the packet not yet delivered (up to 31), and
+  the eop word holds one byte of no meaning instead when the bytes
+  received so far fill whole 32-byte chunks. This follows a switch-side
+  reset of the far adapter in mid-packet.
 
 Transport payloads
 ==================
@@ -528,7 +544,10 @@ set.
        pulse, decremented at each header beat sent.
 
 Power-on means that ``rst_sw_n``, ``lk0_rst_n`` and ``lk1_rst_n`` are all
-asserted together.
+asserted together. Resets count as asserted together while their
+synchronizers hold them, until the second ``clk_sw`` edge after each
+release, so a reset asserted before the second ``clk_sw`` edge after
+another's release overlaps it.
 
 .. list-table:: Pool size by lane split
    :header-rows: 1
@@ -564,7 +583,10 @@ Each receive credit promises one free payload slot. In each clk_sw cycle the
 adapter first retires one credit if a slot was emptied (its payload has been
 read completely by the inbound aligner), and then grants one credit if the
 credits in use are fewer than the pool size. A grant is a one-cycle pulse on
-``swN_rx_credit``. At most one pulse is given in a cycle.
+``swN_rx_credit``. At most one pulse is given in a cycle. A payload whose
+bytes are all discarded (``seg0_start`` 0 with no packet open and no end
+before its last byte) empties its slot when the inbound aligner takes its
+record, which can be before its data beats arrive.
 
 A shrink of the pool takes effect as payloads are consumed, because the
 adapter withholds credits until the credits in use fall below the new size.
@@ -589,7 +611,9 @@ transmit credit, and spends the credit at the header beat. The transmit
 credit counter holds up to 63, so the switch must not have more than 63
 credits outstanding to the adapter. The counter is cleared by ``rst_sw_n``.
 The switch must clear its own count of this port's credits at the same time
-and grant its pool afresh afterwards.
+and grant its pool afresh afterwards. After ``rst_sw_n`` the adapter counts
+``swN_tx_credit`` pulses from the fourth ``clk_sw`` edge after the release,
+and a pulse sampled at an earlier edge is lost.
 
 Order and conflicts
 ===================
@@ -651,7 +675,8 @@ the same cycle, or states that the order is free.
        size.
    * - Transmit credit pulse against a header beat sent in the same cycle
      - Both apply, and the counter is unchanged. The pulse is captured at
-       the pin, so a pulse at edge t can pay for a header beat at edge t+2
+       the pin and counted at the next edge, so a pulse sampled at edge t
+       can put a header beat on ``swN_tx`` at edge t+2, taken at edge t+3
        at the earliest.
    * - Rate change against a transfer on ``lkN``
      - The PCLK pauses low during the switch. Words move only at
@@ -692,13 +717,15 @@ Resets and traffic in flight
        is still delivered. The packet whose eop was not taken ends bad right
        after its last byte taken (kinds 1, 2 and 3), and a header packet
        without its eop is dropped. ``lkN_rx_ready`` may stay low after the
-       release while a backed-up outbound path still holds that end. While
-       the reset lasts, the rest of the packet being delivered on
-       ``lkN_tx`` and every later packet are discarded at the link side.
-       The first word after release is the sop of the next packet that
-       reaches the link side after release. Queues, credits, rate select
-       and pool size are kept, and the other port and the switch ports
-       carry on.
+       release while a backed-up outbound path still holds that end. From
+       the second ``clk_sw`` edge after the assertion through the third
+       after the release, the inbound path goes on reading the queue at up
+       to 32 bytes a ``clk_sw`` cycle, and the rest of the packet being
+       delivered on ``lkN_tx`` and every packet that it reads are
+       discarded at the link side. The first word after release is the sop
+       of the next packet that reaches the link side after release.
+       Queues, credits, rate select and pool size are kept, and the other
+       port and the switch ports carry on.
    * - ``test_mode`` high
      - The reset synchronizers are bypassed, and every reset of the block
        follows ``rst_sw_n`` directly. ``lk0_rst_n`` and ``lk1_rst_n`` have
@@ -708,13 +735,17 @@ Resets and traffic in flight
        power-on, because the clock dividers, the rate switch sequencers and
        every other register keep the state that test mode left.
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer. After ``rst_sw_n`` is released, the clk_sw domain leaves
-reset at the second ``clk_sw`` edge, and ``swN_rx_ready`` and the first
-``swN_rx_credit`` pulse rise together at the third. The PCLK domains take
-their resets from the same clk_sw synchronizers. After they let go, the PCLK
-domain of port N stays in reset through the next ``lkN_pclk`` edge, leaves it
-at the second, and ``lkN_rx_ready`` can rise at the third. A release
-that falls within the setup window of a synchronizer can add one edge.
-The clk side of a link reset (``lkN_rst_n``) follows the same two
-``clk_sw`` edges.
+Each reset pin has a two-stage synchronizer on ``clk_sw``, whose output is
+asserted as soon as the pin falls and released at the second ``clk_sw`` edge
+after the pin rises. That output gates the ready, valid and credit outputs.
+The clk_sw domain takes a registered copy of it, which is asserted at the
+first ``clk_sw`` edge after the pin falls and released at the third after the
+pin rises. After ``rst_sw_n`` is released, the clk_sw domain leaves reset at
+the third ``clk_sw`` edge, and ``swN_rx_ready`` and the first
+``swN_rx_credit`` pulse rise together at the fourth. The PCLK domains take
+their resets from the synchronizer outputs themselves. After they let go,
+the PCLK domain of port N stays in reset through the next ``lkN_pclk`` edge,
+leaves it at the second, and ``lkN_rx_ready`` rises at the third, unless the
+outbound path has no room. A release that falls within the setup window of
+a synchronizer can add one edge. The clk side of a link reset
+(``lkN_rst_n``) follows its pin by the same ``clk_sw`` edges.

@@ -236,7 +236,10 @@ rest into the next one. Full beats go through the merge buffer
 (``MERGE_ENTRIES`` entries) and the bank write registers into the open slot
 of ``pack_queue``. The aligner takes a chunk only while two more beats fit,
 because a fourth end that spills into the next beat closes the payload with
-a second beat. A timeout on a beat boundary writes a close marker with no
+a second beat. At a depth of two that rule would leave no room for a chunk
+behind any write, so there the aligner takes a chunk while one more beat
+fits, and the second beat of a spilling fourth end waits in the partial
+register until the merge buffer has room (section ECO 6). A timeout on a beat boundary writes a close marker with no
 data, and the queue moves to the next slot without a bank access.
 
 When the payload closes, its record goes into ``ob_boundary`` as word 0 in
@@ -274,7 +277,9 @@ changes only at the start of a payload or at an end. Chunks pass through
 the merge buffer, which has a bypass, to ``ib_gearbox``. The gearbox
 serializes each chunk into words, which pass through the transfer register
 of ``lk_tx_if`` to the PCLK output registers. One cycle after the last beat
-of a slot has been read, the slot is freed and its credit retired.
+of a slot has been read, the slot is freed and its credit retired. A payload
+whose bytes are all discarded is freed one cycle after the aligner takes its
+record, with no beat read, which can be before its data beats arrive.
 
 Throughput
 ----------
@@ -283,8 +288,14 @@ A link port carries 32 bits per PCLK cycle, 20 Gb/s at Gen 2x2, which is 2
 bytes per clk cycle, and half of that at Gen 2x1. A full payload of 256
 bytes therefore takes 128 clk cycles to arrive from the link at Gen 2x2,
 while the switch port moves it with its header in 9 cycles. The switch port
-is not the limit in either direction. Inbound, the queue drains at the link
-rate and the switch is held back by the receive credits.
+is not the limit in either direction. Inbound, the switch is held back by the
+receive credits. With complete payloads queued and ``lkN_tx_ready`` high, a
+word is offered at every ``lkN_pclk`` edge while every payload holds at least
+13 bytes at Gen 2x2 or 7 at Gen 2x1, so the queue drains at the link rate.
+The inbound path takes about 6 clk cycles for each payload, because the
+record of a payload is read from the boundary store only once the aligner has
+taken the one before, so a run of shorter payloads leaves PCLK edges with no
+word.
 
 Packet kinds and checks
 =======================
@@ -404,8 +415,11 @@ queue makes one access a cycle.
   backlog of closed full payloads, payloads leave back to back at 9 cycles
   each (``FIGURE payload_cycles``), and a stall of ``swN_tx_ready`` costs
   no cycle beyond itself, as the u3a Interface gives under Handshakes.
-  Payloads of one data beat leave about 5 cycles apart, because ``sw_tx``
-  fetches a record one word every other cycle.
+  Payloads of one data beat leave 6 cycles apart, because ``sw_tx``
+  fetches a record one word every other cycle. A fetch that meets a record
+  write of ``ob_aligner`` can take two cycles more, because writes take the
+  boundary store first, so such payloads leave 8 cycles apart while the
+  aligner closes a payload for each one sent.
 * Unpacking queue. Writes from ``sw_rx`` always go first. While the queue
   holds no unread beat, ``ib_aligner`` takes each beat from the bank write
   register as it is written (cut-through). Otherwise it reads the banks in
@@ -495,7 +509,7 @@ with them.
      - The switch drops it and restarts with a header beat.
    * - The switch counter leaves reset two cycles after the adapter.
      - The first pulse is lost and the pool is never restored.
-     - The switch counts from the fourth edge after the release.
+     - The switch counts from the fifth edge after the release.
    * - A record is readable only from the store.
      - The first data beat after its header cannot be cut through, and the
        latency table cannot be met.
@@ -859,9 +873,14 @@ Resets
 
 ``u3a_rstgen`` turns the three reset pins into synchronous resets of each
 domain. Each synchronizer is two flip-flops with asynchronous set and reset,
-so the reset is asserted at once and released at the second edge of its
-clock. Every other register uses a synchronous reset, so that it can be a
-scan flip-flop. In ``test_mode`` the synchronizers are bypassed and every
+so its output is asserted at once and released at the second edge of its
+clock. A third register samples that output. Its copy is asserted at a
+``clk_sw`` edge and released one edge after the synchronizer, and it is the
+reset of the whole core clock logic, because some of those registers take a
+reset as data without being cleared by it, and every bit of such a register
+must see the reset at the same edge. The synchronizer outputs themselves
+only form the PCLK domain resets and gate output pins. Every other register
+uses a synchronous reset, so that it can be a scan flip-flop. In ``test_mode`` the synchronizers are bypassed and every
 reset follows ``rst_sw_n`` directly. Each bypass is an inverter and an AO22
 behind a reset mux wrapper, with ``test_mode`` on both selecting inputs, so
 that synthesis cannot fold ``rst_sw_n`` into the logic that the reset clears.
@@ -893,12 +912,15 @@ with this reason, and ``u3a_rstgen`` asserts both conditions in simulation.
      - asserted by
      - resets
    * - ``rst``
-     - ``rst_sw_n``
+     - ``rst_sw_n``, through the clocked copy
      - every clk register of both ports except the dividers, the
-       sequencers, the rate selects and the pool sizes. It also gates
-       ``swN_rx_ready``, ``swN_rx_credit`` and ``swN_tx_valid`` directly.
+       sequencers, the rate selects and the pool sizes
+   * - ``rst_outputs``
+     - ``rst_sw_n``, at once
+     - gates ``swN_rx_ready``, ``swN_rx_credit`` and ``swN_tx_valid``
+       directly, so that they fall as soon as the reset is asserted
    * - ``rst_link`` (per port)
-     - ``lkN_rst_n``
+     - ``lkN_rst_n``, through the clocked copy
      - the clk side of ``lk_rx_if`` (pending ``crc_err`` pulses), the
        framing of ``crc_check``, which then passes an end marker behind the
        last word taken, the discard state of ``ib_gearbox`` and the
@@ -909,14 +931,14 @@ with this reason, and ``u3a_rstgen`` asserts both conditions in simulation.
      - port N's PCLK registers. It also gates ``lkN_rx_ready`` and
        ``lkN_tx_valid`` directly.
    * - ``rst_cfg``
-     - the synchronized copies of all three reset pins together (power-on)
+     - a register of the three synchronizer outputs together (power-on)
      - dividers, sequencers, rate selects and pool sizes
 
 A reset of one domain alone never stops a PCLK or changes its rate, because
 only power-on reaches the dividers and the sequencers. ``rst_cfg`` is formed
 from the synchronizer outputs, not from the pins, because a gate on the pins
 could pulse while one reset is released and another asserted, and reset the
-dividers. What each reset does to traffic in flight is given in the u3a
+dividers. It is registered because the PCLK edge strobes take it as data. What each reset does to traffic in flight is given in the u3a
 Interface.
 
 Floorplan
@@ -1900,6 +1922,121 @@ completely taken on ``swN_tx``); the close timeouts of 32 and 64 cycles;
 ``FIGURE payload_cycles`` at most 9; worst setup at or above release 1.3's
 +41.4 ps and hold met in every mode at SS and FF; the routed netlist proved
 equal to the RTL with the patches of ECO 1, ECO 4 and ECO 5.
+
+ECO 6
+=====
+
+Release 1.6 mends two faults of the RTL of releases 1.0 to 1.5, in metal only
+on the spares of ECO 3.
+
+Reset taken as data
+-------------------
+
+Up to release 1.5 the core clock logic took the synchronizer outputs, which
+are asserted between clock edges. Some of its registers take a reset as data
+without being cleared by it. ``ib_gearbox`` pops its head chunk while
+``rst_link`` is asserted, and ``ib_aligner``'s ``used``, ``buffer_count``
+and read and write pointers, which only ``rst`` clears, count that pop. A
+link reset that falls within a cycle reaches those twelve bits along paths
+of different lengths, so some of them can take the pop at the next edge and
+others not. With ``used`` popped and the pointers not, ``used`` wraps and
+the port never again offers a word on ``lkN_tx``; the other splits take a
+merge entry away for good or leave the pointers an entry apart. The same
+holds, without a lasting effect, for every register that holds its value
+while a reset is asserted, and for the PCLK edge strobes, which took the
+power-on reset as data.
+
+From release 1.6 the core clock logic takes the clocked copies of the
+resets (section Resets), and the power-on reset is a register of its own.
+The synchronizer outputs clear only the PCLK registers and the reset
+generator's own, and gate ``lkN_rx_ready``, ``lkN_tx_valid``,
+``swN_rx_ready``, ``swN_rx_credit`` and ``swN_tx_valid``, which therefore
+fall at once as before. The core clock logic is cleared from the second
+``clk_sw`` edge after a pin falls and leaves reset one edge later than in
+release 1.5, so ``swN_rx_ready`` and the first ``swN_rx_credit`` pulse rise
+at the fourth ``clk_sw`` edge after ``rst_sw_n`` is released (u3a
+Interface, Resets and traffic in flight). In the cycle or two between a pin
+falling and the core clock logic being cleared, that logic runs on, but no
+transfer leaves or enters at the east pins, whose gates take the reset at
+once. A beat that the switch holds on ``swN_rx`` in that cycle can still be
+captured inside ``sw_rx`` and is discarded by the reset, with one exception
+that release 1.6 does not mend: a configuration packet so captured is
+written into ``port_cfg``, which only the power-on reset clears, so
+``rst_sw_n`` can then change the rate select and pool sizes (u3a Integration
+Notes, Known weaknesses).
+
+The project's reset check (``scripts/reset_data_check.py``) reads a gate
+netlist and follows each synchronizer output, under every setting of the
+other resets, to every register, clock gate enable and macro input that it
+reaches. A register passes only where its next value is a constant while the
+reset is asserted. Release 1.5's synthesized netlist fails it on 368
+registers, the inbound aligner's counters among them, and release 1.6's
+synthesized and routed netlists pass it.
+
+Room rule at a merge depth of two
+---------------------------------
+
+The aligner's ready register was set only while ``count_after`` +
+``pending_after`` + 2 fitted in ``MERGE_ENTRIES``, so that a take could
+always write the two beats of a fourth end that spills into the next beat.
+With two entries that needs an empty buffer and no write pending, so every
+chunk that completes a beat, and every close, cleared ready for the next
+cycle. The eop word of a packet of 32k + 1 to 32k + 4 bytes releases a
+full chunk and its tail together, the tail waited, and ``lkN_rx_ready`` fell
+for one PCLK cycle in every such packet. A chunk offered right after a close
+also waited a cycle, so its timer started late and a packet 33 cycles behind
+it at the pins joined its payload.
+
+From release 1.6 the margin is ``ROOM_MARGIN``: 2 where ``MERGE_ENTRIES`` is
+3 or more, as before, and 1 at two. With a margin of 1 the second beat of a
+spilling fourth end can find the buffer full, so it waits in the partial
+register (``flush`` held) until an entry is free or a beat pops, and the
+room rule counts it as pending meanwhile. While it waits the buffer is full,
+so ready is low and no chunk or timeout can meet it. At depths 3 to 6 the
+flush never waits and the logic is that of release 1.5, so the layout's
+aligner, at a depth of six, is unchanged. The closed payloads on their way
+to the queue are still at most ``MERGE_ENTRIES`` + 1, and ``HELD_LIMIT``
+stays as section ECO 5 derives it. The outbound slot model checks the rule
+at two entries with payloads of three beats, where the flush waits, and
+stops on a merge buffer overflow without the wait.
+
+Mapping onto spare cells
+------------------------
+
+The room rule leaves the layout unchanged. For the resets, the stage finds
+the synchronizers, their test multiplexers, the power-on gate and the east
+output gates by query, and stops where one is not found exactly once.
+
+* Three spare ``SDFHx1``, each the nearest free one to its synchronizer's
+  second stage, sample that stage's output through a spare ``INVx2``
+  beside them, since an ``SDFHx1`` with ``SE`` tied low gives the
+  complement of its ``D`` on ``QN``. Each was already on a ``clk_sw`` leaf,
+  so the clock tree does not change. The first stage keeps the second as
+  its only load, as the crossing check requires. The link multiplexers take
+  the copies in place of the second stages.
+* The switch reset's multiplexer drove its tree and, through one buffer,
+  the six east output gates. A spare ``AO22x1`` beside it forms the same
+  multiplexer from the clocked copy and takes the tree; the old multiplexer
+  keeps the second stage for that buffer alone.
+* Synthesis made the power-on reset an ``OR3`` of the inverted second
+  stages behind an inverter. A spare ``SDFHx1`` beside the gate samples the
+  ``OR3``, and its ``QN`` takes the inverter's place at the multiplexer.
+* Synthesis shared the two ``swN_tx_valid`` gates with logic inside the
+  port whose registers they help clear. A spare ``NOR2x1`` beside each takes
+  the nearest net of the clocked tree and the gate's other input, and takes
+  over those inside loads.
+
+Targets of ECO 6
+----------------
+
+No cell added, removed, resized or moved, and the fill unchanged; at most
+twice the 27 nets that the stage connects rerouted; the bench's
+``overrun`` case and the close timeouts of 32 and 64 cycles as in release
+1.5; the depth-two runs of the outbound path's bench passing; the reset
+check passing on the synthesized and the routed netlist; worst setup at or
+above release 1.3's +41.4 ps and hold met in every mode at SS and FF; the
+routed netlist proved equal to the RTL with the patches of ECO 1, ECO 4,
+ECO 5 and ECO 6.
 
 Flat implementation
 ===================
