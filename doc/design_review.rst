@@ -27,8 +27,14 @@ of ECO 5 (the specification's ECO 5 section, with the interface's rule at the
 pins and the erratum of the integration notes) was reviewed against the
 requirements, the plan and the specification alone, by working the limit's
 count, a two-beat close, deadlock, resets, rate changes and the gate mapping
-through the rule cycle by cycle. That review gave H1 to H7, in the last
-table.
+through the rule cycle by cycle. That review gave H1 to H7, in the sixth
+table. The RTL of ECO 6 (the specification's ECO 6 section, with the
+patch) was reviewed against the requirements, the plan and the
+specification, by working each reset alone and overlapping in mid-traffic,
+the cycles between a reset pin falling and the core clock logic being
+cleared, the release order of the domains, test mode, and the flush wait at
+a merge depth of two through the RTL and a directed bench. That review gave
+I1 to I3, in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -534,3 +540,46 @@ table.
      - ``reset_sw``, ``reset_link``, ``rate_switch`` and ``credits`` runs
        of the sign-off bench of ``u3a-eco5``.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The switch offers a one-beat configuration packet on ``sw0_rx`` at
+       the falling edge of ``clk_sw`` at which ``rst_sw_n`` falls.
+       ``sw0_rx_ready`` falls at once, so nothing is transferred, but the
+       core clock logic is cleared only at the second edge: ``sw_rx``
+       captures the beat at the first and ``port_cfg``, which only the
+       power-on reset clears, takes the write at the second. The rate
+       select goes to Gen 2x1 and the pool from 16 to 8 after a reset of
+       ``rst_sw_n`` alone.
+     - high
+     - Gate the configuration write with the core clock reset, shown on
+       the RTL to keep the rate and pool. Not made in the ECO 6 layout,
+       which is therefore not declared as a release; written down in the
+       integration notes.
+     - Open (``tb/pending``, ``eco6-config-window``). No bench run offers
+       a configuration packet as the reset falls.
+   * - I2
+     - At a merge depth of two the flush wait is never reached: 51 runs of
+       the outbound path's bench at depth two, with backlog and slot-limit
+       runs, flushed up to 26 times each and waited 0 times. Only the
+       Murphi model reaches it, with its liveness property cut.
+     - medium
+     - A depth-two case in which ``sw_tx`` reads a backlog while short
+       packets end in a fourth end that spills into a second beat, with a
+       cover of the wait. Not yet written.
+     - Open (``tb/pending``, ``eco6-flush-wait-unreached``); the outbound
+       slot model's three-beat run.
+   * - I3
+     - The bench turns off the design's assertions for the whole power-on
+       hold of 24 cycles, the reset generator's own checks included,
+       although only the first edge needs it.
+     - low
+     - Turn them off only until the second ``clk_sw`` edge. Not made.
+     - The bench's power-on task.
