@@ -389,3 +389,30 @@ end of detailed routing.
      -
      - 0
      - 20,401
+   * - ECO 6 try 1 on ECO 5's final layout: copies from the synchronizers' first stages; whole
+       sign-off stopped after crossings, slew and equivalence failed (see eco6)
+     - sign-off
+     - +51.3
+     - 0
+     -
+     -
+     - 0
+     - 20,401
+   * - ECO 6 try 2: copies from the second stages without inverters; stopped after the netlist
+       runs failed (see eco6)
+     - final
+     - +60.3
+     - 0
+     - +4.2
+     -
+     - 0
+     - 20,401
+   * - ECO 6 try 3: inverters before the copies, 32 nets (34 rerouted); whole sign-off, recorded;
+       SIGNOFF PASS u3a-eco6 (see eco6)
+     - sign-off
+     - +51.7
+     - 0
+     - +5.7
+     -
+     - 0
+     - 20,401

@@ -112,3 +112,25 @@ u3a-eco5,setup_slack_ns,0.051412
 u3a-eco5,synth_cells,39453
 u3a-eco5,timed_endpoints,92816
 u3a-eco5,wire_length_um,554117
+u3a-eco6,bench_close_timeout_gen2x1,64
+u3a-eco6,bench_close_timeout_gen2x2,32
+u3a-eco6,bench_inbound_latency_gen2x1,10
+u3a-eco6,bench_inbound_latency_gen2x2,8
+u3a-eco6,bench_max_payload_cycles_after_hold,9
+u3a-eco6,bench_overrun_waits_port0,11857
+u3a-eco6,bench_overrun_waits_port1,11862
+u3a-eco6,bench_payload_cycles,9
+u3a-eco6,bench_payload_cycles_after_hold,9
+u3a-eco6,cell_area_um2,8814.19
+u3a-eco6,core_area_um2,33399.7
+u3a-eco6,die_area_um2,35029.2
+u3a-eco6,excepted_endpoints,70
+u3a-eco6,exceptions,13
+u3a-eco6,hold_slack_ns,0.005681
+u3a-eco6,max_delays_ns,5.8
+u3a-eco6,period_ns,0.8
+u3a-eco6,power_mw,151.664
+u3a-eco6,setup_slack_ns,0.051705
+u3a-eco6,synth_cells,39828
+u3a-eco6,timed_endpoints,92830
+u3a-eco6,wire_length_um,554382

@@ -19,6 +19,18 @@ Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a
 | power on the workload | 151.66 mW | 151.66 mW |
 | cell area | 8,814.2 um2 | 8,814.2 um2 |
 
+**ECO 6**, the candidate for release 1.6, mends two faults of the RTL of releases 1.0 to 1.5 on release 1.5's routed database. The core clock logic took the reset synchronizers' outputs, which are asserted between clock edges, as data: a link reset in inbound traffic could leave the inbound aligner's counters split, so that the port never again delivered a word until `rst_sw_n` (the integration notes carry the erratum). Every synchronizer now has a third register, and the core clock logic and the power-on reset take these copies, asserted at a `clk_sw` edge, while the PCLK resets and the west and east ready, valid and credit gates keep the synchronizers and fall at once; the core clock logic leaves reset one edge later, so `swN_rx_ready` rises at the fourth `clk_sw` edge after `rst_sw_n`'s release. At a merge depth of two the outbound aligner's room rule held the link back at 0.9 of its rate; its margin is now one entry there, with the second beat of a spilling fourth end waiting for room, and the released depth of six is unchanged. The layout change is metal only on ten spares (four `SDFHx1`, three `INVx2`, one `AO22x1`, two `NOR2x1`), found by query from ECO 5's final DEF by checksum. The project's reset check (`make check-reset-data`) fails on release 1.5's netlist (368 registers) and passes on ECO 6's synthesized and routed netlists; the outbound path's bench at depth two (`make eco6-depth2`) fails on release 1.5 and passes. The faults, the rules and the mapping are in the specification's ECO 6 section, the review in the design review (I1 to I3), and the tries in `runs/eco6.rst`. Its whole sign-off in the development build, recorded, gave `SIGNOFF PASS u3a-eco6: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` (commit d5909cd, `runs/eco6.rst`); it was not run with the release bars or in a clean clone. **ECO 6 is not declared as release 1.6**: its review found that a configuration packet that the switch offers as `rst_sw_n` falls, and does not transfer, is still written into the port's rate and pool registers (I1, high); the mend is one gate a port and is not in this layout. Release 1.5 stays the release; the status table below is still its own.
+
+| figure | release 1.5 | ECO 6 |
+|---|---|---|
+| reset check (registers taking an asynchronously asserted reset as data) | 368 (fails) | 0 on the synthesized and routed netlists |
+| outbound path at depth two, 33-byte packets: PCLK edges held | 99 of 999 | 0 of 900 |
+| `swN_rx_ready` after `rst_sw_n`'s release | third `clk_sw` edge | fourth |
+| cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 18 | 0, 0, 0, 0; 34 (the stage's 32, at most 62) |
+| worst setup and hold (sign-off) | +51.4 and +5.1 ps | +51.7 and +5.7 ps |
+| mutants caught, all and control | 28 of 30, 19 of 20 | 27 of 30, 20 of 20 (new survivor: the east reset held off `sw1_rx_credit`'s gate, `tb/pending`) |
+| power on the workload; cell area | 151.66 mW; 8,814.2 um2 | 151.66 mW; 8,814.2 um2 |
+
 **Release 1.4** is release 1.3 with two ECOs on its routed database. ECO 3 places 82 clusters of spare cells (1,118 spares and 164 tie cells, RVT) in free sites, found by query, with every start cell in place, so that later fixes can be made in metal alone. ECO 4 is the first such fix: the close timeout of outbound payloads now follows the port's rate, 32 clk cycles at Gen 2x2 and 64 at Gen 2x1, made by moving four connections a port onto one spare AND gate, with no cell added, removed, resized or moved and the fill unchanged. The set, the placement rule, the new timeout rule with every rate-change case and the mapping are in the specification's Spare cells and ECO 4 sections, and their review in the design review (G1 to G10); the tries are in `runs/eco3.rst` and `runs/eco4.rst`. Release 1.4 is commit 8d9d555. From a clean clone with an empty `build/`, `make eco2` rebuilt release 1.0, ECO 1 and ECO 2 with their final DEFs unchanged, `make eco4` gave ECO 3 and ECO 4 DEFs byte-identical to the development build's, and `make release-eco4` gave `SIGNOFF PASS u3a-eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults` and, with the release bars, `SIGNOFF PASS u3a-eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults` (`runs/release14.rst`): **release 1.4 is signed off**, the first signed-off release since 1.2. The project's checks passed 6 of 6 on the ECO 4 layout and the closing trials passed on its routed netlist; the hand-off was written from the ECO 4 database with its manifest naming all four ECOs and the verdict, and `make check-abstract`, `make check-handoff-sdc` and `make check-views` passed. Its pending list held two misses: the fault of the outbound aligner that release 1.5 removes, and `sw1_tx_credit`'s setup 2.3 ps below release 1.2's. Its status table is in `runs/release14.rst`.
 
 | figure | release 1.3 | ECO 3 | release 1.4 (ECO 4) |
@@ -138,6 +150,8 @@ Every figure below comes from the release 1.5 run, `make release-eco5` in a clea
 
 ## Closed and open
 
+Done in ECO 6, not released: the clocked reset copies and the registered power-on reset, with the reset check that fails on release 1.5 (368 registers) and passes on ECO 6's netlists; the room rule at a merge depth of two with the flush wait, whose five bench runs fail on release 1.5 and pass; the outbound slot model at two entries; the metal-only mapping on ten spares and `SIGNOFF PASS u3a-eco6` in the development build (recorded, without the release bars); thirteen statements of the interface, specification and integration notes made exact and measured. Open from ECO 6 (`tb/pending`): a configuration packet offered as `rst_sw_n` falls is written (review I1, high, the reason ECO 6 is not released); the depth-two flush wait is reached by no RTL run (I2); a new mutant survivor on the east credit gate; CI's equivalence checker was inconclusive on the routed ECO 6 netlist under load.
+
 Closed in release 1.5: the fault of the outbound aligner that overwrote boundary records of unsent payloads while every packing slot was held, traced in `runs/eco5.rst` with the failing bench lines and a count of closed payloads in every bench run of release 1.4; the slot limit of 24 (ECO 5), with its derivation, the behaviour of the timer, of `lkN_rx_ready` and of the first cycle after a freed slot in the specification and at the pins in the interface, and one review (H1 to H7); a Murphi model of the outbound slots in `make model`, which finds the fault on the released rule and passes with the limit, and whose counterexample is a case of the bench; the patch of RTL, reference model, outbound path bench and top-level bench, whose new checks fail on release 1.4's RTL and pass on the patched copy, with the overrun case and three more in the `credits` run and the sibling cases (rate switch, configuration packet, each reset alone, a full inbound store) at the limit in the sign-off runs; the metal-only mapping on four spares, found by query from ECO 4's final DEF by checksum, whose stage times its routed result in every mode at SS and FF and compares every endpoint group with release 1.4 (`build/eco5/flow/groups/groups.rpt`: no group moved by more than 0.9 ps); `SIGNOFF PASS u3a-eco5` with the release bars; the routed ECO 5 netlist proved against the three times patched RTL and the closing, overrun and rate-switch runs passing on it; CI running ECO 5's lock, design and bench in place of ECO 4's, which they cover; the erratum of releases 1.0 to 1.4 in the integration notes.
 
 Closed in release 1.4: spare cells in the layout (ECO 3), derived in the specification's Spare cells section from the design's cell mix and free area, placed by query on a tile grid and at each port's control units with every start cell in place, tied, outside the scan chains and the hold-cell count, with a report of every cluster and of the distance from each standard cell to each spare kind (`make spare-cells`); the close timeout by rate (ECO 4) as a metal-only change on two spares, found by query, with its rule, rate-change cases and mapping in the specification, the figure at the pins in the interface, and one review (G1 to G10); the patch of RTL, reference model and bench, whose closing trials fail on ECO 1's RTL and pass on the patched copy; both ECOs starting only from their predecessor's final DEF by checksum (`eco/eco2_final_def.sha256`, `eco/eco3_final_def.sha256`), and ECO 4's own checksum kept for the next; the stages of both ECOs timing their routed result in every mode at SS and FF before sign-off and stopping on a violation; `SIGNOFF PASS u3a-eco3` and `SIGNOFF PASS u3a-eco4`, each with its frozen check and goals; the routed ECO 4 netlist proved against the twice-patched RTL and its rate-switch and closing-trial simulations passing; CI running ECO 4's lock, design and bench in place of ECO 1's and ECO 2's configuration checks, which they cover; the README's stray text after the leakage item.
@@ -157,7 +171,7 @@ Open, and written down where they stand:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, ECO 5's configuration's lock, design and bench (which judge the copy with the patches of ECO 1, ECO 4 and ECO 5, and so cover ECO 1's to ECO 4's), the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, ECO 6's configuration's lock, design and bench (which judge the copy with the patches of ECO 1, ECO 4, ECO 5 and ECO 6, and so cover the earlier ECOs'), the outbound path's bench at a merge depth of two, the reset check on the ECO 6 copy's synthesized netlist, the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
 | `make synth`, `make place`, `make final gds` | synthesis, the layout through placement, and through routing to GDS |
 | `make handoff` | the views for chip integration from the signed-off layout: database, GDS, DEF, LEF, Liberty of each mode and corner, netlist, SPEF, stand-alone constraints of each mode and corner, pin order and manifest |
 | `make check-handoff-sdc`, `make check-views` | the stand-alone constraints timed against the project's, and the Liberty views against flat timing, in every mode and corner (integration notes, Views and constraints) |
@@ -176,6 +190,8 @@ Open, and written down where they stand:
 | `make eco4-equiv`, `make eco4-timeout-netlist`, `make overrun-run-eco4` | the routed ECO 4 netlist proved against the twice-patched RTL, the closing trials on it, and the bench's overrun run on the ECO 4 copy, which fails as release 1.4 did |
 | `make eco5` | ECO 5 on ECO 4's rebuilt database: the three times patched copy and its synthesis, the spares connected, routing, fill, the stage's own timing and the endpoint groups against release 1.4, to GDS |
 | `make signoff-eco5`, `make release-eco5` | ECO 5's sign-off (`signoff run signoff/u3a-eco5.toml`) with the project's checks and the closing and overrun runs on its routed netlist, and release 1.5 with the hand-off from the ECO 5 database |
+| `make eco6`, `make signoff-eco6`, `make release-eco6`, `make eco6-equiv` | ECO 6 on ECO 5's rebuilt database (the four times patched copy and its synthesis, the spares connected, routing, fill, the stage's own timing and the endpoint groups against release 1.5), its sign-off (`signoff run signoff/u3a-eco6.toml`) with the project's checks, the closing and overrun runs and the reset check on its routed netlist, the release with the hand-off from the ECO 6 database, and the proof of its routed netlist against the four times patched RTL |
+| `make eco6-depth2`, `make check-reset-data`, `make check-reset-data-release15` | the outbound path's bench at a merge depth of two on the ECO 6 copy, the reset check on the ECO 6 copy's synthesized netlist (`RESET_CHECK_NETLIST` names another), and the same check on release 1.5's, which must fail |
 | `make eco5-equiv`, `make spare-cells`, `make overrun-run`, `make port-slack-eco5` | the routed ECO 5 netlist proved against the three times patched RTL, the spare clusters and distances on the ECO 3, ECO 4 and ECO 5 layouts, the bench's overrun run alone, and the east ready and credit inputs' slack on the ECO 5 layout |
 | `make hold-cells-eco`, `make hold-cells-eco2`, `make port-slack-eco2` | hold and delay cells by kind and the east pin groups' slack on the ECO 1 and ECO 2 layouts, and the ready pins' slack on ECO 2's, with sign-off's parasitics (reports) |
 | `make model` | the Murphi models of the credit flow and of the outbound slots (outside CI) |
@@ -189,10 +205,11 @@ The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, Verilator, 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | testbench, reference model, unit benches, Murphi models; `tb/pending` is the list of open items |
-| `eco/` | the patches of ECO 1 and ECO 4 (RTL, reference model, bench, unit bench); the sha256 of the final DEF of release 1.0 and of ECO 1 to ECO 4 |
+| `eco/` | the patches of ECO 1, ECO 4, ECO 5 and ECO 6 (RTL, reference model, bench, unit bench, Murphi model); the sha256 of the final DEF of release 1.0 and of ECO 1 to ECO 6 |
 | `constraints/` | one SDC per mode: `func_gen2x2`, `func_gen2x1`, `scan_shift` |
-| `flow/`, `tools/`, `Makefile` | the layout scripts by stage, the tool layer |
-| `signoff/` | sign-off configurations of release 1.0 (`u3a.toml`) and ECO 1 to ECO 4 (`u3a-eco1.toml` to `u3a-eco4.toml`), the specification's locked limits |
+| `flow/`, `tools/`, `Makefile`, `mk/` | the layout scripts by stage, the tool layer, the make rules of each ECO and check |
+| `scripts/` | the project's own checks and reports (clocks, cells, spares, reset check, hand-off comparisons) |
+| `signoff/` | sign-off configurations of release 1.0 (`u3a.toml`) and ECO 1 to ECO 6 (`u3a-eco1.toml` to `u3a-eco6.toml`), the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
 | `tests/cases/` | directed cases written by the project |
