@@ -150,8 +150,10 @@ Not run or not passed:
 
 * The sign-off was not run with the release bars, and not in a clean clone.
 * ``make eco6-equiv``, the equivalence checker of CI on the routed netlist, ended INCONCLUSIVE
-  (exit 2) at its budget of 900 s while sign-off ran beside it; a rerun with 2,400 s was still
-  running when this record was written. Sign-off's own ``equiv`` and ``rtl`` checks passed.
+  (exit 2) at its budget of 900 s while sign-off ran beside it, and a rerun with 2,400 s ended
+  the same way at 1,672 s: ``no relation between the registers was found``. The new registers
+  stand in the layout as spare flip-flops under other names, which is the likely cause; it was
+  not tried with a register map. Sign-off's own ``equiv`` and ``rtl`` checks passed.
 * The project's checks on the ECO 6 layout passed 6 of 6 (clocks, cells, scan shift through the
   16 chains, unknown outputs on RTL and routed netlist, the netlist rate switch), and the closing
   and overrun runs and the reset check (``PASS``, 14,497 registers) passed on the routed netlist,

@@ -150,7 +150,7 @@ Every figure below comes from the release 1.5 run, `make release-eco5` in a clea
 
 ## Closed and open
 
-Done in ECO 6, not released: the clocked reset copies and the registered power-on reset, with the reset check that fails on release 1.5 (368 registers) and passes on ECO 6's netlists; the room rule at a merge depth of two with the flush wait, whose five bench runs fail on release 1.5 and pass; the outbound slot model at two entries; the metal-only mapping on ten spares and `SIGNOFF PASS u3a-eco6` in the development build (recorded, without the release bars); thirteen statements of the interface, specification and integration notes made exact and measured. Open from ECO 6 (`tb/pending`): a configuration packet offered as `rst_sw_n` falls is written (review I1, high, the reason ECO 6 is not released); the depth-two flush wait is reached by no RTL run (I2); a new mutant survivor on the east credit gate; CI's equivalence checker was inconclusive on the routed ECO 6 netlist under load.
+Done in ECO 6, not released: the clocked reset copies and the registered power-on reset, with the reset check that fails on release 1.5 (368 registers) and passes on ECO 6's netlists; the room rule at a merge depth of two with the flush wait, whose five bench runs fail on release 1.5 and pass; the outbound slot model at two entries; the metal-only mapping on ten spares and `SIGNOFF PASS u3a-eco6` in the development build (recorded, without the release bars); thirteen statements of the interface, specification and integration notes made exact and measured. Open from ECO 6 (`tb/pending`): a configuration packet offered as `rst_sw_n` falls is written (review I1, high, the reason ECO 6 is not released); the depth-two flush wait is reached by no RTL run (I2); a new mutant survivor on the east credit gate; CI's equivalence checker ended inconclusive on the routed ECO 6 netlist twice (no relation found between the registers, whose new ones stand as renamed spares), while sign-off's own equivalence and RTL checks passed.
 
 Closed in release 1.5: the fault of the outbound aligner that overwrote boundary records of unsent payloads while every packing slot was held, traced in `runs/eco5.rst` with the failing bench lines and a count of closed payloads in every bench run of release 1.4; the slot limit of 24 (ECO 5), with its derivation, the behaviour of the timer, of `lkN_rx_ready` and of the first cycle after a freed slot in the specification and at the pins in the interface, and one review (H1 to H7); a Murphi model of the outbound slots in `make model`, which finds the fault on the released rule and passes with the limit, and whose counterexample is a case of the bench; the patch of RTL, reference model, outbound path bench and top-level bench, whose new checks fail on release 1.4's RTL and pass on the patched copy, with the overrun case and three more in the `credits` run and the sibling cases (rate switch, configuration packet, each reset alone, a full inbound store) at the limit in the sign-off runs; the metal-only mapping on four spares, found by query from ECO 4's final DEF by checksum, whose stage times its routed result in every mode at SS and FF and compares every endpoint group with release 1.4 (`build/eco5/flow/groups/groups.rpt`: no group moved by more than 0.9 ps); `SIGNOFF PASS u3a-eco5` with the release bars; the routed ECO 5 netlist proved against the three times patched RTL and the closing, overrun and rate-switch runs passing on it; CI running ECO 5's lock, design and bench in place of ECO 4's, which they cover; the erratum of releases 1.0 to 1.4 in the integration notes.
 
