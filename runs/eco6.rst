@@ -158,7 +158,10 @@ Not run or not passed:
   16 chains, unknown outputs on RTL and routed netlist, the netlist rate switch), and the closing
   and overrun runs and the reset check (``PASS``, 14,497 registers) passed on the routed netlist,
   in the same ``make signoff-eco6``.
-* The reset pins' constraint comment was corrected after this run, at the next commit; the
-  constraint itself is unchanged.
+* The reset pins' constraint comment in ``constraints/functional.sdc`` still says that the
+  synchronizers' outputs are asserted at once for every register. The file is one of the 54
+  files that sign-off's lock holds from the RTL freeze, and a corrected comment failed the lock
+  check in CI, so it stays; the reset crossing's reason in ``signoff/u3a-eco6.toml`` and the
+  specification's Resets section state what is true.
 * The review's finding I1 (a configuration packet offered as ``rst_sw_n`` falls is written) is
   open, so ECO 6 is not declared as release 1.6.
