@@ -188,8 +188,10 @@ doc/figures/$(TOP)_eco6_routed.png: $(call eco6_stage_db,final) flow/picture.tcl
 	  || { tail -20 $(ECO6_FLOW_DIR)/final/picture.log; exit 1; }
 	convert $(ECO6_FLOW_DIR)/final/picture.png -colors 16 PNG8:$@
 
-# the outbound path's bench at a merge depth of two, on the ECO 6 copy, in the simulator that
-# sign-off uses
+# the outbound path's bench at a merge depth of two, and the outbound aligner's own bench at two
+# entries, where the second beat of a fourth end waits, and at the port's six, on the ECO 6 copy,
+# in the simulator that sign-off uses
 .PHONY: eco6-depth2
 eco6-depth2: $(ECO6_SRC)/applied
-	$(MAKE) --no-print-directory -f $(ECO6_SRC)/tb/unit/ob_path.mk ob-path-depth2-verilator BUILD=$(abspath $(ECO6_DIR)/unit)
+	$(MAKE) --no-print-directory -f $(ECO6_SRC)/tb/unit/ob_path.mk ob-path-depth2-verilator ob-aligner-verilator \
+	  BUILD=$(abspath $(ECO6_DIR)/unit)
