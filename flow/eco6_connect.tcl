@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] common.tcl]
 # stages, and the switch reset's tree moves to a spare AO22 that forms its multiplexer from the
 # copy, while the old multiplexer keeps the second stage for the east output gates alone, which
 # must fall as soon as the reset is asserted. The power-on reset becomes a spare flip-flop of the
-# three first stages. No cell is added, moved or resized, and fill stays.
+# three first stages, and each port's configuration write takes the clocked switch reset through
+# a spare OR2. No cell is added, moved or resized, and fill stays.
 load_stage
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -390,6 +391,109 @@ foreach item $output_gates {
     puts "$port: [$load getName] [[$iterm getMTerm] getName] moves to [$inside_net getName] from [$inside_gate getName]"
   }
 }
+
+# port_cfg takes a configuration only while the clocked switch reset is low, so that a header that
+# the receive registers take after the ready pin fell never reaches it. Synthesis made the write's
+# complement an OR5 that takes beat_valid and beat_last from their registers' QN, so a spare OR2
+# beside it adds the nearest net of the clocked tree that is high in reset, and every load of the
+# OR5 moves to the OR2.
+foreach port {0 1} {
+  set reset port${port}_cfg
+  set valid_net [pin_net [find_inst "u_port${port}.u_sw_rx.beat_valid\$*"] QN]
+  # beat_last may reach the gate through repair buffers
+  set last_nets [list [pin_net [find_inst "u_port${port}.u_sw_rx.beat_last\$*"] QN]]
+  for {set index 0} {$index < [llength $last_nets]} {incr index} {
+    foreach iterm [[lindex $last_nets $index] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend last_nets [pin_net $load Y]
+      }
+    }
+  }
+  set last_names [lmap net $last_nets {$net getName}]
+  set found {}
+  foreach iterm [$valid_net getITerms] {
+    set gate [$iterm getInst]
+    if {![string match OR5* [[$gate getMaster] getName]]} {
+      continue
+    }
+    foreach input [single_input $gate] {
+      if {[lsearch -exact $last_names [[$input getNet] getName]] >= 0} {
+        lappend found $gate
+      }
+    }
+  }
+  set write_gate [only $found "port $port: OR5 of beat_valid and beat_last"]
+  foreach iterm [$write_gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set write_n [$iterm getNet]
+    }
+  }
+
+  # the write must reach port_cfg's registers and nothing else
+  set sinks [dict create]
+  set front [list $write_n]
+  set seen [dict create]
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential]} {
+        dict set sinks [string map {\\ ""} [$load getName]] 1
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $seen [[$output getNet] getName]]} {
+          dict set seen [[$output getNet] getName] 1
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  set cfg_sinks [lsearch -all -inline [dict keys $sinks] u_port${port}.u_port_cfg.*]
+  if {[llength $cfg_sinks] != 7 || [dict size $sinks] != 7} {
+    error "port $port: [$write_n getName] reaches [dict keys $sinks], not port_cfg's seven registers alone"
+  }
+  lassign [center $write_gate] x y
+  set nearest ""
+  foreach name [dict keys $tree_nets] {
+    if {[dict get $tree_nets $name] != 0} {
+      continue
+    }
+    set net [$block findNet $name]
+    lassign [center [[driver_iterm $net] getInst]] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  puts [format "port %d: write gate %s drives %s, clocked tree net %s driven %.1f um from it" \
+    $port [$write_gate getName] [$write_n getName] [$nearest getName] [um $nearest_distance]]
+  set reset_gate [nearest_spare or OR2x2_ASAP7_75t_R $x $y "port $port configuration write"]
+  set gated_n [odb::dbNet_create $block eco6_port${port}_cfg_write_n]
+  foreach iterm [$write_n getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    connect $iterm $gated_n
+    $load setDoNotTouch $held
+    puts "port $port: [$load getName] [[$iterm getMTerm] getName] moves to [$gated_n getName]"
+  }
+  $reset_gate setDoNotTouch 0
+  connect [$reset_gate findITerm A] $write_n
+  connect [$reset_gate findITerm B] $nearest
+  connect [$reset_gate findITerm Y] $gated_n
+  $reset_gate setDoNotTouch 1
+  set write_cell($port) $reset_gate
+}
 close $changes
 
 set touched_file [open $out_dir/eco_touched_nets.txt w]
@@ -413,6 +517,10 @@ report_checks -through [get_pins [string map {\\ ""} [$clocked_mux getName]]/Y] 
 report_checks -through [get_pins [string map {\\ ""} [$clocked_mux getName]]/Y] -path_delay min -format end
 foreach port {sw0_rx_ready sw0_rx_credit sw0_tx_valid sw1_rx_ready sw1_rx_credit sw1_tx_valid} {
   report_checks -to [get_ports $port] -path_delay max -format end
+}
+foreach port {0 1} {
+  report_checks -through [get_pins [string map {\\ ""} [$write_cell($port) getName]]/Y] -path_delay max -format end
+  report_checks -through [get_pins [string map {\\ ""} [$write_cell($port) getName]]/Y] -path_delay min -format end
 }
 report_worst_slack -max
 report_worst_slack -min
