@@ -559,27 +559,33 @@ I1 to I3, in the last table.
        select goes to Gen 2x1 and the pool from 16 to 8 after a reset of
        ``rst_sw_n`` alone.
      - high
-     - Gate the configuration write with the core clock reset, shown on
-       the RTL to keep the rate and pool. Not made in the ECO 6 layout,
-       which is therefore not declared as a release; written down in the
-       integration notes.
-     - Open (``tb/pending``, ``eco6-config-window``). No bench run offers
-       a configuration packet as the reset falls.
+     - ``sw_rx`` raises ``cfg_write`` only while the clocked ``rst`` is
+       low, in metal on one spare ``OR2x2`` a port.
+     - The configuration window of the ``reset_sw`` run, which offers a
+       packet that changes the pool, and then one that also changes the
+       rate, on both ports as the reset falls, and checks each PCLK period
+       and the credits granted after the release. It fails on the ECO 6
+       RTL without the gate.
    * - I2
      - At a merge depth of two the flush wait is never reached: 51 runs of
        the outbound path's bench at depth two, with backlog and slot-limit
        runs, flushed up to 26 times each and waited 0 times. Only the
        Murphi model reaches it, with its liveness property cut.
      - medium
-     - A depth-two case in which ``sw_tx`` reads a backlog while short
-       packets end in a fourth end that spills into a second beat, with a
-       cover of the wait. Not yet written.
-     - Open (``tb/pending``, ``eco6-flush-wait-unreached``); the outbound
-       slot model's three-beat run.
+     - The outbound aligner's own bench drives chunks back to back and
+       stalls the queue's pops as the packing queue does, so the wait is
+       reached at two entries. Through the whole outbound path it was not
+       reached in about 1,400 further runs. Their traces show a bank write
+       always between a beat and the next spilling fourth end, since such
+       an end needs at least nine link words, but that is not proved.
+     - ``make eco6-depth2``: the aligner bench at two entries (the wait
+       taken 178 to 414 cycles a seed, and a run with no wait fails) and
+       at six.
    * - I3
      - The bench turns off the design's assertions for the whole power-on
        hold of 24 cycles, the reset generator's own checks included,
        although only the first edge needs it.
      - low
-     - Turn them off only until the second ``clk_sw`` edge. Not made.
-     - The bench's power-on task.
+     - They are off only until the second ``clk_sw`` edge after the pins
+       fall.
+     - The bench's power-on task, in every run.

@@ -663,19 +663,13 @@ Known weaknesses
   write stop (``slots_full``) can no longer act. Sign-off's mutant that
   removes that stop survives, where release 1.4's ``reset_release`` run
   caught it, and no test can reach it through the pins.
-* A configuration packet that the switch offers on ``swN_rx`` in the cycle
-  in which ``rst_sw_n`` falls is not transferred, since ``swN_rx_ready``
-  falls at once, but ECO 6's core clock logic still captures it and writes
-  its rate select and pool sizes into the port, which ``rst_sw_n`` alone does
-  not clear: the port can then run at another rate and grant another pool
-  after the reset. The switch must not offer a configuration packet while it
-  asserts ``rst_sw_n``. The mend, gating the configuration write with the
-  core clock reset, is one spare gate a port and is not made in this layout.
 * From release 1.6 a reset pin clears the core clock logic only at the
   second ``clk_sw`` edge after it falls. Until then that logic runs on with
   its east outputs gated off. ``sw_rx`` may then capture a beat that the
   switch holds on ``swN_rx`` but, with ``swN_rx_ready`` low, does not
-  count as transferred, and the reset discards it at the next edge.
+  count as transferred. The reset discards it at the next edge, and a
+  configuration packet so captured never reaches the rate select or the
+  pool sizes.
 * The four spare flip-flops that release 1.6 uses for the clocked resets
   and the power-on register are outside the scan chains, like the
   synchronizers.

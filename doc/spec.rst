@@ -1959,11 +1959,12 @@ Interface, Resets and traffic in flight). In the cycle or two between a pin
 falling and the core clock logic being cleared, that logic runs on, but no
 transfer leaves or enters at the east pins, whose gates take the reset at
 once. A beat that the switch holds on ``swN_rx`` in that cycle can still be
-captured inside ``sw_rx`` and is discarded by the reset, with one exception
-that release 1.6 does not mend: a configuration packet so captured is
-written into ``port_cfg``, which only the power-on reset clears, so
-``rst_sw_n`` can then change the rate select and pool sizes (u3a Integration
-Notes, Known weaknesses).
+captured inside ``sw_rx`` at the first edge, and is discarded by the reset.
+``port_cfg``, which only the power-on reset clears, would keep a
+configuration packet so captured, so ``sw_rx`` raises ``cfg_write`` only
+while the clocked ``rst`` is low. That copy is asserted from the same first
+edge, so a configuration packet transferred before the pin fell is still
+written and one offered as it falls never is.
 
 The project's reset check (``scripts/reset_data_check.py``) reads a gate
 netlist and follows each synchronizer output, under every setting of the
@@ -1998,7 +1999,11 @@ aligner, at a depth of six, is unchanged. The closed payloads on their way
 to the queue are still at most ``MERGE_ENTRIES`` + 1, and ``HELD_LIMIT``
 stays as section ECO 5 derives it. The outbound slot model checks the rule
 at two entries with payloads of three beats, where the flush waits, and
-stops on a merge buffer overflow without the wait.
+stops on a merge buffer overflow without the wait. The outbound aligner's
+own bench reaches the wait at two entries, with chunks offered back to back
+and pops stalled as the packing queue stalls them. Behind the link and the
+gearbox a spilling fourth end needs at least nine link words, and the
+outbound path's bench has not reached the wait.
 
 Mapping onto spare cells
 ------------------------
@@ -2025,14 +2030,20 @@ output gates by query, and stops where one is not found exactly once.
   port whose registers they help clear. A spare ``NOR2x1`` beside each takes
   the nearest net of the clocked tree and the gate's other input, and takes
   over those inside loads.
+* Synthesis made each port's ``cfg_write`` an ``OR5`` of the receive
+  registers that gives its complement and reaches ``port_cfg``'s seven
+  registers alone. A spare ``OR2x2`` beside it adds the nearest net of the
+  clocked tree that is high in reset and takes over every load of the
+  ``OR5``.
 
 Targets of ECO 6
 ----------------
 
 No cell added, removed, resized or moved, and the fill unchanged; at most
-twice the 27 nets that the stage connects rerouted; the bench's
+62 nets rerouted, twice the 31 that the reset change connects; the bench's
 ``overrun`` case and the close timeouts of 32 and 64 cycles as in release
-1.5; the depth-two runs of the outbound path's bench passing; the reset
+1.5; the depth-two runs of the outbound path's bench and the outbound
+aligner's bench passing, with the flush wait reached; the reset
 check passing on the synthesized and the routed netlist; worst setup at or
 above release 1.3's +41.4 ps and hold met in every mode at SS and FF; the
 routed netlist proved equal to the RTL with the patches of ECO 1, ECO 4,
