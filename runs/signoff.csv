@@ -126,11 +126,11 @@ u3a-eco6,core_area_um2,33399.7
 u3a-eco6,die_area_um2,35029.2
 u3a-eco6,excepted_endpoints,70
 u3a-eco6,exceptions,13
-u3a-eco6,hold_slack_ns,0.005681
+u3a-eco6,hold_slack_ns,0.005679
 u3a-eco6,max_delays_ns,5.8
 u3a-eco6,period_ns,0.8
 u3a-eco6,power_mw,151.664
-u3a-eco6,setup_slack_ns,0.051705
-u3a-eco6,synth_cells,39828
+u3a-eco6,setup_slack_ns,0.051385
+u3a-eco6,synth_cells,39780
 u3a-eco6,timed_endpoints,92830
-u3a-eco6,wire_length_um,554382
+u3a-eco6,wire_length_um,554403
