@@ -1,1 +1,1 @@
-4feaac0f753cb7848be8085cf81435440cd82c06fb3ef16f4e244e095dada67b
+c1760e38ce9a63c28b40d4a20fb85d615cc67c80fecc476e5cde0525a7c4d363

@@ -175,7 +175,7 @@ check-reset-data-release15: $(ECO5_SYNTH_DIR)/$(TOP).v
 	grep -c '^TAKES RESET AS DATA' $(ECO5_DIR)/reset_data/report.txt
 	grep 'ib_aligner.used\|FAIL' $(ECO5_DIR)/reset_data/report.txt
 
-# the spare clusters after ECO 6 has used four more
+# the spare clusters after ECO 6
 spare-cells-eco6: $(ECO6_FLOW_DIR)/final/$(TOP).def
 	$(spare_report) --def $(ECO6_FLOW_DIR)/final/$(TOP).def --figures-only
 

@@ -416,3 +416,12 @@ end of detailed routing.
      -
      - 0
      - 20,401
+   * - ECO 6 try 4: try 3 with each port's configuration write through a spare OR2, 40 nets (45
+       rerouted); whole sign-off, recorded; SIGNOFF PASS u3a-eco6 (see eco6)
+     - sign-off
+     - +51.4
+     - 0
+     - +5.7
+     -
+     - 0
+     - 20,401
