@@ -175,6 +175,11 @@ check-reset-data-release15: $(ECO5_SYNTH_DIR)/$(TOP).v
 	grep -c '^TAKES RESET AS DATA' $(ECO5_DIR)/reset_data/report.txt
 	grep 'ib_aligner.used\|FAIL' $(ECO5_DIR)/reset_data/report.txt
 
+# the east ready and credit inputs' slack on the ECO 6 layout, with sign-off's parasitics
+.PHONY: port-slack-eco6
+port-slack-eco6:
+	$(MAKE) --no-print-directory port-slack $(eco6_check_vars) SLACK_PORTS="sw0_tx_ready sw1_tx_ready sw0_tx_credit sw1_tx_credit"
+
 # the spare clusters after ECO 6
 spare-cells-eco6: $(ECO6_FLOW_DIR)/final/$(TOP).def
 	$(spare_report) --def $(ECO6_FLOW_DIR)/final/$(TOP).def --figures-only

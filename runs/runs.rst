@@ -425,3 +425,12 @@ end of detailed routing.
      -
      - 0
      - 20,401
+   * - release 1.6, clean clone, ECO 6 on releases 1.0 to 1.5 rebuilt; SIGNOFF PASS u3a-eco6 with
+       the release bars, project checks 6 of 6 (see release16)
+     - sign-off
+     - +51.4
+     - 0
+     - +5.7
+     -
+     - 0
+     - 20,401
