@@ -85,9 +85,10 @@ set_output_delay {*}$switch_clock -max 320 [get_ports scan_out*]
 set_output_delay {*}$switch_clock -min 0 [get_ports scan_out*]
 
 # reset pins
-# the resets are asynchronous and reach only synchronizers, whose outputs are
-# asserted at once; the assertion is bounded to one clk_sw period so that every
-# register sees it within a cycle of its synchronous copy, and hold has no clock
+# The resets are asynchronous and reach only synchronizers. Their outputs are
+# asserted at once only where they clear registers, form the pclk resets or gate
+# output pins; the core clock logic takes a copy registered at a clk_sw edge.
+# The assertion is bounded to one clk_sw period, and hold has no clock.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_sw_n lk0_rst_n lk1_rst_n}]
 set_false_path -hold -from [get_ports {rst_sw_n lk0_rst_n lk1_rst_n}]
 # The link's ready and valid pins fall with the pclk reset, which a pin asserts
