@@ -328,3 +328,4 @@ include mk/eco3.mk
 include mk/eco4.mk
 include mk/eco5.mk
 include mk/eco6.mk
+include mk/eco7.mk
