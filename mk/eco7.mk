@@ -3,11 +3,12 @@
 # eco/ is applied after those of ECO 1, ECO 4, ECO 5 and ECO 6 to a copy of rtl/, tb/ and model/
 # under $(ECO7_DIR), which is synthesized as the release is. At the release's depth of six the
 # aligner is that of ECO 6: the copy's synthesized netlist must equal ECO 6's, and the layout is
-# ECO 6's final database as it stands, checked by its checksum.
+# ECO 6's final database as it stands, checked by its checksum and copied under $(ECO7_FLOW_DIR).
 ECO7_DIR ?= $(BUILD)/eco7
 ECO7_SRC := $(ECO7_DIR)/src
 ECO7_PATCH := eco/eco7.patch
 ECO7_SYNTH_DIR := $(ECO7_DIR)/synth
+ECO7_FLOW_DIR := $(ECO7_DIR)/flow
 ECO6_FINAL_DEF_SHA256 := eco/eco6_final_def.sha256
 
 # the five times patched copy
@@ -54,6 +55,9 @@ eco7-layout: eco7-netlist $(call eco6_stage_db,final) $(ECO6_FLOW_DIR)/final/$(T
 	@echo "$$(cat $(ECO6_FINAL_DEF_SHA256))  $(ECO6_FLOW_DIR)/final/$(TOP).def" | sha256sum --check --status \
 	  || { echo "eco7: $(ECO6_FLOW_DIR)/final/$(TOP).def is not the final DEF of ECO 6"; sha256sum $(ECO6_FLOW_DIR)/final/$(TOP).def; exit 1; }
 	@echo "eco7: the layout is the final DEF of ECO 6 ($$(cat $(ECO6_FINAL_DEF_SHA256)))"
+	mkdir -p $(ECO7_FLOW_DIR)/final
+	cp -p $(foreach file,$(TOP).odb $(TOP).def $(TOP).v $(TOP).gds hold_buffers.tsv,$(ECO6_FLOW_DIR)/final/$(file)) \
+	  $(ECO7_FLOW_DIR)/final/
 
 .PHONY: eco7 eco7-src eco7-synth eco7-bench
 eco7: eco7-layout $(ECO7_DIR)/design.json
@@ -67,7 +71,7 @@ eco7-bench: $(ECO7_SRC)/applied
 # sign-off of ECO 7 on ECO 6's layout, then the project's checks on it with sign-off's parasitics,
 # the five times patched copy and ECO 1's scan chains, then the netlist runs of the copy's bench
 ECO7_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)-eco7
-eco7_check_vars = FLOW_DIR=$(ECO6_FLOW_DIR) CHECK_STAGE=final CHECK_DIR=$(ECO7_DIR)/checks \
+eco7_check_vars = FLOW_DIR=$(ECO7_FLOW_DIR) CHECK_STAGE=final CHECK_DIR=$(ECO7_DIR)/checks \
   CHECK_CHAINS=$(ECO_FLOW_DIR)/place/scan_chains.tsv CHECK_FLOORPLAN=$(FLOW_DIR)/floorplan/$(TOP).def \
   CHECK_SOURCE=$(ECO7_SRC) RTL_FILES="$(ECO7_RTL_FILES)" \
   CHECK_SYNTH_NETLIST="$(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v" CHECK_NETLIST_CHANGES=$(ECO_FLOW_DIR)/netlist/eco_changes.tsv \
@@ -88,21 +92,21 @@ eco7-netlist-runs:
 	@status=0; \
 	$(MAKE) --no-print-directory check-close-timeout $(eco7_check_vars) || status=1; \
 	$(MAKE) --no-print-directory check-overrun $(eco7_check_vars) || status=1; \
-	$(MAKE) --no-print-directory check-reset-data RESET_CHECK_NETLIST=$(ECO6_FLOW_DIR)/final/$(TOP).v \
+	$(MAKE) --no-print-directory check-reset-data RESET_CHECK_NETLIST=$(ECO7_FLOW_DIR)/final/$(TOP).v \
 	  RESET_CHECK_DIR=$(ECO7_DIR)/checks/reset_data || status=1; \
 	exit $$status
 
 # release 1.7: ECO 7 signed off with the release bars, the checks and netlist runs on its layout,
-# then the hand-off from the ECO 6 database with the manifest naming every ECO
+# then the hand-off from the copy of the ECO 6 database with the manifest naming every ECO
 release-eco7:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-eco7 SIGNOFF_ARGS="$(RELEASE_SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_STAGE=$(ECO6_FLOW_DIR)/final SIGNOFF_DIR=$(ECO7_SIGNOFF_DIR) \
+	$(MAKE) --no-print-directory handoff HANDOFF_STAGE=$(ECO7_FLOW_DIR)/final SIGNOFF_DIR=$(ECO7_SIGNOFF_DIR) \
 	  HANDOFF_DIR=$(ECO7_DIR)/handoff \
 	  HANDOFF_CHANGE="ECO 7 ($(ECO7_PATCH), RTL at merge depths 2 and 3, layout unchanged) on ECO 6 ($(ECO6_PATCH), metal only) on ECO 5 ($(ECO5_PATCH), metal only) on ECO 4 ($(ECO4_PATCH), metal only) on ECO 3 (spare cells) on ECO 2 (hold cells and thresholds) on ECO 1 ($(ECO_PATCH)) on release 1.0" \
 	  || status=1; \
 	$(MAKE) --no-print-directory check-abstract HANDOFF_DIR=$(ECO7_DIR)/handoff || status=1; \
-	$(MAKE) --no-print-directory check-views HANDOFF_STAGE=$(ECO6_FLOW_DIR)/final SIGNOFF_DIR=$(ECO7_SIGNOFF_DIR) \
+	$(MAKE) --no-print-directory check-views HANDOFF_STAGE=$(ECO7_FLOW_DIR)/final SIGNOFF_DIR=$(ECO7_SIGNOFF_DIR) \
 	  HANDOFF_DIR=$(ECO7_DIR)/handoff || status=1; \
 	exit $$status
 
@@ -111,8 +115,8 @@ ci-eco7: $(ECO7_DIR)/design.json
 	signoff run signoff/$(TOP)-eco7.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/ci-eco7
 
 # the routed netlist, ECO 6's, proved equal to the five times patched RTL in functional operation
-eco7-equiv: $(ECO6_FLOW_DIR)/final/$(TOP).v $(ECO7_SYNTH_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory equiv EQUIV_NEEDS= EQUIV_NETLIST=$(ECO6_FLOW_DIR)/final/$(TOP).v \
+eco7-equiv: eco7-layout $(ECO7_SYNTH_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory equiv EQUIV_NEEDS= EQUIV_NETLIST=$(ECO7_FLOW_DIR)/final/$(TOP).v \
 	  EQUIV_SYNTH_DIR=$(ECO7_SYNTH_DIR) EQUIV_DIR=$(ECO7_DIR)/equiv RTL_FILES="$(ECO7_RTL_FILES)"
 
 # the outbound path's bench at merge depths of two, three and six, and the outbound aligner's own

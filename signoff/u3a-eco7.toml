@@ -8,13 +8,13 @@ related_clocks = [["clk_sw", "pclk0"], ["clk_sw", "pclk1"]]
 
 # ECO 7 on the routed layout of ECO 6: at merge depths of two and three the outbound aligner takes
 # a chunk that writes no beat without the room rule. At the layout's depth of six synthesis gives
-# ECO 6's netlist, so the layout is ECO 6's final one, unchanged. It is judged against the copy
+# ECO 6's netlist, so the layout is a copy of ECO 6's final one, unchanged. It is judged against the copy
 # under build/eco7 that has the patches of ECO 1, ECO 4, ECO 5, ECO 6 and ECO 7: its design
 # description, RTL, bench and resynthesized netlist.
 [files]
 synth = "build/eco7/synth/u3a.v"
-def = "build/eco6/flow/final/u3a.def"
-gds = "build/eco6/flow/final/u3a.gds"
+def = "build/eco7/flow/final/u3a.def"
+gds = "build/eco7/flow/final/u3a.gds"
 
 # modes
 
