@@ -70,15 +70,19 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the scan bit where a chain passes from one clock tree to another"
 
-# what ECO 7 keeps of the ECO 6 layout: all of it
+# what ECO 6 and ECO 7 keep of the ECO 5 layout: every cell and fill cell in its place, so only
+# metal and via layers change. The start is ECO 5's final DEF, since ECO 7's layout is ECO 6's
+# unchanged, which eco7-layout shows by checksum, and sign-off needs a start other than the
+# final layout.
 [frozen]
-start = "build/eco6/flow/final/u3a.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-reason = "ECO 7 changes the RTL only at merge depths that the layout does not use"
+start = "build/eco5/flow/final/u3a.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "ECO 6 is a metal-only change on ECO 3's spare cells and ECO 7 changes no cell or net of it"
 
-# ECO 7's targets: no cell and no net changed; the overrun case reached on both ports; the two
-# close timeouts unchanged (the payload rate is a limit of the included file); no loss of worst
-# setup against release 1.3
+# ECO 7's targets: no cell changed since ECO 5; the nets rerouted within ECO 6's goal of at most
+# 62, since ECO 7 reroutes none; the overrun case reached on both ports;
+# the two close timeouts unchanged (the payload rate is a limit of the included file); no loss of
+# worst setup against release 1.3
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -97,7 +101,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 62
 
 [[goal]]
 figure = "bench_overrun_waits_port0"
