@@ -34,7 +34,14 @@ specification, by working each reset alone and overlapping in mid-traffic,
 the cycles between a reset pin falling and the core clock logic being
 cleared, the release order of the domains, test mode, and the flush wait at
 a merge depth of two through the RTL and a directed bench. That review gave
-I1 to I3, in the last table.
+I1 to I3, in the seventh table. The RTL of ECO 7 (the specification's ECO 7
+section, with the patch) was reviewed against the requirements, the plan
+and the specification, by working the chunk behind each kind of close,
+merge-buffer overflow, the partial register against flushes and timeouts,
+close markers, size closes with carried bytes, the slot limit, rate
+changes, resets and stalled pops through the RTL and directed runs of the
+outbound path bench at depths two, three, four and six. That review gave J1
+to J3, in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -589,3 +596,51 @@ I1 to I3, in the last table.
      - They are off only until the second ``clk_sw`` edge after the pins
        fall.
      - The bench's power-on task, in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Packets of 9, 10 and 10 bytes and one of 36 bytes, whose eop word
+       releases a full chunk and then a four-byte tail that is the fourth
+       end and spills, a 2-byte packet B on the next ``lkN_pclk`` edge and a
+       1-byte packet C taken 33 cycles after B, with a free switch. B's chunk
+       comes one cycle after the tail, in the cycle for which every
+       spilling take clears ready, so B is taken a cycle late and C joins
+       its payload, at depths two, three and six.
+     - high
+     - At depths two and three B is taken in that cycle, since it enters an
+       empty payload and writes nothing, while the flush writes the partial
+       register's old value (``quiet_ready``, and ``spill_ready`` with a pop
+       at depth two). At four to six the mend changes the netlist and needs
+       a layout change, so it is open in release 1.7.
+     - The ``close_follow`` run of the outbound path bench, passing at depths
+       two and three and failing at six (``make eco7-follow-depth6``, in the
+       pending list); the three flush assertions in the aligner's bench at
+       two and three entries.
+   * - J2
+     - The draft of the ECO 7 section said that every chunk behind a close is
+       taken when it arrives and that depths four to six wait only behind a
+       backlog. J1 shows both false.
+     - medium
+     - The section states the open case at four to six, and the closing
+       rules and the interface name it.
+     - The specification's ECO 7 section.
+   * - J3
+     - Packets of 10 and 18 bytes, one of 36 bytes whose tail completes a
+       beat, and a 1-byte fourth end on the next ``lkN_pclk`` edge, at depth
+       two or three. The fourth end completes no beat but closes, so it
+       waits a cycle for room and its header beat leaves at the 18th edge
+       after its word, against the interface's 17th.
+     - low
+     - None. Whether packets share a payload is not affected, because the
+       chunk that waits is the close, and a registered mend would need the
+       pop of the same cycle at depth two. The interface gives the 18th
+       edge for this case.
+     - Reading of the RTL and a directed run at depths two and three.

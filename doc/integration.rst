@@ -619,6 +619,27 @@ reset pin falls and releases it one edge later than release 1.5 did, so
 third. The reset pins still take ``swN_rx_ready``, ``swN_rx_credit``,
 ``swN_tx_valid``, ``lkN_rx_ready`` and ``lkN_tx_valid`` low at once.
 
+Erratum of releases 1.0 to 1.6
+==============================
+
+A chunk that reaches the outbound aligner right after a close can be taken
+a cycle late, so its close timer starts a cycle late and a packet whose word
+is taken 33 ``clk_sw`` cycles after its own joins its payload, where the
+closing rules keep them apart. No byte is lost or reordered. The packet
+leaves with the later one, up to one close timeout after the time that the
+u3a Interface gives, and the pair takes one header beat and one credit
+where two were due.
+
+* At merge depths of two and three the chunk waits for room behind a
+  spilling fourth end, behind a timeout's close marker with a full chunk
+  pending, and in the cycle right after a spilling take. Release 1.7
+  removes these cases (u3a Specification, section ECO 7).
+* At every depth, the released six among them, a one-word packet taken at
+  the ``lkN_pclk`` edge after an eop word that releases a full chunk and
+  then a tail that is the payload's fourth end and spills into the next
+  beat waits a cycle. Release 1.7 removes this case at depths two and
+  three only. In the released layout it remains.
+
 Known weaknesses
 ================
 

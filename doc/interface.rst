@@ -329,7 +329,9 @@ Outbound (``lkN_rx``)
   payload on ``swN_tx``, which moves at the 49th ``clk_sw`` edge (Gen 2x2)
   or the 81st (Gen 2x1) after the ``lkN_pclk`` edge that takes its word at
   ``lkN_rx``, against the 17th when the same packet is the fourth end of a
-  payload and closes it at once. These figures hold for a chunk released
+  payload and closes it at once (the 18th at merge depths of two and three
+  where the fourth end reaches the aligner one cycle after a chunk that
+  completes a beat). These figures hold for a chunk released
   by an eop word, which waits for its verdict. A full chunk that the next
   word of its packet releases reaches the aligner one cycle sooner after
   that word, unless that word is the eop word, so a full payload closed by
@@ -338,7 +340,12 @@ Outbound (``lkN_rx``)
   chunk of its packet passes its own chunk on one cycle after that chunk,
   so a timeout after it comes at the 50th or 82nd edge. A rate change
   while the timer runs acts as the u3a Specification, section ECO 4,
-  states.
+  states. At the release's merge depth of six one word is counted a cycle
+  late: the word of a one-word packet taken at the ``lkN_pclk`` edge after
+  an eop word that releases a full chunk and then a tail that is the
+  payload's fourth end and spills into the next beat. Its payload closes a
+  cycle later, and a packet taken 33 cycles after it joins that payload (u3a
+  Specification, section ECO 7).
 * A valid word that arrives while no packet is open and has no sop is
   discarded.
 * ``lkN_rx_ready`` falls when the outbound path has no room left, which a

@@ -239,8 +239,11 @@ because a fourth end that spills into the next beat closes the payload with
 a second beat. At a depth of two that rule would leave no room for a chunk
 behind any write, so there the aligner takes a chunk while one more beat
 fits, and the second beat of a spilling fourth end waits in the partial
-register until the merge buffer has room (section ECO 6). A timeout on a beat boundary writes a close marker with no
-data, and the queue moves to the next slot without a bank access.
+register until the merge buffer has room (section ECO 6). At depths of two
+and three a chunk that completes no beat and closes no payload is also taken
+while the room rule would stop it, because it writes nothing (section ECO
+7). A timeout on a beat boundary writes a close marker with no data, and the
+queue moves to the next slot without a bank access.
 
 When the payload closes, its record goes into ``ob_boundary`` as word 0 in
 the close cycle and word 1 in the next. ``sw_tx`` fetches the record of
@@ -289,13 +292,30 @@ bytes per clk cycle, and half of that at Gen 2x1. A full payload of 256
 bytes therefore takes 128 clk cycles to arrive from the link at Gen 2x2,
 while the switch port moves it with its header in 9 cycles. The switch port
 is not the limit in either direction. Inbound, the switch is held back by the
-receive credits. With complete payloads queued and ``lkN_tx_ready`` high, a
-word is offered at every ``lkN_pclk`` edge while every payload holds at least
-13 bytes at Gen 2x2 or 7 at Gen 2x1, so the queue drains at the link rate.
-The inbound path takes about 6 clk cycles for each payload, because the
-record of a payload is read from the boundary store only once the aligner has
-taken the one before, so a run of shorter payloads leaves PCLK edges with no
-word.
+receive credits.
+
+The inbound path takes 7 clk cycles for each payload while the switch
+refills the queue, because the record of a payload is read from the boundary
+store only once the aligner has taken the one before, and the header of the
+payload that the freed credit brings is written into the store in between.
+A payload must therefore hold at least 14 bytes at Gen 2x2 or 7 at Gen 2x1
+to cover its record time. With complete payloads queued, ``lkN_tx_ready``
+high and ``MERGE_ENTRIES`` of 4 or more, a word is offered at every
+``lkN_pclk`` edge while every payload holds at least that many bytes, so the
+queue drains at the link rate. A run of shorter payloads leaves PCLK edges
+with no word, at every depth.
+
+At depths of two and three the inbound aligner can also wait at the end of a
+payload, for its merge entries, for the next record or for a bank read behind
+the switch's writes, so some edges pass without a word although every payload
+is long enough. At Gen 2x2 with payloads of 13 to 256 bytes, a depth of two
+gave about one such edge in 1,800 (at most 16 in 7,000 edges, and up to 8 in
+a row) and a depth of three about one in 700,000. With payloads of 13 to 40
+bytes a depth of two gave about one in 50. At Gen 2x1 a depth of two gave
+about one in 38,000. These figures were measured on random traffic (the
+release 1.7 run record, section Inbound drain) and are not bounds. No data is
+lost, since ``lkN_tx_valid`` may be low between the words of a packet (u3a
+Interface, Handshakes).
 
 Packet kinds and checks
 =======================
@@ -389,7 +409,10 @@ record and hands it to ``sw_tx``) when any of the following happens:
 
 A header packet that is dropped does not restart the timer and does not
 delay the packet that follows it, so whether two packets share a payload
-depends only on the times at which their own words are taken.
+depends only on the times at which their own words are taken. At merge
+depths of four to six, the release's depth of six among them, one case
+still breaks this: a one-word packet right behind a spilling fourth end
+that is the tail of a full chunk (section ECO 7, Depths four to six).
 
 Rule 3 sends a lone short packet on an idle link, and a part-filled payload
 when the link stalls in mid-packet. A payload may close in mid-packet, and
@@ -2048,6 +2071,118 @@ check passing on the synthesized and the routed netlist; worst setup at or
 above release 1.3's +41.4 ps and hold met in every mode at SS and FF; the
 routed netlist proved equal to the RTL with the patches of ECO 1, ECO 4,
 ECO 5 and ECO 6.
+
+ECO 7
+=====
+
+Release 1.7 mends a fault of the outbound aligner of releases 1.0 to 1.6 at
+merge depths of two and three, in the RTL only. The layout's depth of six is
+unchanged, and one case of the same kind remains open there.
+
+Chunk behind a close
+--------------------
+
+The room rule of section ECO 6 counts the beats still on their way to the
+merge buffer. Right after a close, while the close's beats are still on
+their way, it can clear ready at a depth of two or three although the
+buffer is otherwise empty:
+
+* A fourth end that spills into the next beat writes two beats, one a cycle.
+  In the cycle after the take the first is written and the second is
+  pending, so the sum is 1 + 1 + ``ROOM_MARGIN``, which is 3 at a depth of
+  two and 4 at three.
+* A timeout on a beat boundary writes its close marker in the cycle in which
+  a full chunk is taken. With the full chunk's beat pending the sum is again
+  1 + 1 + ``ROOM_MARGIN``, and the tail that the same eop word releases a
+  cycle later waits.
+
+Ready is also cleared for the cycle right after the take of every spilling
+fourth end, at every depth, because the second beat is written from the
+partial register in the cycle after, while a chunk taken in between would
+reach the merge stage. The fourth end can be the tail that an eop word
+releases a cycle after its full chunk, so a one-word packet on the next
+``lkN_pclk`` edge reaches the aligner in that cycle.
+
+A chunk that waited was taken a cycle late, so its idle timer started a
+cycle late, and a chunk that reached the aligner 33 cycles after it fell in
+the timer's last cycle and joined its payload. With packets of 20, 20, 12
+and 16 bytes closing a payload of 68 bytes, a 2-byte packet on the next
+``lkN_pclk`` edge and a 100-byte packet whose ninth word was taken 34 cycles
+after it, the two shared a payload of 102 bytes at depths two and three. By
+section Closing rules they must not, and no slot was waited for.
+
+From release 1.7, at depths of two and three, the aligner also takes a
+chunk while its ready register is clear if the chunk completes no beat and
+closes no payload (``quiet_take``), since such a chunk writes nothing into
+the merge buffer. Two registers allow this only where no waiting flush can
+meet the chunk in the merge stage and the slot limit of section ECO 5
+allows a take:
+
+* ``quiet_ready`` is loaded like ready, without the room rule. At a depth of
+  two it is cleared while a flush is pending with the merge buffer full,
+  and after the take of a spilling fourth end unless the buffer is empty
+  behind its first beat.
+* ``spill_ready`` (depth two) is set after the take of a spilling fourth end
+  with one other beat in the buffer. The chunk is then taken if that beat
+  pops in the same cycle, so the second beat still goes a cycle later.
+
+A chunk taken right behind a spilling fourth end enters an empty payload,
+so it merges into an empty beat while the flush writes the partial
+register's old value. The design's assertions check that no chunk in the
+merge stage writes a beat in a flush cycle, that none meets a waiting flush
+and that one meeting a flush has no byte of the partial register.
+
+Words come at most one every two ``clk_sw`` cycles, so a chunk that reaches
+the aligner while a close's beats are still on their way is a one-word
+packet or the tail that an eop word releases after its full chunk. With a
+free switch such a chunk either fits the room rule or completes no beat, so
+it is taken when it arrives. The take now depends on the chunk's byte
+count and end, and at a depth of two on the packing queue's pop, as well as
+on the registers, at these two depths only. The room rule, the link rate of
+section ECO 6 and the bound of section ECO 5 on closed payloads on their way
+are unchanged, because a quiet take writes no beat and closes no payload.
+The outbound slot model (section ECO 5) keeps the registered rule and does
+not model quiet takes.
+
+A chunk that completes a beat still waits for room. At depths two and three
+a one-byte fourth end that reaches the aligner one cycle after a tail that
+completes a beat therefore closes its payload a cycle later than at depth
+six, and its header beat leaves at the 18th ``clk_sw`` edge after its word
+instead of the 17th. Whether packets share a payload does not change,
+because the chunk that waits is the close.
+
+Depths four to six
+------------------
+
+At depths of four to six the logic is that of release 1.6. There the sum of
+the room rule, 1 + 1 + 2, fits while the buffer is otherwise empty, but the
+cycle after a spilling fourth end is still closed to every chunk. The
+one-word packet behind a spilling tail therefore still waits a cycle at the
+layout's depth of six, and a packet 33 cycles behind it joins its payload.
+This is open in release 1.7 (the outbound path bench's ``close_follow`` run
+fails at depth six). The mend at that depth is a take in that cycle gated by
+``rotated_two`` and the slot limit, which changes the netlist and needs a
+layout change on spares. A chunk behind a close can also still wait at these
+depths where the merge buffer holds beats that reads of a backlog keep from
+the banks, which needs the switch to have held payloads back.
+
+Synthesis of the release at its depth of six gives exactly the netlist of
+release 1.6, so the layout is ECO 6's final database, and ``make
+eco7-netlist`` checks the equality in CI.
+
+Targets of ECO 7
+----------------
+
+The synthesized netlist at the depth of six equal to release 1.6's, and the
+layout unchanged (no cell or net changed); the outbound path bench's
+closing runs behind every kind of close passing at depths two, three and
+six, which fail on release 1.6 at two and three, with ``close_follow`` at
+two and three; the outbound aligner's bench passing at two, three and six
+entries with pops stalled; the bench's ``overrun`` case and the close
+timeouts of 32 and 64 cycles as in release 1.6; worst setup at or above
+release 1.3's +41.4 ps and hold met in every mode at SS and FF; the routed
+netlist proved equal to the RTL with the patches of ECO 1, ECO 4, ECO 5,
+ECO 6 and ECO 7.
 
 Flat implementation
 ===================
