@@ -134,3 +134,25 @@ u3a-eco6,setup_slack_ns,0.051385
 u3a-eco6,synth_cells,39780
 u3a-eco6,timed_endpoints,92830
 u3a-eco6,wire_length_um,554403
+u3a-eco7,bench_close_timeout_gen2x1,64
+u3a-eco7,bench_close_timeout_gen2x2,32
+u3a-eco7,bench_inbound_latency_gen2x1,10
+u3a-eco7,bench_inbound_latency_gen2x2,8
+u3a-eco7,bench_max_payload_cycles_after_hold,9
+u3a-eco7,bench_overrun_waits_port0,11857
+u3a-eco7,bench_overrun_waits_port1,11862
+u3a-eco7,bench_payload_cycles,9
+u3a-eco7,bench_payload_cycles_after_hold,9
+u3a-eco7,cell_area_um2,8814.19
+u3a-eco7,core_area_um2,33399.7
+u3a-eco7,die_area_um2,35029.2
+u3a-eco7,excepted_endpoints,70
+u3a-eco7,exceptions,13
+u3a-eco7,hold_slack_ns,0.005679
+u3a-eco7,max_delays_ns,5.8
+u3a-eco7,period_ns,0.8
+u3a-eco7,power_mw,151.664
+u3a-eco7,setup_slack_ns,0.051385
+u3a-eco7,synth_cells,39780
+u3a-eco7,timed_endpoints,92830
+u3a-eco7,wire_length_um,554403
