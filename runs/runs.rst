@@ -434,3 +434,22 @@ end of detailed routing.
      -
      - 0
      - 20,401
+   * - ECO 7 on ECO 6's final layout, unchanged (netlist equal at depth six, DEF by checksum):
+       whole sign-off in a clean clone, recorded; SIGNOFF PASS u3a-eco7 (see eco7, release17)
+     - sign-off
+     - +51.4
+     - 0
+     - +5.7
+     -
+     - 0
+     - 20,401
+   * - release 1.7, clean clone, releases 1.0 to 1.6 rebuilt with the new constraints comment,
+       ECO 7 on ECO 6's unchanged layout; SIGNOFF PASS u3a-eco7 with the release bars, project
+       checks 6 of 6 (see release17)
+     - sign-off
+     - +51.4
+     - 0
+     - +5.7
+     -
+     - 0
+     - 20,401
