@@ -1,35 +1,37 @@
 diff --git a/rtl/u3a_ob_aligner.sv b/rtl/u3a_ob_aligner.sv
 --- a/rtl/u3a_ob_aligner.sv
 +++ b/rtl/u3a_ob_aligner.sv
-@@ -49,6 +49,7 @@
+@@ -49,6 +49,8 @@ module u3a_ob_aligner
  
    // accept
    logic            ready;
++  logic            ready_any;
 +  logic            quiet_take;
    logic            take;
    logic            timeout;
    logic [8:0]      total;
-@@ -67,9 +68,9 @@
+@@ -67,9 +69,9 @@ module u3a_ob_aligner
    logic            grown_seg0;
    record_t         closing;
  
 -  assign take = chunk_valid & ready;
-+  assign take = (chunk_valid & ready) | quiet_take;
-   assign timeout = ready & !chunk_valid & (fill != 8'd0) & idle_limit;
+-  assign timeout = ready & !chunk_valid & (fill != 8'd0) & idle_limit;
 -  assign chunk_ready = ready;
-+  assign chunk_ready = ready | quiet_take;
++  assign take = (chunk_valid & ready_any) | quiet_take;
++  assign timeout = ready_any & !chunk_valid & (fill != 8'd0) & idle_limit;
++  assign chunk_ready = ready_any | quiet_take;
  
    assign total = {1'b0, fill} + 9'(chunk_count);
    assign end_byte = {1'b0, fill} + 9'(chunk_end_index);
-@@ -430,12 +431,56 @@
+@@ -430,12 +432,72 @@ module u3a_ob_aligner
      end
    end
  
-+  // At depths of two and three the room rule can stop the chunk that follows a close while the
-+  // close's beats are still on their way, and its timer would then start late. A chunk that
-+  // writes no beat needs no room, so there it is taken in any cycle in which no waiting flush can
-+  // meet it in the merge stage. Behind a spilling fourth end such a chunk merges into an empty
-+  // beat while the flush writes the partial register's old value.
++  // The room rule and the cycle that a spilling fourth end keeps for its second beat can stop the
++  // chunk that follows a close, and its timer would then start late. A chunk that writes no beat
++  // needs no room, and behind a spilling fourth end it merges into an empty beat while the flush
++  // writes the partial register's old value. At depths of two and three such a chunk is taken in
++  // any cycle in which no waiting flush can meet it in the merge stage.
 +  if (MERGE_ENTRIES < 4) begin : g_quiet_take
 +    logic quiet_ready;
 +    logic spill_ready;
@@ -61,7 +63,23 @@ diff --git a/rtl/u3a_ob_aligner.sv b/rtl/u3a_ob_aligner.sv
 +    end
 +
 +    assign quiet_take = chunk_valid & (quiet_ready | spill_pop) & !beat_complete & !close;
++    assign ready_any = ready;
 +  end else begin : g_ready_take
++    logic behind_spill;
++
++    // From four entries up the room rule keeps room behind a close, and only the cycle after a
++    // spilling fourth end is lost. The payload is empty then, so the chunk writes no beat unless
++    // it holds 32 bytes, and it is taken there where the slot limit allowed a take in the cycle
++    // before, as for the ready register.
++    always_ff @(posedge clk) begin
++      if (rst) begin
++        behind_spill <= 1'b0;
++      end else begin
++        behind_spill <= take & two_beats & slot_room;
++      end
++    end
++
++    assign ready_any = ready | (behind_spill & !chunk_count[5]);
 +    assign quiet_take = 1'b0;
 +  end
 +
@@ -81,13 +99,15 @@ diff --git a/rtl/u3a_ob_aligner.sv b/rtl/u3a_ob_aligner.sv
  
  endmodule
 diff --git a/tb/unit/ob_aligner_depth3.f b/tb/unit/ob_aligner_depth3.f
---- a/tb/unit/ob_aligner_depth3.f
+new file mode 100644
+--- /dev/null
 +++ b/tb/unit/ob_aligner_depth3.f
 @@ -0,0 +1,2 @@
 +-F ob_aligner.f
 +ob_aligner_depth3_tb.sv
 diff --git a/tb/unit/ob_aligner_depth3_tb.sv b/tb/unit/ob_aligner_depth3_tb.sv
---- a/tb/unit/ob_aligner_depth3_tb.sv
+new file mode 100644
+--- /dev/null
 +++ b/tb/unit/ob_aligner_depth3_tb.sv
 @@ -0,0 +1,5 @@
 +module ob_aligner_depth3_tb;
@@ -95,17 +115,49 @@ diff --git a/tb/unit/ob_aligner_depth3_tb.sv b/tb/unit/ob_aligner_depth3_tb.sv
 +  ob_aligner_tb #(.MERGE_ENTRIES(3)) bench ();
 +
 +endmodule
+diff --git a/tb/unit/ob_aligner_depth4.f b/tb/unit/ob_aligner_depth4.f
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_aligner_depth4.f
+@@ -0,0 +1,2 @@
++-F ob_aligner.f
++ob_aligner_depth4_tb.sv
+diff --git a/tb/unit/ob_aligner_depth4_tb.sv b/tb/unit/ob_aligner_depth4_tb.sv
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_aligner_depth4_tb.sv
+@@ -0,0 +1,5 @@
++module ob_aligner_depth4_tb;
++
++  ob_aligner_tb #(.MERGE_ENTRIES(4)) bench ();
++
++endmodule
+diff --git a/tb/unit/ob_aligner_depth5.f b/tb/unit/ob_aligner_depth5.f
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_aligner_depth5.f
+@@ -0,0 +1,2 @@
++-F ob_aligner.f
++ob_aligner_depth5_tb.sv
+diff --git a/tb/unit/ob_aligner_depth5_tb.sv b/tb/unit/ob_aligner_depth5_tb.sv
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_aligner_depth5_tb.sv
+@@ -0,0 +1,5 @@
++module ob_aligner_depth5_tb;
++
++  ob_aligner_tb #(.MERGE_ENTRIES(5)) bench ();
++
++endmodule
 diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
 --- a/tb/unit/ob_path.mk
 +++ b/tb/unit/ob_path.mk
-@@ -2,13 +2,18 @@
+@@ -2,13 +2,16 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
  BUILD ?= $(ROOT)/build/unit
  OB_PATH_RUNS := stream stalls gen2x1 jitter crc small timeout link_reset switch_reset backlog rate_change slot_limit
  OB_PATH_DEPTH2_RUNS := link_rate length_sweep fourth_end close_spacing close_tail
-+OB_PATH_CLOSE_RUNS := close_spill close_boundary close_sweep close_jitter
-+OB_PATH_CLOSE_DEPTHS := 2 3 6
-+OB_PATH_FOLLOW_DEPTHS := 2 3
-+OB_PATH_FOLLOW_ALONE ?= 6
++OB_PATH_CLOSE_RUNS := close_spill close_boundary close_sweep close_jitter close_follow
++OB_PATH_CLOSE_DEPTHS := 2 3 4 5 6
  OB_PATH_SEEDS ?= 1 2 3
  OB_ALIGNER_SEEDS ?= 1 2 3
  
@@ -114,11 +166,11 @@ diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
  
 -.PHONY: ob-path ob-path-verilator ob-path-depth2 ob-path-depth2-verilator ob-aligner ob-aligner-verilator
 +.PHONY: ob-path ob-path-verilator ob-path-depth2 ob-path-depth2-verilator ob-path-close ob-path-close-verilator
-+.PHONY: ob-path-follow-verilator ob-aligner ob-aligner-verilator
++.PHONY: ob-aligner ob-aligner-verilator
  
  # a run passes only when its log ends in BENCH PASS with no failure before it
  define ob_path_verdict
-@@ -22,7 +27,7 @@
+@@ -22,7 +25,7 @@ cd $(ROOT) && for run in $(1); do for seed in $(OB_PATH_SEEDS); do \
    log=$(2)/$$run.$$seed.log; \
    $(3) +test=$$run +seed=$$seed > $$log 2>&1; \
    $(call ob_path_verdict,$$log); \
@@ -127,27 +179,23 @@ diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
  done; done
  endef
  
-@@ -67,12 +72,52 @@
+@@ -67,12 +70,41 @@ ob-path-depth2-verilator:
  	$(call ob_path_verilator_build,ob_path_depth2_tb,ob_path_depth2.f,$(BUILD)/ob_path_depth2_verilator)
  	$(call ob_path_loop,$(OB_PATH_DEPTH2_RUNS),$(BUILD)/ob_path_depth2_verilator,$(BUILD)/ob_path_depth2_verilator/Vob_path_depth2_tb)
  
 -# the aligner alone, at the port's depth and at two entries, where the second beat of a fourth end can wait
-+# The closing rules after each kind of close, at the smallest merge buffers and at the port's depth.
-+# A one-word packet one cycle behind a spilling fourth end that is the tail of a full chunk
-+# (close_follow) keeps them at depths two and three only, so it runs there with the others and on
-+# its own at the port's depth.
-+ob_path_follow_at = $(if $(filter $(1),$(OB_PATH_FOLLOW_DEPTHS)),close_follow)
++# the closing rules after each kind of close, at every merge depth
 +# each depth's lines end in an empty line, because foreach joins its results with a space
 +define ob_path_close_depth
 +mkdir -p $(BUILD)/ob_path_close_depth$(1)
-+$(call ob_path_loop,$(OB_PATH_CLOSE_RUNS) $(ob_path_follow_at),$(BUILD)/ob_path_close_depth$(1),$(call SIMULATE,$(ROOT)/tb/unit/ob_path_depth$(1).f,ob_path_depth$(1)_tb))
++$(call ob_path_loop,$(OB_PATH_CLOSE_RUNS),$(BUILD)/ob_path_close_depth$(1),$(call SIMULATE,$(ROOT)/tb/unit/ob_path_depth$(1).f,ob_path_depth$(1)_tb))
 +
 +endef
 +
 +define ob_path_close_depth_verilator
 +mkdir -p $(BUILD)/ob_path_close_depth$(1)_verilator
 +$(call ob_path_verilator_build,ob_path_depth$(1)_tb,ob_path_depth$(1).f,$(BUILD)/ob_path_close_depth$(1)_verilator)
-+$(call ob_path_loop,$(OB_PATH_CLOSE_RUNS) $(ob_path_follow_at),$(BUILD)/ob_path_close_depth$(1)_verilator,$(BUILD)/ob_path_close_depth$(1)_verilator/Vob_path_depth$(1)_tb)
++$(call ob_path_loop,$(OB_PATH_CLOSE_RUNS),$(BUILD)/ob_path_close_depth$(1)_verilator,$(BUILD)/ob_path_close_depth$(1)_verilator/Vob_path_depth$(1)_tb)
 +
 +endef
 +
@@ -158,19 +206,8 @@ diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
 +ob-path-close-verilator:
 +	$(foreach depth,$(OB_PATH_CLOSE_DEPTHS),$(call ob_path_close_depth_verilator,$(depth)))
 +
-+# that packet alone, at the depths that the closing rules do not hold for it
-+define ob_path_follow_depth_verilator
-+mkdir -p $(BUILD)/ob_path_follow_depth$(1)_verilator
-+$(call ob_path_verilator_build,ob_path_depth$(1)_tb,ob_path_depth$(1).f,$(BUILD)/ob_path_follow_depth$(1)_verilator)
-+$(call ob_path_loop,close_follow,$(BUILD)/ob_path_follow_depth$(1)_verilator,$(BUILD)/ob_path_follow_depth$(1)_verilator/Vob_path_depth$(1)_tb)
-+
-+endef
-+
-+ob-path-follow-verilator:
-+	$(foreach depth,$(OB_PATH_FOLLOW_ALONE),$(call ob_path_follow_depth_verilator,$(depth)))
-+
 +# the aligner alone, at the port's depth, at two entries, where the second beat of a fourth end can
-+# wait, and at three
++# wait, and at three to five
  ob-aligner:
  	@test -n '$(value SIMULATE)' || { echo "SIMULATE is not defined in $(ROOT)/tools/simulate.mk"; exit 1; }
  	mkdir -p $(BUILD)/ob_aligner $(BUILD)/ob_aligner_depth2
@@ -178,24 +215,36 @@ diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
  	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth2,$(call SIMULATE,$(ROOT)/tb/unit/ob_aligner_depth2.f,ob_aligner_depth2_tb))
 +	mkdir -p $(BUILD)/ob_aligner_depth3
 +	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth3,$(call SIMULATE,$(ROOT)/tb/unit/ob_aligner_depth3.f,ob_aligner_depth3_tb))
++	mkdir -p $(BUILD)/ob_aligner_depth4
++	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth4,$(call SIMULATE,$(ROOT)/tb/unit/ob_aligner_depth4.f,ob_aligner_depth4_tb))
++	mkdir -p $(BUILD)/ob_aligner_depth5
++	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth5,$(call SIMULATE,$(ROOT)/tb/unit/ob_aligner_depth5.f,ob_aligner_depth5_tb))
  
  ob-aligner-verilator:
  	mkdir -p $(BUILD)/ob_aligner_verilator $(BUILD)/ob_aligner_depth2_verilator
-@@ -80,3 +125,6 @@
+@@ -80,3 +112,12 @@ ob-aligner-verilator:
  	$(call ob_aligner_loop,$(BUILD)/ob_aligner_verilator,$(BUILD)/ob_aligner_verilator/Vob_aligner_tb)
  	$(call ob_path_verilator_build,ob_aligner_depth2_tb,ob_aligner_depth2.f,$(BUILD)/ob_aligner_depth2_verilator,--assert)
  	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth2_verilator,$(BUILD)/ob_aligner_depth2_verilator/Vob_aligner_depth2_tb)
 +	mkdir -p $(BUILD)/ob_aligner_depth3_verilator
 +	$(call ob_path_verilator_build,ob_aligner_depth3_tb,ob_aligner_depth3.f,$(BUILD)/ob_aligner_depth3_verilator,--assert)
 +	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth3_verilator,$(BUILD)/ob_aligner_depth3_verilator/Vob_aligner_depth3_tb)
++	mkdir -p $(BUILD)/ob_aligner_depth4_verilator
++	$(call ob_path_verilator_build,ob_aligner_depth4_tb,ob_aligner_depth4.f,$(BUILD)/ob_aligner_depth4_verilator,--assert)
++	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth4_verilator,$(BUILD)/ob_aligner_depth4_verilator/Vob_aligner_depth4_tb)
++	mkdir -p $(BUILD)/ob_aligner_depth5_verilator
++	$(call ob_path_verilator_build,ob_aligner_depth5_tb,ob_aligner_depth5.f,$(BUILD)/ob_aligner_depth5_verilator,--assert)
++	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth5_verilator,$(BUILD)/ob_aligner_depth5_verilator/Vob_aligner_depth5_tb)
 diff --git a/tb/unit/ob_path_depth3.f b/tb/unit/ob_path_depth3.f
---- a/tb/unit/ob_path_depth3.f
+new file mode 100644
+--- /dev/null
 +++ b/tb/unit/ob_path_depth3.f
 @@ -0,0 +1,2 @@
 +-F ob_path.f
 +ob_path_depth3_tb.sv
 diff --git a/tb/unit/ob_path_depth3_tb.sv b/tb/unit/ob_path_depth3_tb.sv
---- a/tb/unit/ob_path_depth3_tb.sv
+new file mode 100644
+--- /dev/null
 +++ b/tb/unit/ob_path_depth3_tb.sv
 @@ -0,0 +1,5 @@
 +module ob_path_depth3_tb;
@@ -203,14 +252,50 @@ diff --git a/tb/unit/ob_path_depth3_tb.sv b/tb/unit/ob_path_depth3_tb.sv
 +  ob_path_tb #(.MERGE_ENTRIES(3)) bench ();
 +
 +endmodule
+diff --git a/tb/unit/ob_path_depth4.f b/tb/unit/ob_path_depth4.f
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_path_depth4.f
+@@ -0,0 +1,2 @@
++-F ob_path.f
++ob_path_depth4_tb.sv
+diff --git a/tb/unit/ob_path_depth4_tb.sv b/tb/unit/ob_path_depth4_tb.sv
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_path_depth4_tb.sv
+@@ -0,0 +1,5 @@
++module ob_path_depth4_tb;
++
++  ob_path_tb #(.MERGE_ENTRIES(4)) bench ();
++
++endmodule
+diff --git a/tb/unit/ob_path_depth5.f b/tb/unit/ob_path_depth5.f
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_path_depth5.f
+@@ -0,0 +1,2 @@
++-F ob_path.f
++ob_path_depth5_tb.sv
+diff --git a/tb/unit/ob_path_depth5_tb.sv b/tb/unit/ob_path_depth5_tb.sv
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_path_depth5_tb.sv
+@@ -0,0 +1,5 @@
++module ob_path_depth5_tb;
++
++  ob_path_tb #(.MERGE_ENTRIES(5)) bench ();
++
++endmodule
 diff --git a/tb/unit/ob_path_depth6.f b/tb/unit/ob_path_depth6.f
---- a/tb/unit/ob_path_depth6.f
+new file mode 100644
+--- /dev/null
 +++ b/tb/unit/ob_path_depth6.f
 @@ -0,0 +1,2 @@
 +-F ob_path.f
 +ob_path_depth6_tb.sv
 diff --git a/tb/unit/ob_path_depth6_tb.sv b/tb/unit/ob_path_depth6_tb.sv
---- a/tb/unit/ob_path_depth6_tb.sv
+new file mode 100644
+--- /dev/null
 +++ b/tb/unit/ob_path_depth6_tb.sv
 @@ -0,0 +1,5 @@
 +module ob_path_depth6_tb;
@@ -221,7 +306,7 @@ diff --git a/tb/unit/ob_path_depth6_tb.sv b/tb/unit/ob_path_depth6_tb.sv
 diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
 --- a/tb/unit/ob_path_tb.sv
 +++ b/tb/unit/ob_path_tb.sv
-@@ -23,6 +23,18 @@
+@@ -23,6 +23,18 @@ module ob_path_tb;
      int           pause_cycles;
      longint       taken_at;
      byte unsigned data[$];
@@ -240,7 +325,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
    endclass
  
    class payload;
-@@ -524,6 +536,109 @@
+@@ -524,6 +536,109 @@ module ob_path_tb;
    int     errors_seen = 0;
    int     packets_delivered = 0;
    longint eop_edges[$];
@@ -350,7 +435,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
  
    function automatic void finish_packet(input packet p, input bit cut);
      bit good;
-@@ -558,9 +673,12 @@
+@@ -558,9 +673,12 @@ module ob_path_tb;
        return;
      end
      for (int i = 0; i < n; i++) open_packet.data.push_back(data[8 * i +: 8]);
@@ -363,7 +448,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
        finish_packet(open_packet, 1'b0);
        open_packet = null;
      end
-@@ -570,6 +688,7 @@
+@@ -570,6 +688,7 @@ module ob_path_tb;
    bit link_quiet = 1'b0;
    bit reset_last_edge = 1'b1;
    int quiet_left = 0;
@@ -371,7 +456,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
    int held_edges = 0;
    int longest_hold = 0;
    int held_total = 0;
-@@ -592,6 +711,7 @@
+@@ -592,6 +711,7 @@ module ob_path_tb;
        last_word_pclk = pclk_count;
        if (first_word_pclk < 0) first_word_pclk = pclk_count;
        word_index++;
@@ -379,7 +464,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
        if (word_index == words_of(plan[0])) begin
          void'(plan.pop_front());
          word_index = 0;
-@@ -622,10 +742,25 @@
+@@ -622,10 +742,25 @@ module ob_path_tb;
        quiet_left = plan[0].pause_cycles;
        plan[0].pause_cycles = 0;
        lk_rx_valid <= 1'b0;
@@ -405,7 +490,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
        lk_rx_valid <= 1'b1;
        lk_rx_kind <= p.kind;
        lk_rx_sop <= !p.stray && word_index == 0;
-@@ -858,6 +993,36 @@
+@@ -858,6 +993,36 @@ module ob_path_tb;
        end
      end
  
@@ -442,7 +527,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
      // packets back out of the payload
      if (seg0) begin
        if (rebuilt != null) fail("seg0_start while a packet is open");
-@@ -1202,6 +1367,317 @@
+@@ -1202,6 +1367,317 @@ module ob_path_tb;
      $display("leave fourth end %0d to %0d", shortest, longest);
    endtask
  
@@ -760,7 +845,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
    // Packets A, C and D of one byte, with C taken 34 cycles after A and D 33 after C. One pclk
    // period of three clk cycles gives the odd spacing. C reaches the aligner two cycles after A's
    // timeout, and D must not join C's payload.
-@@ -1340,6 +1816,19 @@
+@@ -1340,6 +1816,19 @@ module ob_path_tb;
          credit_delay = 0;
          ready_forced = 1'b1;
        end
@@ -780,7 +865,7 @@ diff --git a/tb/unit/ob_path_tb.sv b/tb/unit/ob_path_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test));
        end
-@@ -1469,6 +1958,30 @@
+@@ -1469,6 +1958,30 @@ module ob_path_tb;
          repeat (100) @(posedge clk);
          close_tail();
        end

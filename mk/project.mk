@@ -3,8 +3,8 @@ CI_DIR ?= $(BUILD)/ci
 CI_JOBS ?= 4
 # ECO 7's lock, design and bench checks judge the copy with the patches of ECO 1, ECO 4, ECO 5, ECO 6
 # and ECO 7, so they cover those of the earlier ECOs, which CI no longer runs on their own. The reset
-# check runs on the ECO 6 copy's synthesized netlist, which eco7-netlist finds equal to ECO 7's.
-CI_STEPS := ci-signoff ci-eco7 eco7-depths eco7-netlist check-reset-data ci-flow equiv ci-early check-cells check-scan check-x-rtl check-x-netlist check-rate-switch
+# check runs on the ECO 7 copy's synthesized netlist.
+CI_STEPS := ci-signoff ci-eco7 eco7-depths eco7-reset-data ci-flow equiv ci-early check-cells check-scan check-x-rtl check-x-netlist check-rate-switch
 
 .PHONY: ci ci-signoff ci-early
 ci:

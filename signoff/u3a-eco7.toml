@@ -6,11 +6,10 @@ patience = 3
 # between them are timed paths, though each pclk comes through a mux of two gated legs.
 related_clocks = [["clk_sw", "pclk0"], ["clk_sw", "pclk1"]]
 
-# ECO 7 on the routed layout of ECO 6: at merge depths of two and three the outbound aligner takes
-# a chunk that writes no beat without the room rule. At the layout's depth of six synthesis gives
-# ECO 6's netlist, so the layout is a copy of ECO 6's final one, unchanged. It is judged against the copy
-# under build/eco7 that has the patches of ECO 1, ECO 4, ECO 5, ECO 6 and ECO 7: its design
-# description, RTL, bench and resynthesized netlist.
+# ECO 7 on the routed layout of ECO 6, metal only on spare cells: the outbound aligner takes the
+# chunk that follows a close without a wait of the room rule. It is judged against the copy under
+# build/eco7 that has the patches of ECO 1, ECO 4, ECO 5, ECO 6 and ECO 7: its design description,
+# RTL, bench and resynthesized netlist.
 [files]
 synth = "build/eco7/synth/u3a.v"
 def = "build/eco7/flow/final/u3a.def"
@@ -70,19 +69,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the scan bit where a chain passes from one clock tree to another"
 
-# what ECO 6 and ECO 7 keep of the ECO 5 layout: every cell and fill cell in its place, so only
-# metal and via layers change. The start is ECO 5's final DEF, since ECO 7's layout is ECO 6's
-# unchanged, which eco7-layout shows by checksum, and sign-off needs a start other than the
-# final layout.
+# what ECO 7 keeps of the ECO 6 layout: every cell and fill cell in its place, so only metal and
+# via layers change
 [frozen]
-start = "build/eco5/flow/final/u3a.def"
+start = "build/eco6/flow/final/u3a.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-reason = "ECO 6 is a metal-only change on ECO 3's spare cells and ECO 7 changes no cell or net of it"
+reason = "ECO 7 is a metal-only change on ECO 3's spare cells"
 
-# ECO 7's targets: no cell changed since ECO 5; the nets rerouted within ECO 6's goal of at most
-# 62, since ECO 7 reroutes none; the overrun case reached on both ports;
-# the two close timeouts unchanged (the payload rate is a limit of the included file); no loss of
-# worst setup against release 1.3
+# ECO 7's targets: no cell changed; the nets rerouted within twice the connect stage's count of
+# 22; the overrun case reached on both ports; the two close timeouts unchanged (the payload
+# rate is a limit of the included file); no loss of worst setup against release 1.3
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -101,7 +97,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 62
+max = 44
 
 [[goal]]
 figure = "bench_overrun_waits_port0"

@@ -1,0 +1,1 @@
+d186c76ee1f9a5942a1eb983aa84dbdd6aef93bc9269a91db2395e90c70d44d1
