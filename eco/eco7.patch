@@ -149,10 +149,260 @@ new file mode 100644
 +  ob_aligner_tb #(.MERGE_ENTRIES(5)) bench ();
 +
 +endmodule
+diff --git a/tb/unit/ob_aligner_spill.f b/tb/unit/ob_aligner_spill.f
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_aligner_spill.f
+@@ -0,0 +1,5 @@
++../../rtl/u3a_pkg.sv
++../../rtl/u3a_clock_gate.sv
++../../rtl/u3a_ob_aligner.sv
++../models/asap7_cells.sv
++ob_aligner_spill_tb.sv
+diff --git a/tb/unit/ob_aligner_spill_tb.sv b/tb/unit/ob_aligner_spill_tb.sv
+new file mode 100644
+--- /dev/null
++++ b/tb/unit/ob_aligner_spill_tb.sv
+@@ -0,0 +1,235 @@
++// directed cases around the cycle after a spilling fourth end
++module ob_aligner_spill_tb;
++  import u3a_pkg::*;
++
++  parameter int MERGE_ENTRIES = 6;
++  localparam int HELD_LIMIT = SLOT_COUNT - MERGE_ENTRIES - 2;
++
++  logic clk = 0;
++  logic rst = 1;
++  always #400 clk = ~clk;
++  longint cycle = 0;
++  always @(posedge clk) cycle <= cycle + 1;
++
++  logic [5:0]             queue_held = '0;
++  logic                   chunk_valid = 0;
++  logic                   chunk_ready;
++  logic [BEAT_BITS-1:0]   chunk_data;
++  logic [5:0]             chunk_count;
++  logic [4:0]             chunk_end_index;
++  logic                   chunk_sop;
++  logic                   chunk_eop;
++  logic [1:0]             chunk_kind = 2'd2;
++  logic                   chunk_bad;
++  logic                   beat_valid;
++  logic [BEAT_BITS-1:0]   beat_data;
++  logic                   beat_last;
++  logic                   beat_close_only;
++  logic                   beat_pop;
++  logic                   record_valid;
++  logic [RECORD_BITS-1:0] record;
++  logic [4:0]             record_slot;
++  logic                   pop_enable = 0;
++
++  assign beat_pop = beat_valid & pop_enable;
++
++  u3a_ob_aligner #(.MERGE_ENTRIES(MERGE_ENTRIES)) dut (
++    .clk(clk), .rst(rst), .scan_en(1'b0), .rate_sel(RATE_GEN2X2), .queue_held(queue_held),
++    .chunk_valid(chunk_valid), .chunk_ready(chunk_ready), .chunk_data(chunk_data),
++    .chunk_count(chunk_count), .chunk_end_index(chunk_end_index), .chunk_sop(chunk_sop),
++    .chunk_eop(chunk_eop), .chunk_kind(chunk_kind), .chunk_bad(chunk_bad),
++    .beat_valid(beat_valid), .beat_data(beat_data), .beat_last(beat_last),
++    .beat_close_only(beat_close_only), .beat_pop(beat_pop),
++    .record_valid(record_valid), .record(record), .record_slot(record_slot));
++
++  // chunk plan: count, eop, mark (1 = the chunk whose take should see held rise)
++  int plan_count[$];
++  bit plan_eop[$];
++  bit plan_mark[$];
++  byte unsigned sent[$];
++  byte unsigned next_byte = 1;
++  bit current_mark = 0;
++  int errors = 0;
++  int extra_takes = 0;
++  int held_mode = 0;   // 1: held 23 -> 24 at the marked chunk's cycle -> 23 after; 2: 23 -> 23 -> 24
++  int marked_take_cycle = -1;
++
++  task automatic add(input int count, input bit eop, input bit mark = 0);
++    plan_count.push_back(count);
++    plan_eop.push_back(eop);
++    plan_mark.push_back(mark);
++  endtask
++
++  always @(posedge clk) begin
++    if (rst) begin
++      chunk_valid <= 0;
++    end else begin
++      if (chunk_valid && chunk_ready) begin
++        if (current_mark) marked_take_cycle = int'(cycle);
++        if (!dut.ready) begin
++          extra_takes++;
++          $display("cycle %0d: chunk of %0d bytes taken with ready low (rotated_two %0d, held %0d)",
++                   cycle, chunk_count, dut.rotated_two, queue_held);
++        end
++      end
++      if (!chunk_valid || chunk_ready) begin
++        if (plan_count.size() != 0) begin
++          int c;
++          bit e;
++          c = plan_count.pop_front();
++          e = plan_eop.pop_front();
++          current_mark = plan_mark.pop_front();
++          for (int i = 0; i < 32; i++) begin
++            if (i < c) begin
++              chunk_data[8 * i +: 8] <= next_byte;
++              sent.push_back(next_byte);
++              next_byte = (next_byte == 255) ? 1 : next_byte + 1;
++            end else begin
++              chunk_data[8 * i +: 8] <= 8'hEE;
++            end
++          end
++          chunk_valid <= 1;
++          chunk_count <= 6'(c);
++          chunk_end_index <= 5'(c - 1);
++          chunk_sop <= 0;
++          chunk_eop <= e;
++          chunk_bad <= 0;
++          // held count as the queue's register gives it
++          if (held_mode == 1) queue_held <= current_mark ? 6'(HELD_LIMIT) : 6'(HELD_LIMIT - 1);
++        end else begin
++          chunk_valid <= 0;
++          current_mark = 0;
++          if (held_mode == 1) queue_held <= 6'(HELD_LIMIT - 1);
++        end
++      end
++    end
++  end
++
++  // mode 2: held rises in the cycle right after the marked chunk's take
++  always @(posedge clk) begin
++    if (held_mode == 2) begin
++      queue_held <= (chunk_valid && chunk_ready && current_mark) ? 6'(HELD_LIMIT) : queue_held;
++    end
++  end
++
++  // slot rule as the ECO 5 derivation and the aligner bench state it: no ready after a cycle at the limit
++  logic [5:0] held_before = '0;
++  always @(posedge clk) begin
++    if (!rst && chunk_valid && chunk_ready && held_before >= 6'(HELD_LIMIT)) begin
++      $display("cycle %0d: SLOT RULE chunk taken after a cycle with %0d slots held", cycle, held_before);
++      errors++;
++    end
++    held_before <= queue_held;
++  end
++
++  // cycle trace, sampled just before each rising edge
++  always @(negedge clk) begin
++    if ($test$plusargs("trace") && !rst && cycle < 16) begin
++      $display("trace cycle %0d: held %0d, chunk_valid %0d count %0d eop %0d, ready %0d, rotated_two %0d, chunk_ready %0d, take %0d, two_beats %0d, fill %0d, flush %0d, write %0d",
++               cycle, queue_held, chunk_valid, chunk_count, chunk_eop, dut.ready, dut.rotated_two, chunk_ready, dut.take,
++               dut.two_beats, dut.fill, dut.flush, dut.write_valid);
++    end
++  end
++
++  // beats out and records: rebuild the byte stream
++  byte unsigned got[$];
++  byte unsigned beat_bytes[$];
++  int records[$];
++  int max_count = 0;
++  always @(posedge clk) begin
++    if (!rst) begin
++      if (dut.merge_count > max_count) max_count = dut.merge_count;
++      if (record_valid) records.push_back(int'(record[7:0]) + 1);
++      if (beat_pop) begin
++        if (!beat_close_only) for (int i = 0; i < 32; i++) beat_bytes.push_back(beat_data[8 * i +: 8]);
++        if (beat_last) begin
++          int n;
++          if (records.size() == 0) begin
++            $display("cycle %0d: beat_last with no record", cycle);
++            errors++;
++            n = 0;
++          end else n = records.pop_front();
++          for (int i = 0; i < n; i++) got.push_back(beat_bytes[i]);
++          beat_bytes.delete();
++        end
++      end
++    end
++  end
++
++  task automatic finish_check(input string name);
++    int bad = 0;
++    repeat (200) @(negedge clk);
++    if (got.size() != sent.size()) begin
++      $display("%s: %0d bytes out, %0d in", name, got.size(), sent.size());
++      errors++;
++    end
++    foreach (got[i]) if (i < sent.size() && got[i] != sent[i] && bad < 3) begin
++      $display("%s: byte %0d is %02x, expected %02x", name, i, got[i], sent[i]);
++      bad++;
++      errors++;
++    end
++    $display("%s: depth %0d, bytes %0d, takes with ready low %0d, most beats held %0d", name, MERGE_ENTRIES,
++             sent.size(), extra_takes, max_count);
++  endtask
++
++  initial begin
++    string which = "stall";
++    void'($value$plusargs("case=%s", which));
++    repeat (4) @(negedge clk);
++    rst = 0;
++
++    if (which == "stall") begin
++      // back-to-back payloads, each closed by a spilling fourth end with a short chunk right behind
++      pop_enable = 0;
++      repeat (12) begin
++        add(20, 1); add(3, 1); add(3, 1); add(8, 1);     // fourth end at 34 bytes, spills 2
++        add(3, 1); add(3, 1); add(3, 1); add(30, 1);     // next payload 9 + 30 = 39, spills 7
++      end
++      repeat (300) @(negedge clk);
++      pop_enable = 1;
++      finish_check("stall");
++    end else if (which == "stall_pulse") begin
++      // pops in bursts to shake the room rule around the spilling ends
++      repeat (20) begin
++        add(20, 1); add(3, 1); add(3, 1); add(8, 1);
++        add(3, 1); add(3, 1); add(31, 0); add(1, 1); add(2, 1); add(30, 1);
++      end
++      fork
++        begin
++          repeat (600) begin
++            @(negedge clk);
++            pop_enable = ($urandom_range(0, 3) == 0);
++          end
++          pop_enable = 1;
++        end
++      join
++      finish_check("stall_pulse");
++    end else if (which == "full_after") begin
++      // a full chunk right behind a spilling fourth end must wait for the flush
++      pop_enable = 1;
++      add(20, 1); add(3, 1); add(3, 1); add(8, 1); add(32, 0); add(5, 1);
++      finish_check("full_after");
++    end else if (which == "slot_drop") begin
++      // held is 23 before the spilling fourth end's take, 24 in its cycle, 23 again right after
++      held_mode = 1;
++      pop_enable = 1;
++      queue_held = 6'(HELD_LIMIT - 1);
++      add(20, 1); add(3, 1); add(3, 1); add(8, 1, 1); add(3, 1);
++      finish_check("slot_drop");
++    end else if (which == "slot_rise") begin
++      // held is 23 through the spilling fourth end's take and 24 right after it
++      held_mode = 2;
++      pop_enable = 1;
++      queue_held = 6'(HELD_LIMIT - 1);
++      add(20, 1); add(3, 1); add(3, 1); add(8, 1, 1); add(3, 1);
++      repeat (50) @(negedge clk);
++      $display("slot_rise: chunk still waiting %0d at cycle %0d (marked take at %0d)", chunk_valid, cycle,
++               marked_take_cycle);
++      held_mode = 0;
++      queue_held = 6'(HELD_LIMIT - 1);
++      finish_check("slot_rise");
++    end
++    $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
++    $finish;
++  end
++endmodule
 diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
 --- a/tb/unit/ob_path.mk
 +++ b/tb/unit/ob_path.mk
-@@ -2,13 +2,16 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+@@ -2,13 +2,18 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
  BUILD ?= $(ROOT)/build/unit
  OB_PATH_RUNS := stream stalls gen2x1 jitter crc small timeout link_reset switch_reset backlog rate_change slot_limit
  OB_PATH_DEPTH2_RUNS := link_rate length_sweep fourth_end close_spacing close_tail
@@ -160,17 +410,19 @@ diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
 +OB_PATH_CLOSE_DEPTHS := 2 3 4 5 6
  OB_PATH_SEEDS ?= 1 2 3
  OB_ALIGNER_SEEDS ?= 1 2 3
++OB_ALIGNER_SPILL_CASES := stall stall_pulse full_after slot_drop slot_rise
++OB_ALIGNER_SPILL_DEPTHS := 4 5 6
  
  # the simulator's command comes from the tools include, as SIMULATE(file list, top)
  -include $(ROOT)/tools/simulate.mk
  
 -.PHONY: ob-path ob-path-verilator ob-path-depth2 ob-path-depth2-verilator ob-aligner ob-aligner-verilator
 +.PHONY: ob-path ob-path-verilator ob-path-depth2 ob-path-depth2-verilator ob-path-close ob-path-close-verilator
-+.PHONY: ob-aligner ob-aligner-verilator
++.PHONY: ob-aligner ob-aligner-verilator ob-aligner-spill-verilator
  
  # a run passes only when its log ends in BENCH PASS with no failure before it
  define ob_path_verdict
-@@ -22,7 +25,7 @@ cd $(ROOT) && for run in $(1); do for seed in $(OB_PATH_SEEDS); do \
+@@ -22,7 +27,7 @@ cd $(ROOT) && for run in $(1); do for seed in $(OB_PATH_SEEDS); do \
    log=$(2)/$$run.$$seed.log; \
    $(3) +test=$$run +seed=$$seed > $$log 2>&1; \
    $(call ob_path_verdict,$$log); \
@@ -179,7 +431,7 @@ diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
  done; done
  endef
  
-@@ -67,12 +70,41 @@ ob-path-depth2-verilator:
+@@ -67,12 +72,41 @@ ob-path-depth2-verilator:
  	$(call ob_path_verilator_build,ob_path_depth2_tb,ob_path_depth2.f,$(BUILD)/ob_path_depth2_verilator)
  	$(call ob_path_loop,$(OB_PATH_DEPTH2_RUNS),$(BUILD)/ob_path_depth2_verilator,$(BUILD)/ob_path_depth2_verilator/Vob_path_depth2_tb)
  
@@ -222,7 +474,7 @@ diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
  
  ob-aligner-verilator:
  	mkdir -p $(BUILD)/ob_aligner_verilator $(BUILD)/ob_aligner_depth2_verilator
-@@ -80,3 +112,12 @@ ob-aligner-verilator:
+@@ -80,3 +114,29 @@ ob-aligner-verilator:
  	$(call ob_aligner_loop,$(BUILD)/ob_aligner_verilator,$(BUILD)/ob_aligner_verilator/Vob_aligner_tb)
  	$(call ob_path_verilator_build,ob_aligner_depth2_tb,ob_aligner_depth2.f,$(BUILD)/ob_aligner_depth2_verilator,--assert)
  	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth2_verilator,$(BUILD)/ob_aligner_depth2_verilator/Vob_aligner_depth2_tb)
@@ -235,6 +487,23 @@ diff --git a/tb/unit/ob_path.mk b/tb/unit/ob_path.mk
 +	mkdir -p $(BUILD)/ob_aligner_depth5_verilator
 +	$(call ob_path_verilator_build,ob_aligner_depth5_tb,ob_aligner_depth5.f,$(BUILD)/ob_aligner_depth5_verilator,--assert)
 +	$(call ob_aligner_loop,$(BUILD)/ob_aligner_depth5_verilator,$(BUILD)/ob_aligner_depth5_verilator/Vob_aligner_depth5_tb)
++
++# directed cases in the cycle after a spilling fourth end, at the depths that take a chunk there
++define ob_aligner_spill_depth
++mkdir -p $(BUILD)/ob_aligner_spill_depth$(1)
++$(call ob_path_verilator_build,ob_aligner_spill_tb,ob_aligner_spill.f,$(BUILD)/ob_aligner_spill_depth$(1),--assert -GMERGE_ENTRIES=$(1))
++cd $(ROOT) && for case in $(OB_ALIGNER_SPILL_CASES); do \
++  log=$(BUILD)/ob_aligner_spill_depth$(1)/$$case.log; \
++  $(BUILD)/ob_aligner_spill_depth$(1)/Vob_aligner_spill_tb +case=$$case > $$log 2>&1; \
++  grep -qi 'error\|SLOT RULE\|expected\|bytes out' $$log && { grep -m 3 -i 'error\|SLOT RULE\|expected\|bytes out' $$log; exit 1; }; \
++  $(call ob_path_verdict,$$log); \
++  echo "spill depth $(1) $$case: $$(grep -E 'depth [0-9]' $$log | tr '\n' ' ')"; \
++done
++
++endef
++
++ob-aligner-spill-verilator:
++	$(foreach depth,$(OB_ALIGNER_SPILL_DEPTHS),$(call ob_aligner_spill_depth,$(depth)))
 diff --git a/tb/unit/ob_path_depth3.f b/tb/unit/ob_path_depth3.f
 new file mode 100644
 --- /dev/null

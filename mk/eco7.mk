@@ -159,12 +159,13 @@ eco7-reset-data: $(ECO7_SYNTH_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory check-reset-data RESET_CHECK_NETLIST=$(ECO7_SYNTH_DIR)/$(TOP).v \
 	  RESET_CHECK_DIR=$(ECO7_DIR)/reset_data
 
-# the outbound path's bench at merge depths of two, and two to six, and the outbound aligner's own
-# bench at two to six entries, on the ECO 7 copy, in the simulator that sign-off uses
+# the outbound path's bench at merge depths of two, and two to six, the outbound aligner's own
+# bench at two to six entries and its directed cases behind a spilling fourth end at four to six,
+# on the ECO 7 copy, in the simulator that sign-off uses
 .PHONY: eco7-depths
 eco7-depths: $(ECO7_SRC)/applied
 	$(MAKE) --no-print-directory -f $(ECO7_SRC)/tb/unit/ob_path.mk ob-path-depth2-verilator ob-path-close-verilator \
-	  ob-aligner-verilator BUILD=$(abspath $(ECO7_DIR)/unit)
+	  ob-aligner-verilator ob-aligner-spill-verilator BUILD=$(abspath $(ECO7_DIR)/unit)
 
 # the east ready and credit inputs' slack on the ECO 7 layout, with sign-off's parasitics
 .PHONY: port-slack-eco7 spare-cells-eco7
