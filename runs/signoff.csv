@@ -148,11 +148,11 @@ u3a-eco7,core_area_um2,33399.7
 u3a-eco7,die_area_um2,35029.2
 u3a-eco7,excepted_endpoints,70
 u3a-eco7,exceptions,13
-u3a-eco7,hold_slack_ns,0.005679
+u3a-eco7,hold_slack_ns,0.005092
 u3a-eco7,max_delays_ns,5.8
 u3a-eco7,period_ns,0.8
-u3a-eco7,power_mw,151.664
-u3a-eco7,setup_slack_ns,0.051385
-u3a-eco7,synth_cells,39780
-u3a-eco7,timed_endpoints,92830
-u3a-eco7,wire_length_um,554403
+u3a-eco7,power_mw,151.665
+u3a-eco7,setup_slack_ns,0.045717
+u3a-eco7,synth_cells,39664
+u3a-eco7,timed_endpoints,92836
+u3a-eco7,wire_length_um,554510
