@@ -41,7 +41,12 @@ merge-buffer overflow, the partial register against flushes and timeouts,
 close markers, size closes with carried bytes, the slot limit, rate
 changes, resets and stalled pops through the RTL and directed runs of the
 outbound path bench at depths two, three, four and six. That review gave J1
-to J3, in the last table.
+to J3, in the eighth table. The change of ECO 7 at depths four to six was
+reviewed the same way, by working merge-buffer overflow with stalled pops
+and back-to-back spilling fourth ends, the flush cycle, timeouts, records,
+``chunk_ready`` with no chunk, link resets and bad-CRC endings, and the slot
+limit through the RTL and a directed bench at four, five and six entries.
+That review gave K1 and K2, in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -615,22 +620,20 @@ to J3, in the last table.
        spilling take clears ready, so B is taken a cycle late and C joins
        its payload, at depths two, three and six.
      - high
-     - At depths two and three B is taken in that cycle, since it enters an
-       empty payload and writes nothing, while the flush writes the partial
-       register's old value (``quiet_ready``, and ``spill_ready`` with a pop
-       at depth two). At four to six the mend changes the netlist and needs
-       a layout change, so it is open in release 1.7.
-     - The ``close_follow`` run of the outbound path bench, passing at depths
-       two and three and failing at six (``make eco7-follow-depth6``, in the
-       pending list); the three flush assertions in the aligner's bench at
-       two and three entries.
+     - B is taken in that cycle, since it enters an empty payload and writes
+       nothing, while the flush writes the partial register's old value: at
+       depths two and three by ``quiet_ready``, and ``spill_ready`` with a
+       pop at depth two; at four to six by ``behind_spill``, in metal on
+       spares at the released six.
+     - The ``close_follow`` run of the outbound path bench at depths two to
+       six (``make eco7-depths``); the three flush assertions in the
+       aligner's bench at two to six entries.
    * - J2
      - The draft of the ECO 7 section said that every chunk behind a close is
        taken when it arrives and that depths four to six wait only behind a
        backlog. J1 shows both false.
      - medium
-     - The section states the open case at four to six, and the closing
-       rules and the interface name it.
+     - The section states each case and its mend at every depth.
      - The specification's ECO 7 section.
    * - J3
      - Packets of 10 and 18 bytes, one of 36 bytes whose tail completes a
@@ -644,3 +647,36 @@ to J3, in the last table.
        pop of the same cycle at depth two. The interface gives the 18th
        edge for this case.
      - Reading of the RTL and a directed run at depths two and three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A draft of the change at depths four to six gated the take behind a
+       spilling fourth end by the held count of the same cycle. Chunks of
+       20, 3, 3 and 8 bytes, the last a spilling fourth end taken in the
+       cycle in which the held count is 24 and a 3-byte chunk behind it, at
+       depth six: the chunk was taken in the next cycle, after a cycle at
+       the slot limit, against section ECO 5. That net also reached the
+       take about 200 ps after the ready register.
+     - low
+     - ``behind_spill`` is a register set by the take of the spilling fourth
+       end with slot room, so the take behind it reads the same held count
+       of the cycle before as the ready register does.
+     - The ``slot_drop`` and ``slot_rise`` cases of the aligner's directed
+       bench (``make eco7-depths``), which fail on the draft.
+   * - K2
+     - The draft changed the behaviour at the layout's depth of six, so ECO
+       7's target of a netlist equal to release 1.6's could not hold, and the
+       specification still called the case open.
+     - medium
+     - ECO 7 changes the layout in metal on five spares a port, with its own
+       stage, targets and sign-off, and the specification's ECO 7 section
+       gives the rule and the mapping.
+     - ``make eco7``; sign-off of ECO 7 with the release bars.

@@ -632,13 +632,14 @@ where two were due.
 
 * At merge depths of two and three the chunk waits for room behind a
   spilling fourth end, behind a timeout's close marker with a full chunk
-  pending, and in the cycle right after a spilling take. Release 1.7
-  removes these cases (u3a Specification, section ECO 7).
+  pending, and in the cycle right after a spilling take.
 * At every depth, the released six among them, a one-word packet taken at
   the ``lkN_pclk`` edge after an eop word that releases a full chunk and
   then a tail that is the payload's fourth end and spills into the next
-  beat waits a cycle. Release 1.7 removes this case at depths two and
-  three only. In the released layout it remains.
+  beat waits a cycle.
+
+Release 1.7 removes both cases at every depth, in metal at the released
+depth of six (u3a Specification, section ECO 7).
 
 Known weaknesses
 ================
@@ -692,8 +693,8 @@ Known weaknesses
   configuration packet so captured never reaches the rate select or the
   pool sizes.
 * The four spare flip-flops that release 1.6 uses for the clocked resets
-  and the power-on register are outside the scan chains, like the
-  synchronizers.
+  and the power-on register, and the two that release 1.7 uses for
+  ``behind_spill``, are outside the scan chains, like the synchronizers.
 * The bench's ``overrun_waits`` figures are counted at the pins, since
   sign-off's bench must not reach inside the design. They show that a wait
   for a slot was possible, not that one happened. The project's own bench
@@ -708,4 +709,6 @@ Known weaknesses
   nearest free ``AND2x2`` lies up to 31.5 um from a cell of the band (25.4
   um after ECO 4 alone), because ECO 4 and ECO 5 used four of them near the
   outbound aligners. ``AO22`` with one input pair tied serves as an AND
-  gate within 23.6 um.
+  gate within 29.0 um. After ECO 7, 28 spares are used and 1,090 are free,
+  and the nearest free ``INVx2`` and ``OA21x2`` lie up to 25.7 and 26.4 um
+  from a cell of the band (``make spare-cells-eco7``).

@@ -340,12 +340,7 @@ Outbound (``lkN_rx``)
   chunk of its packet passes its own chunk on one cycle after that chunk,
   so a timeout after it comes at the 50th or 82nd edge. A rate change
   while the timer runs acts as the u3a Specification, section ECO 4,
-  states. At the release's merge depth of six one word is counted a cycle
-  late: the word of a one-word packet taken at the ``lkN_pclk`` edge after
-  an eop word that releases a full chunk and then a tail that is the
-  payload's fourth end and spills into the next beat. Its payload closes a
-  cycle later, and a packet taken 33 cycles after it joins that payload (u3a
-  Specification, section ECO 7).
+  states.
 * A valid word that arrives while no packet is open and has no sop is
   discarded.
 * ``lkN_rx_ready`` falls when the outbound path has no room left, which a

@@ -409,10 +409,7 @@ record and hands it to ``sw_tx``) when any of the following happens:
 
 A header packet that is dropped does not restart the timer and does not
 delay the packet that follows it, so whether two packets share a payload
-depends only on the times at which their own words are taken. At merge
-depths of four to six, the release's depth of six among them, one case
-still breaks this: a one-word packet right behind a spilling fourth end
-that is the tail of a full chunk (section ECO 7, Depths four to six).
+depends only on the times at which their own words are taken.
 
 Rule 3 sends a lone short packet on an idle link, and a part-filled payload
 when the link stalls in mid-packet. A payload may close in mid-packet, and
@@ -1852,8 +1849,9 @@ Rule
 ----
 
 From release 1.5 the aligner's ready register is also cleared while the
-queue's held count is 24 or more (``HELD_LIMIT``). In such a cycle the
-aligner takes no chunk and closes no payload. The ready register is not
+queue's held count is 24 or more (``HELD_LIMIT``). In the cycle after such
+a count the aligner takes no chunk and closes no payload (the take behind a
+spilling fourth end of section ECO 7 included). The ready register is not
 behind a clock gate, so it follows ``held`` in every cycle, also on an idle
 link.
 
@@ -2075,9 +2073,10 @@ ECO 5 and ECO 6.
 ECO 7
 =====
 
-Release 1.7 mends a fault of the outbound aligner of releases 1.0 to 1.6 at
-merge depths of two and three, in the RTL only. The layout's depth of six is
-unchanged, and one case of the same kind remains open there.
+Release 1.7 mends a fault of the outbound aligner of releases 1.0 to 1.6:
+a chunk that reached the aligner right after a close could wait a cycle, at
+every merge depth. At the layout's depth of six the change is made in metal
+on five spare cells a port.
 
 Chunk behind a close
 --------------------
@@ -2108,8 +2107,14 @@ cycle late, and a chunk that reached the aligner 33 cycles after it fell in
 the timer's last cycle and joined its payload. With packets of 20, 20, 12
 and 16 bytes closing a payload of 68 bytes, a 2-byte packet on the next
 ``lkN_pclk`` edge and a 100-byte packet whose ninth word was taken 34 cycles
-after it, the two shared a payload of 102 bytes at depths two and three. By
-section Closing rules they must not, and no slot was waited for.
+after it, the two shared a payload of 102 bytes at depths two and three.
+With packets of 9, 10 and 10 bytes and one of 36 bytes whose tail is the
+spilling fourth end, a 2-byte packet on the next edge and a 1-byte packet
+33 cycles after it shared a payload at every depth. By section Closing
+rules they must not, and no slot was waited for.
+
+Depths two and three
+--------------------
 
 From release 1.7, at depths of two and three, the aligner also takes a
 chunk while its ready register is clear if the chunk completes no beat and
@@ -2138,7 +2143,7 @@ packet or the tail that an eop word releases after its full chunk. With a
 free switch such a chunk either fits the room rule or completes no beat, so
 it is taken when it arrives. The take now depends on the chunk's byte
 count and end, and at a depth of two on the packing queue's pop, as well as
-on the registers, at these two depths only. The room rule, the link rate of
+on the registers. The room rule, the link rate of
 section ECO 6 and the bound of section ECO 5 on closed payloads on their way
 are unchanged, because a quiet take writes no beat and closes no payload.
 The outbound slot model (section ECO 5) keeps the registered rule and does
@@ -2154,35 +2159,79 @@ because the chunk that waits is the close.
 Depths four to six
 ------------------
 
-At depths of four to six the logic is that of release 1.6. There the sum of
-the room rule, 1 + 1 + 2, fits while the buffer is otherwise empty, but the
-cycle after a spilling fourth end is still closed to every chunk. The
-one-word packet behind a spilling tail therefore still waits a cycle at the
-layout's depth of six, and a packet 33 cycles behind it joins its payload.
-This is open in release 1.7 (the outbound path bench's ``close_follow`` run
-fails at depth six). The mend at that depth is a take in that cycle gated by
-``rotated_two`` and the slot limit, which changes the netlist and needs a
-layout change on spares. A chunk behind a close can also still wait at these
-depths where the merge buffer holds beats that reads of a backlog keep from
-the banks, which needs the switch to have held payloads back.
+From four entries up the sum of the room rule, 1 + 1 + 2, fits while the
+buffer is otherwise empty, so only the cycle after a spilling fourth end is
+closed to the chunk behind it. The payload is empty in that cycle, with no
+end carried, so a chunk of fewer than 32 bytes completes no beat and closes
+no payload. From release 1.7 the aligner takes such a chunk there. A
+register ``behind_spill`` is set in that cycle where the fourth end was
+taken with slot room, the same held count of the cycle before that the
+ready register reads:
 
-Synthesis of the release at its depth of six gives exactly the netlist of
-release 1.6, so the layout is ECO 6's final database, and ``make
-eco7-netlist`` checks the equality in CI.
+``behind_spill`` <= ``take`` & ``two_beats`` & ``slot_room``
+
+``ready_any`` = ``ready`` | (``behind_spill`` & !``chunk_count[5]``)
+
+``ready_any`` takes the place of the ready register in the take, the
+timeout and ``chunk_ready``. The timeout is unchanged by it, because the
+payload is empty in that cycle. The take in that cycle depends on the
+chunk's byte count as well as on the registers. The room rule, the link
+rate, the slot limit of section ECO 5 and the bound on closed payloads on
+their way are unchanged, because such a take writes no beat and closes no
+payload. The outbound slot model does not model this take either.
+
+A chunk behind a close can still wait at these depths where the merge
+buffer holds beats that reads of a backlog keep from the banks, which needs
+the switch to have held payloads back.
+
+Mapping
+-------
+
+At the depth of six the change is made per port on five spare cells of
+section Spare cells, found by query beside the aligner's ready register.
+Each register drives QN, the complement of its value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+   * - ``NAND2x1`` and ``INVx2``
+     - ``rotated_two``'s data input, ECO 5's slot room net
+     - the next ``behind_spill``
+   * - ``SDFHx1``, on a ``clk_sw`` leaf, scan pins tied low
+     - the next ``behind_spill``
+     - ``behind_spill`` inverted
+   * - ``INVx2``
+     - ``chunk_count[5]`` inverted
+     - ``chunk_count[5]``
+   * - ``OA21x2``
+     - A1 ``behind_spill`` inverted, A2 ``chunk_count[5]``, B ready inverted
+     - ``ready_any`` inverted
+
+Every load of the ready register's QN moves to the ``OA21x2``'s output but
+the scan path (on port 1 through a hold cell), so shifting passes through no
+new gate. The ``behind_spill`` flip-flops are outside the scan chains, like
+ECO 6's. No cell is added, removed, resized or moved, and the fill is
+unchanged. The slot room net does not feed ``ready_any`` directly, because
+it comes from the held registers at the banks and would reach the take
+about 200 ps after the ready register, on a path that runs on through
+``chunk_ready`` to the gearbox and the link's ready.
 
 Targets of ECO 7
 ----------------
 
-The synthesized netlist at the depth of six equal to release 1.6's, and the
-layout unchanged (no cell or net changed); the outbound path bench's
-closing runs behind every kind of close passing at depths two, three and
-six, which fail on release 1.6 at two and three, with ``close_follow`` at
-two and three; the outbound aligner's bench passing at two, three and six
-entries with pops stalled; the bench's ``overrun`` case and the close
-timeouts of 32 and 64 cycles as in release 1.6; worst setup at or above
-release 1.3's +41.4 ps and hold met in every mode at SS and FF; the routed
-netlist proved equal to the RTL with the patches of ECO 1, ECO 4, ECO 5,
-ECO 6 and ECO 7.
+No cell added, removed, resized or moved against ECO 6's final layout, and
+at most twice the ECO stage's count of nets rerouted; the outbound path
+bench's closing runs behind every kind of close passing at depths two to
+six, which fail on release 1.6 at two and three and on the RTL without the
+change at four to six (``close_follow``); the outbound aligner's bench
+passing at two to six entries with pops stalled; the bench's ``overrun``
+case and the close timeouts of 32 and 64 cycles as in release 1.6; worst
+setup at or above release 1.3's +41.4 ps and hold met in every mode at SS
+and FF; the routed netlist proved equal to the RTL with the patches of
+ECO 1, ECO 4, ECO 5, ECO 6 and ECO 7.
 
 Flat implementation
 ===================

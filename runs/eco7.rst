@@ -1,12 +1,12 @@
 ECO 7
 =====
 
-ECO 7 mends the outbound aligner's handling of a chunk that comes right after a close, at merge
-depths of two and three, in the RTL only. At the layout's depth of six synthesis gives exactly
-release 1.6's netlist, so the layout is ECO 6's final database, signed off again under the ECO 7
-configuration. The rule and its open case at depths four to six are in the specification's ECO
-7 section. The same release takes the corrected comment of the reset pins' constraint, which
-sign-off's lock now holds.
+ECO 7 mends the outbound aligner's handling of a chunk that comes right after a close, at every
+merge depth. At depths two and three the change is in the RTL; at four to six it adds a
+register, and at the layout's depth of six it is made in metal on five spares a port of ECO 6's
+final database. The rule and the mapping are in the specification's ECO 7 section. The same
+release takes the corrected comment of the reset pins' constraint, which sign-off's lock now
+holds.
 
 Cause
 -----
@@ -27,12 +27,12 @@ path bench's new closing runs on release 1.6's RTL (Verilator and the simulator 
    then a full chunk and tail, timeout in mid-packet; lag 2, spacings 33 to 36)
 
 At depth six every new run passed on release 1.6. The review of the patch then found a case that
-fails at every depth: a one-word packet whose chunk comes one cycle after a spilling fourth end
+fails at every depth, four, five and six included: a one-word packet whose chunk comes one cycle after a spilling fourth end
 that is the tail of a full chunk, in the cycle for which every spilling take clears ready.
 
 .. code-block:: text
 
-   close_follow, depth 2, release 1.6 and ECO 7's first try:
+   close_follow, depths 2 to 6, release 1.6 and ECO 7's first try (and at 4 to 6 its second):
    BENCH FAIL: payload 2: 3 bytes, 2 ends, seg0_start 1, header at edge 231, where the word times close 2 bytes, 1 ends, seg0_start 1 by timeout with the header at edge 198
    BENCH FAIL: C one cycle past the timeout: B and C share a payload
 
@@ -48,6 +48,69 @@ second, kept, adds it. The flush assertion became three: no chunk writes a beat 
 cycle, none meets a waiting flush, and one that meets a flush has no byte of the partial
 register.
 
+Depths four to six
+------------------
+
+Release candidate f309d15 left the case open at depths four to six, because the mend changes
+the released netlist. It is now mended there too: in the cycle after a spilling fourth end the
+payload is empty, so a chunk of fewer than 32 bytes writes no beat and is taken
+(``ready_any``). Three tries on the layout, each judged with extracted wires after the ECO
+route (the open timer without derate, then sign-off's slack check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - rule and mapping
+     - worst path through the new gate
+     - verdict
+   * - 1
+     - ``rotated_two & !chunk_count[5] & slot_room``, slot room read in the same cycle; NAND2 of
+       ``chunk_count[5]``'s QN and the slot room net into an OA21 at the ready register
+     - the slot room net reaches the take about 200 ps after the ready register (the held
+       registers sit at the banks), then runs on through ``chunk_ready`` to the gearbox and
+       the link's ready; the arrivals on ECO 6's extracted wires put it near -7 ps (not
+       routed)
+     - dropped
+   * - 2
+     - without the slot room (the fourth end's own take met the limit), ``chunk_count[5]`` from
+       the inverter that synthesis put on its QN
+     - +23.6 ps open timer, +18.0 ps sign-off (goal at least +41.4 ps): that inverter is an
+       x1 with a long wire; the review then showed that this rule takes a chunk after a cycle at
+       the slot limit (review K1)
+     - dropped
+   * - 3, kept
+     - ``behind_spill`` registered from ``take & two_beats & slot_room`` on a spare flip-flop
+       (NAND2 and INVx2 at its input), ``chunk_count[5]`` from a spare INVx2 beside the OA21
+     - +51.3 ps open timer, +45.7 ps sign-off
+     - kept
+
+The review also checked overflow with stalled pops and back-to-back spilling fourth ends, the
+flush cycle, timeouts, records, ``chunk_ready`` with no chunk, link resets and bad-CRC endings
+at depths four to six, and found no other fault (design review K1 and K2). Its directed bench,
+``tb/unit/ob_aligner_spill_tb.sv``, runs in ``make eco7-depths`` at four to six entries;
+``slot_drop`` fails on try 2's rule (``SLOT RULE chunk taken after a cycle with 24 slots
+held``) and ``full_after`` on a rule without ``chunk_count[5]`` (``beat written by a chunk in a
+flush cycle``).
+
+The stage starts from ECO 6's final DEF by its checksum and finds the registers, the scan path
+and the nearest free spares by query:
+
+.. code-block:: text
+
+   u_port0: scan path u_port0.u_ob_aligner.rotated_timeout$_SDFF_PP0_/SI stays on _13252_
+   spare spare_28_oa0 for u_port0 ready, 2.7 um away
+   spare spare_28_flop0 for u_port0 behind_spill, 2.1 um away
+   u_port1: scan path hold18654/A stays on _13199_
+   spare spare_27_oa0 for u_port1 ready, 10.0 um away
+   spare spare_27_flop0 for u_port1 behind_spill, 1.8 um away
+   nets to route: 22
+   nets routed again: 22 (DRC violations 0)
+
+On port 1 the ready register's QN reaches the next scan input through a hold cell, so the stage
+follows buffers and hold cells to tell the scan path from the logic. Sign-off counts 24 nets
+rerouted, against the goal of at most 44 (twice the stage's 22).
+
 Tests
 -----
 
@@ -57,7 +120,7 @@ Tests
    * - run (3 seeds)
      - release 1.6, depth 2 and 3
      - ECO 7, depth 2 and 3
-     - ECO 7, depth 6
+     - ECO 7, depth 4 to 6
    * - ``close_spill``, ``close_boundary``, ``close_sweep``, ``close_jitter``
      - fail
      - pass
@@ -65,11 +128,15 @@ Tests
    * - ``close_follow``
      - fail
      - pass
-     - fails (pending list, ``eco7-follow-depth6``)
+     - pass (fails at 4, 5 and 6 without ``ready_any``)
    * - outbound aligner bench with assertions and stalled pops
      - (no three-entry bench)
      - pass; flush waits 373, 125 and 46 at two entries
      - pass, no flush wait
+   * - directed cases behind a spilling fourth end (5 cases)
+     -
+     -
+     - pass; 23 takes behind a spill in ``stall``
    * - depth-two runs of ECO 6 (``link_rate`` 0 of 900 edges held, ``fourth_end`` at 17)
      - pass
      - pass
@@ -83,15 +150,48 @@ bench does not time those headers. At depths two and three a one-byte fourth end
 a tail that completes a beat also leaves at the 18th edge (review J3); the interface now says
 so. The top-level bench runs at the port's depth of six and is unchanged.
 
-``make eco7-netlist`` compares the ECO 7 copy's synthesized netlist with ECO 6's byte for byte:
-equal (sha256 8eea4e459cf7218f...). On a copy whose ``g_quiet_take`` generate was widened to six
-entries it failed (``eco7: the synthesized netlist differs from ECO 6's, so the layout needs a
-change``), with ``quiet_ready`` in the netlist.
+The top-level bench (12 runs and ``close_timeout``, ``overrun``, ``slot_cases``) passes on the ECO
+7 copy at the port's depth of six.
+
+Sign-off
+--------
+
+The recorded run in the development build, commit c489891:
+
+.. code-block:: text
+
+   SIGNOFF PASS u3a-eco7: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 24
+   setup_slack_ns=0.045717 hold_slack_ns=0.005092 power_mw=151.66
+   mutants: 28 of 30 caught, control 20 of 20 (survivors: slots_full, the power-on bypass select)
+   coverage: lines 100 %, branches 99.718 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 6 layout
+     - ECO 7 layout
+   * - worst setup at SS (sign-off)
+     - +51.4 ps
+     - +45.7 ps, on port 1's path from ``chunk_count[5]`` through the new OA21 to the link ready
+   * - worst hold (sign-off)
+     - +5.7 ps
+     - +5.1 ps, ``sw1_rx_data[108]`` in scan_shift at FF: the east inputs' reference register
+       moves with the two new ``clk_sw`` sinks
+   * - ``clk_sw`` registers at SS in the stage's own timing (open timer)
+     - +74.0 ps
+     - +51.3 ps; every other endpoint group within 0.1 ps
+   * - spares used, free
+     - 18, 1,100
+     - 28, 1,090
+
+The project's checks passed 6 of 6 on the layout, and the closing, overrun and reset runs
+passed on the routed netlist. The clean clone's ECO 7 DEF equals the development build's byte
+for byte (d186c76e...).
 
 Not done
 --------
 
-The mend at depths four to six needs a take in the cycle after a spilling fourth end, gated by
-``rotated_two`` and the slot limit. That changes the released netlist, so it would be a layout
-change on spares, which this release does not make. Timing of the combinational take at depths
-two and three was not run, since no layout uses those depths.
+Timing of the combinational take at depths two and three was not run, since no layout uses those
+depths.

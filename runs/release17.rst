@@ -2,20 +2,21 @@ Release 1.7
 ===========
 
 Release 1.7 is release 1.6 with ECO 7 (``runs/eco7.rst``) and the reset pins' corrected
-constraint comment, at commit f309d15. It was built and judged in a clean clone with an
-empty ``build/``: ``make eco6`` at commit 9d6923e, which holds the new constraints comment,
-rebuilt release 1.0 and ECO 1 to ECO 6, each starting only from its predecessor's final DEF by
-checksum. ECO 6's final DEF matched ``eco/eco6_final_def.sha256`` (``c1760e38...``), so the
-comment changed no layout. The clone was then moved on to the ECO 7 commits, ``make eco7``
-synthesized the five times patched copy, found its netlist equal to ECO 6's and copied ECO 6's
-final database under ``build/eco7``, and sign-off recorded its figures in that clone.
+constraint comment, at commit c489891. It was built and judged in a clean clone with an empty
+``build/`` on a new machine: ``make eco6`` rebuilt release 1.0 and ECO 1 to ECO 6 with the new
+constraints comment, each starting only from its predecessor's final DEF by checksum, and ECO
+6's final DEF matched ``eco/eco6_final_def.sha256`` (``c1760e38...``). The clone was then moved
+on to commit a3828af, and ``make eco7`` applied the ECO 7 stage to ECO 6's final database; its
+final DEF equals the development build's byte for byte (``d186c76e...``,
+``eco/eco7_final_def.sha256``).
 
-The recorded run (``signoff run signoff/u3a-eco7.toml --record``) gave ``SIGNOFF PASS u3a-eco7:
-29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and its figures
-(``runs/signoff.csv``) equal ECO 6's. The clone was then moved on to commit f309d15, which adds
-only that record, and ``make release-eco7 CI_JOBS=8`` ran the sign-off with the release bars, the
-project's checks, the closing, overrun and reset runs on the routed netlist, the hand-off from the
-copy of the ECO 6 database and its checks.
+The recorded run in the development build (``signoff run signoff/u3a-eco7.toml --record``)
+gave ``SIGNOFF PASS u3a-eco7: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record``. The clone was then moved on to commit c489891, which adds that record, and ``make
+release-eco7 CI_JOBS=8`` ran the sign-off with the release bars, the project's checks, the
+closing, overrun and reset runs on the routed netlist, the hand-off from the ECO 7 database and
+its checks. An earlier candidate, commit f309d15, signed off ECO 7 with the layout of release
+1.6 unchanged and the case at depths four to six open; it is replaced by this one.
 
 Sign-off of ECO 7, with the release bars
 ----------------------------------------
@@ -25,47 +26,46 @@ Sign-off of ECO 7, with the release bars
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 66 s
-   PASS  size         2 of 2 items passed, 87 s
-   PASS  grid         7 of 7 items passed, 95 s
-   PASS  structure    7 of 7 items passed, 98 s
-   PASS  design       14 of 14 items passed, 302 s
-   PASS  frozen       6 of 6 items passed, 317 s
-   PASS  equiv        6 of 6 items passed, 373 s
-   PASS  crossings    6 of 6 items passed, 443 s
-   PASS  lvs          7 of 7 items passed, 500 s
-   PASS  bench        16 of 16 items passed, 608 s
-   PASS  electrical   19 of 19 items passed, 698 s
-   PASS  parasitics   3 of 3 items passed, 698 s
-   PASS  slack        63 of 63 items passed, 708 s
-   PASS  corners      14 of 14 items passed, 708 s
-   PASS  coverage     3 of 3 items passed, 941 s
-   PASS  macros       11 of 11 items passed, 1350 s
-   PASS  power        3 of 3 items passed, 1358 s
-   PASS  routing      5 of 5 items passed, 1614 s
-   PASS  rtl          7 of 7 items passed, 1726 s
-   PASS  ir           2 of 2 items passed, 1765 s
-   PASS  gatesim      24 of 24 items passed, 2169 s
-   PASS  drc          3 of 3 items passed, 2244 s
-   PASS  mutants      2 of 2 items passed, 2347 s
-   PASS  constrained  26 of 26 items passed, 2367 s
-   PASS  exceptions   3 of 3 items passed, 2367 s
-   PASS  clocks       27 of 27 items passed, 2367 s
-   PASS  sdc          30 of 30 items passed, 2369 s
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  frozen       6 of 6 items passed, 147 s
+   PASS  crossings    6 of 6 items passed, 151 s
+   PASS  lvs          7 of 7 items passed, 214 s
+   PASS  parasitics   3 of 3 items passed, 310 s
+   PASS  electrical   19 of 19 items passed, 310 s
+   PASS  corners      14 of 14 items passed, 312 s
+   PASS  slack        63 of 63 items passed, 313 s
+   PASS  equiv        6 of 6 items passed, 397 s
+   PASS  bench        16 of 16 items passed, 469 s
+   PASS  coverage     3 of 3 items passed, 496 s
+   PASS  macros       11 of 11 items passed, 501 s
+   PASS  power        3 of 3 items passed, 587 s
+   PASS  routing      5 of 5 items passed, 849 s
+   PASS  ir           2 of 2 items passed, 923 s
+   PASS  rtl          7 of 7 items passed, 948 s
+   PASS  drc          3 of 3 items passed, 1067 s
+   PASS  gatesim      24 of 24 items passed, 1082 s
+   PASS  exceptions   3 of 3 items passed, 1135 s
+   PASS  clocks       27 of 27 items passed, 1135 s
+   PASS  constrained  26 of 26 items passed, 1136 s
+   PASS  sdc          30 of 30 items passed, 1137 s
+   PASS  mutants      2 of 2 items passed, 1162 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        17 of 17 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS u3a-eco7: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The frozen check starts from ECO 5's final DEF, because sign-off refuses a start equal to the
-final layout (``error run: frozen.start is the final layout itself`` on the first try, which
-started from ECO 6's), and found 0 cells added, removed, resized or moved and 45 nets rerouted,
-ECO 6's. The goals held: setup +51.4 ps against +41.4 ps, hold +5.7 ps, the close timeouts 32
-and 64 cycles, ``overrun_waits`` 11,857 and 11,862. Mutants caught 28 of 30 and 20 of 20, with
-release 1.6's two survivors (the packing queue's write stop and the power-on bypass select);
-coverage was 100% of lines and 99.72% of branches, and sign-off notes that code which constants
-switch off, ``g_quiet_take`` among it at depth six, is not counted.
+The frozen check starts from ECO 6's final DEF and found 0 cells added, removed, resized or
+moved and 24 nets rerouted, against the goal of at most 44. The goals held: setup +45.7 ps
+against +41.4 ps, hold +5.1 ps, the close timeouts 32 and 64 cycles, ``overrun_waits`` 11,857 and
+11,862. Mutants caught 28 of 30 and 20 of 20, with release 1.6's two survivors (the packing
+queue's write stop and the power-on bypass select); coverage was 100% of lines and 99.72% of
+branches, and sign-off notes that code which constants switch off, ``g_quiet_take`` among it at
+depth six, is not counted.
 
 Project checks and netlist runs
 -------------------------------
@@ -82,18 +82,17 @@ is forced by it``).
 Hand-off
 --------
 
-The hand-off was written from the copy of the ECO 6 database under ``build/eco7``, and its
-manifest names all seven ECOs and the verdict (``ECO 7 (eco/eco7.patch, RTL at merge depths 2 and
-3, layout unchanged) on ECO 6 (eco/eco6.patch, metal only) on ...``). ``make check-abstract``:
-``8913 passed, 0 failed``. The stand-alone constraints against the project's, in all six modes
-and corners, with the new comment in ``functional.sdc``:
+The hand-off was written from the ECO 7 database, and its manifest names all seven ECOs and the
+verdict (``ECO 7 (eco/eco7.patch, metal only) on ECO 6 (eco/eco6.patch, metal only) on ...``).
+``make check-abstract``: ``8913 passed, 0 failed``. The stand-alone constraints against the
+project's, in all six modes and corners:
 
 .. code-block:: text
 
    case                       endpoints setup   endpoints hold         worst setup ps          worst hold ps messages  verdict
-   func_gen2x2_slow            30947/30947      30934/30934        51.385/51.385         24.728/24.728            0  PASS
-   func_gen2x2_fast            30947/30947      30934/30934       169.156/169.155         5.679/5.679             0  PASS
-   scan_shift_fast             30936/30936      30930/30930       731.434/731.434         5.679/5.679             0  PASS
+   func_gen2x2_slow            30949/30949      30936/30936        45.717/45.717         24.728/24.728            0  PASS
+   func_gen2x2_fast            30949/30949      30936/30936       169.156/169.155         5.680/5.680             0  PASS
+   scan_shift_fast             30938/30938      30932/30932       731.432/731.432         5.092/5.092             0  PASS
    6 passed, 0 failed
 
 The Liberty views against flat timing (``make check-views``) passed in all six.
@@ -101,10 +100,10 @@ The Liberty views against flat timing (``make check-views``) passed in all six.
 Equivalence by the checker of CI
 --------------------------------
 
-``make eco7-equiv`` in the development build, whose ECO 6 final netlist is the release's, ended
-``INCONCLUSIVE (exit 2)`` after 809 s: no relation between the registers was found, and 48
-registers without a partner, the unused spare flip-flops among them, were reported, as for
-release 1.6. Sign-off's ``equiv`` and ``rtl`` checks passed.
+``make eco7-equiv`` in the development build ended ``INCONCLUSIVE (exit 2)`` after 735 s of its
+900 s budget: no relation between the registers was found, as for release 1.6, where the spare
+flip-flops that stand for new registers hold their complements. Sign-off's ``equiv`` and
+``rtl`` checks passed.
 
 
 Inbound drain

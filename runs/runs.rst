@@ -443,13 +443,41 @@ end of detailed routing.
      -
      - 0
      - 20,401
-   * - release 1.7, clean clone, releases 1.0 to 1.6 rebuilt with the new constraints comment,
-       ECO 7 on ECO 6's unchanged layout; SIGNOFF PASS u3a-eco7 with the release bars, project
-       checks 6 of 6 (see release17)
+   * - release 1.7 candidate f309d15, clean clone, releases 1.0 to 1.6 rebuilt with the new
+       constraints comment, ECO 7 on ECO 6's unchanged layout; SIGNOFF PASS u3a-eco7 with the
+       release bars, project checks 6 of 6; replaced by the ECO 7 layout below
      - sign-off
      - +51.4
      - 0
      - +5.7
+     -
+     - 0
+     - 20,401
+   * - ECO 7 try 2 at depth six: ready_any without the slot room, chunk_count[5] through
+       synthesis's inverter, 10 nets; sign-off's slack check only (see eco7)
+     - final
+     - +18.0
+     - 0
+     - +5.1
+     -
+     - 0
+     - 20,401
+   * - ECO 7 try 3: behind_spill on a spare flip-flop, chunk_count[5] through a spare INVx2, 22
+       nets (24 rerouted); whole sign-off, recorded; SIGNOFF PASS u3a-eco7 (see eco7)
+     - sign-off
+     - +45.7
+     - 0
+     - +5.1
+     -
+     - 0
+     - 20,401
+   * - release 1.7, clean clone on a new machine, releases 1.0 to 1.6 rebuilt, ECO 7 in metal on
+       ECO 6's final layout, DEF equal to the development build's; SIGNOFF PASS u3a-eco7 with the
+       release bars, project checks 6 of 6 (see release17)
+     - sign-off
+     - +45.7
+     - 0
+     - +5.1
      -
      - 0
      - 20,401

@@ -2,20 +2,22 @@
 
 Willowherb-U3A (block `u3a`) is the USB3 tunnel adapter for both USB3 ports of a USB4 v2 host router. Each port checks the packets of its USB3 link layer and packs them back to back into transport payloads of up to 256 bytes for the router's transport switch, and splits the payloads it receives back into packets for the link. The block runs at 1.25 GHz on the ASAP7 PDK, with two forwarded PCLKs of 625 or 312.5 MHz. It was planned at about 50,000 instances and 20 SRAM macros. At the largest depth that its sizing parameter allows it synthesizes to 36,814 cells and the 20 macros, so the planned size is corrected to that figure. It is implemented flat as one level.
 
-![routed layout of releases 1.6 and 1.7](doc/figures/u3a_eco6_routed.png)
+![routed layout of release 1.7](doc/figures/u3a_eco7_routed.png)
 
-**Release 1.7** is release 1.6 with ECO 7 and the reset pins' corrected constraint comment. At merge depths of two and three the outbound aligner's room rule, and the cycle that every spilling fourth end closes to the next chunk, made a chunk that came right after a close wait a cycle, so its close timer started late and a packet whose word was taken 33 cycles later joined its payload, against the specification's closing rules. At those depths the aligner now takes a chunk that writes no beat in such a cycle, wherever no waiting flush can meet it (the specification's ECO 7 section). The change is in the RTL only: at the released depth of six synthesis gives exactly release 1.6's netlist (`make eco7-netlist`, in CI), so the layout is ECO 6's final database, checked by its checksum and signed off again. The outbound path's bench now checks every payload against the closing rules from the word times alone, behind every kind of close (`make eco7-depths`); its new runs fail on release 1.6 at depths two and three and pass on ECO 7 at two, three and six. One case of the same kind remains at depths four to six, the released one among them: a one-word packet one cycle behind a spilling fourth end that is the tail of a full chunk still waits a cycle (`make eco7-follow-depth6` fails; `tb/pending`, the integration notes' erratum), because its mend changes the netlist and needs a layout change on spares. The functional constraints now carry the comment that sign-off's lock holds, and the specification's inbound drain sentence gives the figures measured at every depth (`runs/release17.rst`). Release 1.7 is commit f309d15. From a clean clone with an empty `build/`, `make eco6` rebuilt releases 1.0 to 1.6 with the new constraints comment and ECO 6's final DEF unchanged (c1760e38...), `make eco7` found the netlist equal and copied that database, and `make release-eco7` gave, with the release bars, `SIGNOFF PASS u3a-eco7: 30 passed; not applicable: antenna, rebuilt, levels, faults` (`runs/release17.rst`): **release 1.7 is signed off**. The project's checks passed 6 of 6 on its layout, the closing, overrun and reset runs passed on its routed netlist, and the hand-off was written with its manifest naming all seven ECOs; `make check-abstract`, `make check-handoff-sdc` and `make check-views` passed. Its pending list holds four misses, written down under Closed and open: the one-word packet behind a spilling tail at depth six, `sw1_tx_credit`'s setup, the mutant survivor that ECO 5's limit puts out of reach, and ECO 2's leakage goal. The status table below is that of the release run.
+**Release 1.7** is release 1.6 with ECO 7 and the reset pins' corrected constraint comment. A chunk that reached the outbound aligner right after a close could wait a cycle, so its close timer started late and a packet whose word was taken 33 cycles later joined its payload, against the specification's closing rules: at merge depths of two and three behind the room rule after a close whose beats were still on their way, and at every depth, the released six among them, in the cycle after a spilling fourth end, where a one-word packet behind a spilling tail arrives. At two and three the aligner now takes a chunk that writes no beat in such a cycle wherever no waiting flush can meet it; at four to six a register, `behind_spill`, lets it take a chunk of fewer than 32 bytes in the cycle after a spilling fourth end that was taken with slot room (the specification's ECO 7 section). At the released depth the change is made in metal on five spares a port (a flip-flop, a `NAND2x1`, two `INVx2` and an `OA21x2`), found by query from ECO 6's final DEF by checksum, with no cell added, removed, resized or moved. The outbound path's bench checks every payload against the closing rules from the word times alone, behind every kind of close, at depths two to six, and the aligner has directed cases behind a spilling fourth end at four to six (`make eco7-depths`, in CI); the closing runs fail on release 1.6 at two and three, and `close_follow` fails at four to six on the RTL without `behind_spill`. The functional constraints now carry the comment that sign-off's lock holds, and the specification's inbound drain sentence gives the figures measured at every depth (`runs/release17.rst`). Release 1.7 is commit c489891. From a clean clone with an empty `build/` on a new machine, `make eco6` rebuilt releases 1.0 to 1.6 with ECO 6's final DEF unchanged (c1760e38...), `make eco7` gave an ECO 7 DEF byte-identical to the development build's (d186c76e...), and `make release-eco7` gave, with the release bars, `SIGNOFF PASS u3a-eco7: 30 passed; not applicable: antenna, rebuilt, levels, faults` (`runs/release17.rst`): **release 1.7 is signed off**. The project's checks passed 6 of 6 on its layout, the closing, overrun and reset runs passed on its routed netlist, and the hand-off was written from the ECO 7 database with its manifest naming all seven ECOs; `make check-abstract`, `make check-handoff-sdc` and `make check-views` passed. An earlier candidate, commit f309d15, made the change at depths two and three only and left the layout of release 1.6 unchanged; its netlist-equality check (`make eco7-netlist`) ran at that commit. The pending list holds three misses, written down under Closed and open: `sw1_tx_credit`'s setup, the mutant survivor that ECO 5's limit puts out of reach, and ECO 2's leakage goal. The status table below is that of the release run.
 
 | figure | release 1.6 | release 1.7 (ECO 7) |
 |---|---|---|
 | closing runs behind every kind of close at depths two and three (`close_spill`, `close_boundary`, `close_sweep`, `close_jitter`, `close_follow`) | fail (`close_sweep`: 24 of 648 cases) | pass |
-| the same at depth six | pass, but `close_follow` fails | the same (`close_follow` at six is open) |
-| synthesized netlist at depth six; final DEF | sha256 8eea4e45...; c1760e38... | the same; the same |
-| cells added, removed, resized, moved since ECO 5; nets routed again | 0, 0, 0, 0; 45 | 0, 0, 0, 0; 45 (ECO 7 reroutes none) |
+| the same at depths four to six | pass, but `close_follow` fails (B and C share a payload) | pass |
+| directed aligner cases behind a spilling fourth end, four to six entries | | pass (23 takes behind a spill in `stall`; `slot_drop` fails on a rule that reads the held count of the same cycle) |
+| cells added, removed, resized, moved against the previous layout; nets routed again | 0, 0, 0, 0; 45 | 0, 0, 0, 0; 24 (the stage's 22, at most 44) |
+| spares used, free | 18, 1,100 | 28, 1,090 |
 | reset pins' constraint comment; sign-off's lock | false since ECO 6; fails on the tree as it stood | the locked comment; passes |
 | inbound drain sentence of the specification | 13 bytes at any depth, false | 14 bytes at Gen 2x2 and 7 at Gen 2x1 at depths of 4 or more; figures at two and three |
-| worst setup and hold (sign-off, goal: setup at least +41.4 ps) | +51.4 and +5.7 ps | +51.4 and +5.7 ps |
-| mutants caught, all and control; coverage of lines and branches | 28 of 30, 20 of 20; 100%, 99.72% | 28 of 30, 20 of 20; 100%, 99.72% |
+| worst setup and hold (sign-off, goal: setup at least +41.4 ps) | +51.4 and +5.7 ps | +45.7 ps (port 1, `chunk_count[5]` through the new `OA21x2`) and +5.1 ps |
+| mutants caught, all and control; coverage of lines and branches | 28 of 30, 20 of 20; 100%, 99.72% | the same |
+| power on the workload; cell area | 151.66 mW; 8,814.2 um2 | the same |
 
 **Release 1.6** is release 1.5 with ECO 6, which mends two faults of the RTL of releases 1.0 to 1.5 (the integration notes carry the erratum). The core clock logic took the reset synchronizers' outputs, which are asserted between clock edges, as data: a link reset in inbound traffic could leave the inbound aligner's counters split, so that the port never again delivered a word until `rst_sw_n`. Every synchronizer now has a third register, and the core clock logic and the power-on reset take these copies, asserted at a `clk_sw` edge, while the PCLK resets and the west and east ready, valid and credit gates keep the synchronizers and fall at once; the core clock logic leaves reset one edge later, so `swN_rx_ready` rises at the fourth `clk_sw` edge after `rst_sw_n`'s release. Because the receive registers still run for that one edge, `sw_rx` writes a configuration only while the clocked reset is low, so a configuration packet offered as `rst_sw_n` falls never changes the rate or the pools. At a merge depth of two the outbound aligner's room rule held the link back at 0.9 of its rate; its margin is now one entry there, with the second beat of a spilling fourth end waiting for room, and the released depth of six is unchanged. The layout change is metal only on twelve spares (four `SDFHx1`, three `INVx2`, one `AO22x1`, two `NOR2x1`, two `OR2x2`), found by query from ECO 5's final DEF by checksum, with no cell added, removed, resized or moved. The project's reset check (`make check-reset-data`) fails on release 1.5's netlist (368 registers) and passes on ECO 6's synthesized and routed netlists; the outbound path's bench at depth two fails on release 1.5 and passes, and the outbound aligner's own bench reaches the flush wait at two entries (`make eco6-depth2`); the bench's new configuration window fails on the ECO 6 RTL without the gate. The faults, the rules and the mapping are in the specification's ECO 6 section, the review in the design review (I1 to I3), and the tries in `runs/eco6.rst`. Release 1.6 is commit 880e1b3. From a clean clone with an empty `build/`, `make eco6` rebuilt releases 1.0 to 1.5 with their final DEFs unchanged and gave an ECO 6 DEF byte-identical to the development build's, and `make release-eco6` gave, with the release bars, `SIGNOFF PASS u3a-eco6: 30 passed; not applicable: antenna, rebuilt, levels, faults` (`runs/release16.rst`): **release 1.6 is signed off**. The project's checks passed 6 of 6 on the ECO 6 layout, the closing, overrun and reset runs passed on its routed netlist, and the hand-off was written from the ECO 6 database with its manifest naming all six ECOs; `make check-abstract`, `make check-handoff-sdc` and `make check-views` passed. Its pending list held three misses: `sw1_tx_credit`'s setup, the mutant survivor that ECO 5's limit puts out of reach, and ECO 2's leakage goal. Its status table is the README's at commit 435d78b.
 
@@ -118,7 +120,7 @@ Repair removed or merged 332 of the synthesized cells. The split comes from `mak
 
 ## Status
 
-Every figure below comes from the release 1.7 run, `make release-eco7` in a clean clone at commit f309d15 (`runs/release17.rst`, `runs/signoff.csv`): sign-off's own figures from its report of `u3a-eco7`, the project's from `make checks-eco7` and `make eco7-netlist-runs` on the layout, which is ECO 6's, with sign-off's extracted parasitics, except the rows that name another run. The figures of earlier releases are in `runs/release16.rst`, `runs/release15.rst`, `runs/release14.rst`, `runs/release13.rst`, `runs/release12.rst`, `runs/release11.rst` and `runs/release.rst`; release 1.6's equal release 1.7's but where a row names ECO 7.
+Every figure below comes from the release 1.7 run, `make release-eco7` in a clean clone at commit c489891 (`runs/release17.rst`, `runs/signoff.csv`): sign-off's own figures from its report of `u3a-eco7`, the project's from `make checks-eco7` and `make eco7-netlist-runs` on the ECO 7 layout with sign-off's extracted parasitics, except the rows that name another run. The figures of earlier releases are in `runs/release16.rst`, `runs/release15.rst`, `runs/release14.rst`, `runs/release13.rst`, `runs/release12.rst`, `runs/release11.rst` and `runs/release.rst`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
@@ -131,8 +133,8 @@ Every figure below comes from the release 1.7 run, `make release-eco7` in a clea
 | payloads while transmit credits are withheld (ECO 5) | every payload whole, in order, with its own header; `overrun_waits` at least 1 a port | all pass in `credits`, with the overrun, fourth-end, idle-link and in-flight cases; 11,857 and 11,862 | sign-off bench, goals; the overrun run on the routed netlist | yes |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (the power-on bypass select of release 1.0, reason in `runs/closure.rst`, and the packing queue's own write stop, which ECO 5's limit puts out of reach, `tb/pending`) | sign-off mutants | yes |
 | coverage, lines and branches | 90% | 100% of lines, 99.72% of branches | sign-off coverage | yes |
-| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +51.4 ps (SS, east input `sw0_tx_ready`) | sign-off slack | yes |
-| hold, every mode and corner | 0 ps | met, worst +5.7 ps (FF) | same | yes |
+| setup, every mode, slow, typical and fast corner | 0 ps | met, worst +45.7 ps (SS, port 1's `chunk_count[5]` through ECO 7's `OA21x2` to `crc_check`) | sign-off slack | yes |
+| hold, every mode and corner | 0 ps | met, worst +5.1 ps (FF, `sw1_rx_data[108]` in scan_shift) | same | yes |
 | clock slew at the registers | at most 60 ps | 50.7 ps | sign-off clocks | yes |
 | clk_sw at the port registers | within 40 ps of the mean | within 23.3 ps, at all 1,175 | same | yes |
 | clk_sw insertion delay | at most 350 ps | 336.7 ps at SS, 221.8 ps at FF | `make check-clocks` | yes |
@@ -152,17 +154,16 @@ Every figure below comes from the release 1.7 run, `make release-eco7` in a clea
 | four-state control outputs after reset | none unknown | none in 8,002 cycles on the routed netlist | `make check-x-netlist` | yes |
 | routed netlist against the resynthesized five times patched RTL | proved | proved in functional operation (scan_en and test_mode at 0) | sign-off equiv | yes |
 | routed netlist against the RTL | proved | proved but for 49 of 45,306 compare points (bits of `u_portN.u_crc_check.crc16`), which rest on 20,000 random cycles | sign-off rtl | in part |
-| routed netlist against the five times patched RTL, by the equivalence checker of CI | proved | inconclusive (exit 2 after 809 s): no relation found between the registers, whose four spare flip-flops of ECO 6 hold the complement of their synthesized registers' state (development build, whose final netlist is the release's); sign-off's `equiv` and `rtl` stand in | `make eco7-equiv` | no |
+| routed netlist against the five times patched RTL, by the equivalence checker of CI | proved | inconclusive (exit 2 after 735 s of a 900 s budget): no relation found between the registers, whose six spare flip-flops of ECO 6 and ECO 7 hold the complement of their synthesized registers' state (development build, whose final DEF is the release's); sign-off's `equiv` and `rtl` stand in | `make eco7-equiv` | no |
 | outbound slot model | fails on the released rule, passes with the limit; at two entries reaches the flush wait | stops on a record written over an unfetched one at 1, 2 and 5 slots; passes at 5, 6 and 7 slots; the flush wait reached at two entries, and the run without it stops on a merge buffer overflow (development build, 28 runs passed, the two-entry run's liveness property cut for time) | `make model` | in part |
-| spare cells: furthest standard cell of the band and of the block | 25 and 60 um for every logic kind; 45 and 80 um for flip-flops | 24.5 and 57.0 um; 42.9 and 74.0 um on the ECO 3 layout; after ECO 6 a free `AND2x2` is up to 31.5 um and a free `AO22x1` up to 29.0 um from a band cell, the other kinds as before | `make spare-cells`, `make spare-cells-eco6` | in part |
-| ECO 6: metal only | no cell added, removed, resized or moved; base layers, fill, clock tree as ECO 5's | 0, 0, 0, 0; frozen passes | sign-off frozen, goals | yes |
-| ECO 6: nets routed again | at most 62 | 45 (the stage's 40) | same | yes |
-| ECO 6: worst setup | no lower than release 1.3's +41.4 ps | +51.4 ps | sign-off goals | yes |
-| ECO 6: registers that take an asynchronously asserted reset as data | none | none on the synthesized and routed netlists (14,497 registers); 368 on release 1.5's | `make check-reset-data`, `make eco6-netlist-runs` | yes |
+| spare cells: furthest standard cell of the band and of the block | 25 and 60 um for every logic kind; 45 and 80 um for flip-flops | 24.5 and 57.0 um; 42.9 and 74.0 um on the ECO 3 layout; after ECO 7 a free `AND2x2` is up to 31.5 um, `AO22x1` 29.0 um, `OA21x2` 26.4 um and `INVx2` 25.7 um from a band cell, the other kinds as before | `make spare-cells`, `make spare-cells-eco7` | in part |
+| ECO 7: metal only | no cell added, removed, resized or moved; base layers, fill, clock tree as ECO 6's | 0, 0, 0, 0; frozen passes | sign-off frozen, goals | yes |
+| ECO 7: nets routed again | at most 44 | 24 (the stage's 22) | same | yes |
+| ECO 7: worst setup | no lower than release 1.3's +41.4 ps | +45.7 ps | sign-off goals | yes |
+| ECO 6: registers that take an asynchronously asserted reset as data | none | none on the synthesized and routed netlists (14,497 registers); 368 on release 1.5's | `make eco7-reset-data` (CI), `make eco7-netlist-runs` | yes |
 | ECO 6: configuration packet offered as `rst_sw_n` falls; east gates as it falls | rate and pools kept; every east output low | both, on both ports, in `reset_sw` | sign-off bench | yes |
-| ECO 6: link rate at a merge depth of two; flush wait | no PCLK edge held; wait reached in a bench | 0 of 900 edges held at 33 bytes; 373, 125 and 46 wait cycles in the three seeds of the aligner's bench (CI in a clean clone at 12fb545) | `make eco7-depths` | yes |
-| ECO 7: netlist at the released depth | equal to release 1.6's | equal, byte for byte (sha256 8eea4e45...) | `make eco7-netlist` | yes |
-| ECO 7: closing rules behind every kind of close, outbound path at depths two, three and six | every payload as the word times close it | all runs pass at two and three; at six all but `close_follow` (a one-word packet behind a spilling tail joins a payload 33 cycles later) | `make eco7-depths`, `make eco7-follow-depth6` | in part |
+| ECO 6: link rate at a merge depth of two; flush wait | no PCLK edge held; wait reached in a bench | 0 of 900 edges held at 33 bytes; 373, 125 and 46 wait cycles in the three seeds of the aligner's bench (CI in a clean clone at c489891) | `make eco7-depths` | yes |
+| ECO 7: closing rules behind every kind of close, outbound path at depths two to six; directed aligner cases behind a spilling fourth end | every payload as the word times close it; bytes, records, merge buffer and slot rule kept | all runs pass at every depth (CI in a clean clone at c489891) | `make eco7-depths` | yes |
 | leakage at TT, power, cell area | reported, no goal | 2.666 mW (cells 0.088 mW), 151.66 mW, 8,814.2 um2 | sign-off power | - |
 | hand-off constraints against the project's | equal endpoints, worst slack within 1 ps | equal in all six modes and corners (30,947 setup and 30,934 hold endpoints in the functional modes), worst slacks within 0.001 ps | `make check-handoff-sdc` | yes |
 | Liberty views against flat timing | within the integration notes' bounds | within the bounds in all six | `make check-views` | yes |
@@ -170,7 +171,7 @@ Every figure below comes from the release 1.7 run, `make release-eco7` in a clea
 
 ## Closed and open
 
-Closed in release 1.7: the chunk behind a close at merge depths of two and three, mended at its cause in the RTL (ECO 7) for the room rule after a spilling fourth end and after a close marker with a full chunk pending, and for the cycle after a spilling take, with a closing model from the word times in the outbound path's bench whose runs behind every kind of close fail on release 1.6 at two and three and pass on ECO 7 at two, three and six, and the aligner's bench at three entries; a review of the patch (J1 to J3), whose first finding extended the mend to the cycle after a spilling take; the layout shown unchanged by netlist equality at the released depth, checked in CI and seen to fail on a copy with the change widened to six entries; the reset pins' constraint comment, now the one sign-off's lock holds; the specification's inbound drain sentence, measured at depths 2 to 6 and rewritten; `SIGNOFF PASS u3a-eco7` with the release bars in a clean clone.
+Closed in release 1.7: the chunk behind a close, mended at its cause at every merge depth (ECO 7): at two and three for the room rule after a spilling fourth end and after a close marker with a full chunk pending, and for the cycle after a spilling take, and at four to six for that cycle, by `behind_spill`, in metal on five spares a port of ECO 6's final database at the released six; a closing model from the word times in the outbound path's bench, whose runs behind every kind of close fail on release 1.6 at two and three and, for `close_follow`, on the RTL without `behind_spill` at four to six, and pass on ECO 7 at every depth; the aligner's bench at two to six entries and directed cases behind a spilling fourth end, which fail on a rule that reads the held count of the same cycle and on one without the byte-count term; two reviews of the change (J1 to J3, K1 and K2), whose findings extended the mend to the cycle after a spilling take and kept the slot limit's one-cycle-old count; the reset pins' constraint comment, now the one sign-off's lock holds; the specification's inbound drain sentence, measured at depths 2 to 6 and rewritten; `SIGNOFF PASS u3a-eco7` with the release bars in a clean clone.
 
 Closed in release 1.6: the link reset's asynchronous assertion taken as data, mended at its cause for every reset by clocked copies and a registered power-on reset, with a reset check (`make check-reset-data`) that fails on release 1.5 (368 registers) and passes on ECO 6's synthesized and routed netlists; the room rule at a merge depth of two with the flush wait, whose five runs of the outbound path's bench fail on release 1.5 and pass, with the outbound aligner's own bench reaching the wait (178 to 414 cycles a seed) and the outbound slot model at two entries; the review's I1 to I3 of the patch, among them the configuration write gated by the clocked reset, whose bench window fails without the gate, a check of every east output gate as `rst_sw_n` falls, which catches ECO 6's first mutant survivor, and the design's assertions on from the second edge of power-on; the metal-only mapping on twelve spares from ECO 5's final DEF by checksum; `SIGNOFF PASS u3a-eco6` with the release bars in a clean clone; thirteen statements of the interface, specification and integration notes made exact and measured.
 
@@ -179,17 +180,17 @@ Closed in release 1.5: the fault of the outbound aligner that overwrote boundary
 Closed in release 1.4: spare cells in the layout (ECO 3), derived in the specification's Spare cells section from the design's cell mix and free area, placed by query on a tile grid and at each port's control units with every start cell in place, tied, outside the scan chains and the hold-cell count, with a report of every cluster and of the distance from each standard cell to each spare kind (`make spare-cells`); the close timeout by rate (ECO 4) as a metal-only change on two spares, found by query, with its rule, rate-change cases and mapping in the specification, the figure at the pins in the interface, and one review (G1 to G10); the patch of RTL, reference model and bench, whose closing trials fail on ECO 1's RTL and pass on the patched copy; both ECOs starting only from their predecessor's final DEF by checksum (`eco/eco2_final_def.sha256`, `eco/eco3_final_def.sha256`), and ECO 4's own checksum kept for the next; the stages of both ECOs timing their routed result in every mode at SS and FF before sign-off and stopping on a violation; `SIGNOFF PASS u3a-eco3` and `SIGNOFF PASS u3a-eco4`, each with its frozen check and goals; the routed ECO 4 netlist proved against the twice-patched RTL and its rate-switch and closing-trial simulations passing; CI running ECO 4's lock, design and bench in place of ECO 1's and ECO 2's configuration checks, which they cover; the README's stray text after the leakage item.
 
 Open, and written down where they stand:
-- At the released merge depth of six, a one-word packet whose chunk reaches the outbound aligner one cycle after a spilling fourth end that is the tail of a full chunk waits a cycle, so a packet 33 cycles behind it joins its payload (`tb/pending`, `eco7-follow-depth6`; `make eco7-follow-depth6` fails). ECO 7 mends it at depths two and three only; at six the mend (a take in that cycle gated by `rotated_two` and the slot limit) changes the netlist and needs a layout change on spares. At depths four to six a chunk behind a close can also still wait while reads of a backlog keep beats in the merge buffer.
+- At depths four to six a chunk behind a close can still wait while reads of a backlog keep beats in the merge buffer, which needs the switch to have held payloads back; the closing rules are checked with a free switch.
 - At depths two and three the take now depends combinationally on the chunk's byte count and end, and at two on the packing queue's pop; no layout uses those depths, and their timing was not run.
-- `sw1_tx_credit` has +141.7 ps of setup at SS in releases 1.6 and 1.7 (+140.8 ps in release 1.5) against +144.5 ps in release 1.2 (`tb/pending`). Its path's cells are those of release 1.2, but its hold cell's wires took 0.4 fF more from ECO 2's rerouted neighbours and its capture clock is 0.4 ps earlier (`runs/eco4.rst`); in release 1.5 the east inputs' reference register moved to one 1.4 ps later (`runs/eco5.rst`). ECO 5 and ECO 6 were made in metal alone and ECO 7 changed no layout, so the path was not repaired.
+- `sw1_tx_credit` has +141.7 ps of setup at SS in releases 1.6 and 1.7 (+140.8 ps in release 1.5) against +144.5 ps in release 1.2 (`tb/pending`). Its path's cells are those of release 1.2, but its hold cell's wires took 0.4 fF more from ECO 2's rerouted neighbours and its capture clock is 0.4 ps earlier (`runs/eco4.rst`); in release 1.5 the east inputs' reference register moved to one 1.4 ps later (`runs/eco5.rst`). ECO 5 to ECO 7 were made in metal alone, so the path was not repaired.
 - Sign-off's mutants catch 28 of 30, one fewer than release 1.4's 29 (`tb/pending`): the survivor added in release 1.5 takes away the packing queue's own write stop, which ECO 5's limit keeps out of reach of any input, so no test can catch it.
-- The equivalence checker of CI ends inconclusive on the routed netlist of releases 1.6 and 1.7 (`make eco6-equiv` and `make eco7-equiv`, exit 2, no relation found between the registers). The four spare flip-flops that stand for the new registers hold the complement of their synthesized registers' state, which the checker pairs only when every register is paired one to one. Sign-off's own `equiv` (routed against synthesized netlist) and `rtl` checks pass.
+- The equivalence checker of CI ends inconclusive on the routed netlist of releases 1.6 and 1.7 (`make eco6-equiv` and `make eco7-equiv`, exit 2, no relation found between the registers). The six spare flip-flops that stand for the new registers hold the complement of their synthesized registers' state, which the checker pairs only when every register is paired one to one. Sign-off's own `equiv` (routed against synthesized netlist) and `rtl` checks pass.
 - The flush wait at a merge depth of two is reached by the outbound aligner's own bench, not through the whole outbound path, whose runs show a bank write between every beat and the next spilling fourth end; that this always holds is not proved.
-- The east inputs are timed against the `clk_sw` register nearest the mean clock arrival, so any change to the clock tree's sinks or wires moves their setup by up to about 2.5 ps with no data path changed (ECO 3's first try lost 2.0 ps so, ECO 5's router jog on one leaf 1.4 ps).
+- The east inputs are timed against the `clk_sw` register nearest the mean clock arrival, so any change to the clock tree's sinks or wires moves their setup by up to about 2.5 ps with no data path changed (ECO 3's first try lost 2.0 ps so, ECO 5's router jog on one leaf 1.4 ps); with ECO 7's two new registers the worst hold moved from +5.7 to +5.1 ps on `sw1_rx_data[108]` in scan_shift at FF.
 - With transmit credits withheld for long, a port now holds 24 to 31 payloads before its link is held back, not 32. The bench's `overrun_waits` figures are counted at the pins, since sign-off's bench must not reach inside the design, and show that a wait for a slot was possible; the project's own bench runs count the waits with a probe.
-- Only 52 of the 82 clusters hold a spare flip-flop, where an ungated clock leaf is within 20 um; the aligners' registers are all behind clock gates. After ECO 6 the nearest free `AND2x2` is up to 31.5 um from a cell of the band and the nearest free `AO22x1` up to 29.0 um; 1,100 spares are free.
+- Only 52 of the 82 clusters hold a spare flip-flop, where an ungated clock leaf is within 20 um; the aligners' registers are all behind clock gates. After ECO 7 the nearest free `AND2x2` is up to 31.5 um from a cell of the band, `AO22x1` 29.0 um, `OA21x2` 26.4 um and `INVx2` 25.7 um; 1,090 spares are free, 46 of them flip-flops.
 - ECO 2's leakage goal, 10% below release 1.2's 2.675 mW, is not met (`tb/pending`): 2.666 mW, 0.36% lower. The 20 macros' Liberty views give 2.578 mW of the figure, so even cells that leaked nothing would bring it only 3.6% lower. ECO 3 to ECO 7 set no leakage goal.
-- From release 1.3: ECO 2's stages do not time the routed result themselves (ECO 3's to ECO 6's do).
+- From release 1.3: ECO 2's stages do not time the routed result themselves (ECO 3's to ECO 7's do).
 - From release 1.2: release 1.0's whole sign-off was not run again (its final DEF is rebuilt byte for byte); sign-off's `rtl` check rests 50 compare points (bits of `u_portN.u_crc_check.crc16`) on random cycles, which the equivalence checker's proof covers in functional operation; ECO 1's released leaves are about 5.5 ps later on average at SS.
 - From release 1.0: two mutant survivors with their reasons, antennas not judged (no rules in the kit), the reset pin to the west ready and valid fall not timed, and SRAM figures as estimates.
 
@@ -197,7 +198,7 @@ Open, and written down where they stand:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, ECO 7's configuration's lock, design and bench (which judge the copy with the patches of ECO 1, ECO 4, ECO 5, ECO 6 and ECO 7, and so cover the earlier ECOs'), the outbound path's bench at merge depths of two, three and six and the outbound aligner's own bench at two, three and six entries (`make eco7-depths`), the netlist equality at the released depth (`make eco7-netlist`), the reset check on the ECO 6 copy's synthesized netlist, the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, ECO 7's configuration's lock, design and bench (which judge the copy with the patches of ECO 1, ECO 4, ECO 5, ECO 6 and ECO 7, and so cover the earlier ECOs'), the outbound path's bench at merge depths of two to six, the outbound aligner's own bench at two to six entries and its directed cases behind a spilling fourth end (`make eco7-depths`), the reset check on the ECO 7 copy's synthesized netlist (`make eco7-reset-data`), the flow through placement with the floorplan check, equivalence of the placed netlist, and sign-off's early check of the constraints on the placed design |
 | `make synth`, `make place`, `make final gds` | synthesis, the layout through placement, and through routing to GDS |
 | `make handoff` | the views for chip integration from the signed-off layout: database, GDS, DEF, LEF, Liberty of each mode and corner, netlist, SPEF, stand-alone constraints of each mode and corner, pin order and manifest |
 | `make check-handoff-sdc`, `make check-views` | the stand-alone constraints timed against the project's, and the Liberty views against flat timing, in every mode and corner (integration notes, Views and constraints) |
@@ -218,8 +219,8 @@ Open, and written down where they stand:
 | `make signoff-eco5`, `make release-eco5` | ECO 5's sign-off (`signoff run signoff/u3a-eco5.toml`) with the project's checks and the closing and overrun runs on its routed netlist, and release 1.5 with the hand-off from the ECO 5 database |
 | `make eco6`, `make signoff-eco6`, `make release-eco6`, `make eco6-equiv` | ECO 6 on ECO 5's rebuilt database (the four times patched copy and its synthesis, the spares connected, routing, fill, the stage's own timing and the endpoint groups against release 1.5), its sign-off (`signoff run signoff/u3a-eco6.toml`) with the project's checks, the closing and overrun runs and the reset check on its routed netlist, the release with the hand-off from the ECO 6 database, and the proof of its routed netlist against the four times patched RTL |
 | `make eco6-depth2`, `make check-reset-data`, `make check-reset-data-release15` | the outbound path's bench at a merge depth of two and the outbound aligner's own bench at two and six entries on the ECO 6 copy, the reset check on the ECO 6 copy's synthesized netlist (`RESET_CHECK_NETLIST` names another), and the same check on release 1.5's, which must fail |
-| `make eco7`, `make signoff-eco7`, `make release-eco7`, `make eco7-equiv` | ECO 7: the five times patched copy and its synthesis, the netlist equality with ECO 6's at the released depth and ECO 6's final DEF by checksum, copied under `build/eco7`; its sign-off (`signoff run signoff/u3a-eco7.toml`) with the project's checks, the closing and overrun runs and the reset check on its routed netlist; the release with the hand-off; and the proof of its routed netlist against the five times patched RTL |
-| `make eco7-depths`, `make eco7-netlist`, `make eco7-follow-depth6` | the closing runs, the depth-two runs and the aligner's benches on the ECO 7 copy (in CI, in place of `make eco6-depth2`, which still runs at every commit), the netlist equality alone, and the one-word packet behind a spilling tail at depth six, which fails (`tb/pending`) |
+| `make eco7`, `make signoff-eco7`, `make release-eco7`, `make eco7-equiv` | ECO 7 on ECO 6's rebuilt database (the five times patched copy and its synthesis, the spares connected, routing, fill, the stage's own timing and the endpoint groups against release 1.6), its sign-off (`signoff run signoff/u3a-eco7.toml`) with the project's checks, the closing and overrun runs and the reset check on its routed netlist, the release with the hand-off from the ECO 7 database, and the proof of its routed netlist against the five times patched RTL |
+| `make eco7-depths`, `make eco7-reset-data`, `make port-slack-eco7`, `make spare-cells-eco7` | the closing runs, the depth-two runs, the aligner's benches and its directed cases on the ECO 7 copy (in CI, in place of `make eco6-depth2`, which still runs at every commit), the reset check on the ECO 7 copy's synthesized netlist (in CI), the east ready and credit inputs' slack and the spare clusters on the ECO 7 layout |
 | `make eco5-equiv`, `make spare-cells`, `make overrun-run`, `make port-slack-eco5`, `make port-slack-eco6`, `make spare-cells-eco6` | the routed ECO 5 netlist proved against the three times patched RTL, the spare clusters and distances on the ECO 3, ECO 4 and ECO 5 layouts, the bench's overrun run alone, and the east ready and credit inputs' slack on the ECO 5 and ECO 6 layouts, and the spare clusters on the ECO 6 layout |
 | `make hold-cells-eco`, `make hold-cells-eco2`, `make port-slack-eco2` | hold and delay cells by kind and the east pin groups' slack on the ECO 1 and ECO 2 layouts, and the ready pins' slack on ECO 2's, with sign-off's parasitics (reports) |
 | `make model` | the Murphi models of the credit flow and of the outbound slots (outside CI) |
